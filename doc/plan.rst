@@ -1,0 +1,668 @@
+=========================
+Zittau-GRE specification
+=========================
+
+Zittau-GRE repairs corrupted chirps in the slow-time sequence of every range bin, after the range FFT and ahead of
+the Doppler FFT. Tiles of 1,024 complex samples arrive on a 64-bit stream and are held in one of two tile buffers at
+the top. The top deals each tile one range bin at a time to four identical lanes (``gre_lane``, instances
+``u_lane0`` to ``u_lane3``). A lane estimates a linear predictor of order up to 8 from the clean chirps of its bin,
+fills every gap from both sides and sends the bin on. The repaired bins leave in the order they were dealt on a
+second 64-bit stream.
+
+The ports, the stream formats and the register map are given in *Zittau-GRE ports and registers*. This document
+gives the function, the arithmetic, the timing and the physical plan. Where a rule below names a cycle, it is a
+cycle of ``clk``.
+
+Data flow
+=========
+
+A tile is 512 ingress beats. A beat carries one chirp of two adjacent bins, so a tile of 8 bins by 128 chirps has
+4 beats per chirp and a tile of 4 bins by 256 chirps has 2. The shape (register SHAPE) and the frame size (register
+FRAME_BINS) are sampled at the tile's first beat and travel with the tile.
+
+- **Tile buffers.** Buffer 0 (west) and buffer 1 (east) each hold one tile in two 256x64 SRAMs. Ingress beat k of
+  a tile is written to word k of its buffer (words 0 to 255 in SRAM 0, 256 to 511 in SRAM 1). The masks of both
+  buffers share one 256x16 SRAM: buffer b uses words 64b to 64b+63, beat k goes to word 64b + k/8, and the mask of
+  sample i of that beat is bit 2(k mod 8) + i. The buffers alternate: one fills while the other is dealt.
+- **Dealer.** The dealer reads the tile by bin. Chirp n of bin b (of B bins) is half b mod 2 of word
+  n * B/2 + b/2. Each bin goes whole to the next lane of a round-robin pointer that starts at lane 0 after reset.
+  Because a tile has 8 or 4 bins, every tile starts at lane 0. A buffer is free again once its last chirp has been
+  taken by a lane.
+- **Bin index.** A running counter gives the index of each bin. With S the counter at a tile's first beat, F the
+  frame size (FRAME_BINS, where 0 means 1024) and B the tile's bins, bin b of the tile gets index (S + b) mod F and
+  the counter moves to (S + B) mod F. The counter is 0 after reset and is set to 0 at the first tile whose first
+  beat follows a write to SHAPE or FRAME_BINS, whatever value was written. A bin whose index is 0 is marked as the
+  first bin of a frame.
+- **Egress.** An egress collector follows the dealer's pointer, so bins leave in the order they were dealt. A beat
+  carries two consecutive chirps of one bin and the bin's index, repaired and flagged bits and frame-start bit.
+
+Ingress framing counts beats. A ``tlast`` on any beat but the 512th, or a 512th beat without it, sets a sticky
+error bit and changes nothing else.
+
+Lane function
+=============
+
+A lane has two 256x32 SRAM banks. One bank loads the next bin while the other is processed in place and drained.
+While a bin loads, the lane counts its clean chirps, its clean pairs for lags 0 to 8 and its longest gap. Every bin
+ends in one of three outcomes: PASS (unchanged), FLAG (unchanged, ``flagged`` set) or REPAIR (gaps replaced,
+``repaired`` set). The two bits are constant over all beats of the bin. ``repaired`` and ``flagged`` are never set
+together.
+
+The arithmetic below is bit exact. The Python model and the RTL must agree on every output bit, and the benches
+compare them on every beat.
+
+Notation
+--------
+
+- N is 128 or 256. x[n] is the complex sample of chirp n, with 16-bit signed I and Q. c[n] is 1 for a clean chirp.
+- ``>>>`` is an arithmetic shift right, which rounds toward minus infinity (floor). ``trunc`` rounds a quotient
+  toward zero. ``sat16(v)`` clamps v to [-32768, 32767].
+- Complex operations act per component. The products are::
+
+    z * conj(v) = (z_re v_re + z_im v_im) + j (z_im v_re - z_re v_im)
+    h * z       = (h_re z_re - h_im z_im) + j (h_re z_im + h_im z_re)
+
+- Every sum is formed exactly and shifted or rounded once at the end.
+
+Classification
+--------------
+
+The lane classifies the bin from the counts taken while it loads::
+
+    C    = number of n with c[n] = 1
+    G    = length of the longest run of corrupted chirps
+    P[k] = number of n in [k, N-1] with c[n] = 1 and c[n-k] = 1,   k = 0..8
+
+- If C = N the outcome is PASS.
+- Otherwise, if 2C < N or G > 32, the outcome is FLAG.
+- Otherwise the lane runs the model below. If it ends at order p = 0 the outcome is FLAG, else REPAIR.
+
+Autocorrelation
+---------------
+
+::
+
+    r[k] = sum over n in [k, N-1] with c[n] = 1 and c[n-k] = 1 of x[n] * conj(x[n-k]),   k = 0..L
+
+L is the lag limit defined below. r[k] is held in 40-bit signed accumulators per component. It cannot overflow,
+because a bin that reaches this step has at most N-1 clean chirps and each product component is at most 2^31 in
+magnitude.
+
+Lag scaling and block floating point
+------------------------------------
+
+The lag limit L is the lag just below the first lag without a clean pair, capped by the order limit::
+
+    L = (smallest k in 1..8 with P[k] = 0) - 1,   or 8 if every P[k] > 0
+    L = min(L, cfg_order_max, 8)
+
+Each lag is scaled by the reciprocal of its pair count, and the set is normalised with one shared exponent::
+
+    t[k] = floor(log2(P[k]))                     k = 0..L
+    d[k] = floor(2^(14 + t[k]) / P[k])           range 8193..16384, on the serial divider
+    s    = smallest s >= 0 with (r[0] >> s) < 2^15
+    u[k] = r[k] >>> s                            fits 16-bit signed
+    w[k] = (u[k] * d[k]) >>> t[k]
+    e    = smallest e >= 0 with (w[0] >> e) < 2^14
+    a[k] = sat16(w[k] >>> e)
+
+a[0] is real and not negative.
+
+Levinson-Durbin
+---------------
+
+The recursion finds the predictor x^[n] = sum over i = 1..p of h[i] x[n-i]. Its formats:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - quantity
+     - format
+     - note
+   * - a[k]
+     - 16-bit signed integer
+     - from the scaling step
+   * - h[i]
+     - Q3.12, 16-bit signed
+     - saturated on every update
+   * - kappa
+     - Q1.14, 16-bit signed
+     - magnitude always below 1
+   * - acc
+     - Q12 integer, up to 40 bits
+     - formed exactly
+   * - E
+     - Q12 integer, below 2^26, held signed
+     - prediction error power, which an update can leave slightly below 0
+
+::
+
+    E_0 = a[0] << 12
+    if E_0 = 0 or L = 0: p = 0, stop
+    for m = 1..L:
+        if E_{m-1} <= 0: p = m-1, stop
+        acc = (a[m] << 12) - sum over i = 1..m-1 of h[i] * a[m-i]          (exact)
+        overflow = |acc_re| >= E_{m-1} or |acc_im| >= E_{m-1}
+        if not overflow:
+            kappa_c = trunc(acc_c * 2^14 / E_{m-1})                         c = re, im
+            overflow = kappa_re^2 + kappa_im^2 >= 2^28
+        if overflow (clamp):
+            D = max(|acc_re|, |acc_im|) + ((min(|acc_re|, |acc_im|) + 1) >> 1)
+            kappa_c = trunc(acc_c * (2^14 - 16) / D)
+        h'[i] = sat16(h[i] - ((kappa * conj(h[m-i])) >>> 14))               i = 1..m-1, from the old h
+        h'[m] = kappa >>> 2
+        h = h'
+        p = m
+        if overflow: stop
+        E_m = E_{m-1} - ((kappa_re * acc_re + kappa_im * acc_im) >>> 14)
+    h[i] = 0 for i > p
+
+D is at least the magnitude of acc (the larger component plus half the smaller), so the clamped kappa keeps the
+direction of acc and its magnitude stays below (2^14 - 16) / 2^14. A bin whose recursion clamps pulses
+``sts_clamped`` once.
+
+Prediction and blend
+--------------------
+
+Two recurrences run over the whole bin, independent of each other::
+
+    F[n] = x[n]                                                            if c[n] = 1
+    F[n] = sat16((sum over i = 1..8 of h[i] * F[n-i] + 2^11) >>> 12)         otherwise
+    B[n] = x[n]                                                            if c[n] = 1
+    B[n] = sat16((sum over i = 1..8 of conj(h[i]) * B[n+i] + 2^11) >>> 12)   otherwise
+    F[j] = 0 for j < 0,  B[j] = 0 for j >= N
+
+For each gap (a maximal run of corrupted chirps) from g0 to g1, of length Lg = g1 - g0 + 1, and each chirp n in it
+with q = n - g0::
+
+    if g0 = 0:         y[n] = B[n]
+    else if g1 = N-1:  y[n] = F[n]
+    else:
+        rec = floor(2^15 / (Lg + 1))             on the serial divider
+        wb  = (q + 1) * rec
+        wf  = 2^15 - wb
+        y[n] = sat16((F[n] * wf + B[n] * wb + 2^14) >>> 15)
+
+Clean chirps leave as they came (y[n] = x[n]). The lane writes y back in place and drains it.
+
+Rounding summary
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - step
+     - rounding
+   * - u, w, a, h update, h[m], E
+     - floor (arithmetic shift), then sat16 where shown
+   * - d, rec
+     - floor (positive operands)
+   * - kappa, clamped or not
+     - toward zero
+   * - prediction F, B
+     - add 2^11, floor, sat16 (half rounds up)
+   * - blend y
+     - add 2^14, floor, sat16 (half rounds up)
+
+Hazards
+=======
+
+Every case below follows from the rules above. We list them because each one breaks a simpler implementation, and
+the lane bench has a case for each.
+
+- **Lag with no clean pair.** If P[k] = 0 for some k in 1..8, lags from k on are not used and the order is at most
+  k-1. Alternating clean and corrupted chirps give P[1] = 0, so L = 0 and the bin is flagged, although it is half
+  clean and no gap is longer than 1. With ORDER = 0 every bin that is not clean is flagged.
+- **Error power not positive.** E_0 = 0 (every clean sample is 0) flags the bin. A later E_{m-1} <= 0 stops the
+  recursion at order m-1 with the coefficients reached so far.
+- **Reflection coefficient of magnitude 1 or more.** The clamp rule keeps the coefficient just inside the unit
+  circle, keeps its order and stops the recursion there. A strong steady target (A, jA, -A, -jA, ...) is exactly
+  predictable at order 1: with chirps 60 to 67 corrupted and A = 20000 the scaling gives a[0] = 12206 and
+  a[1] = j12206, so acc_im equals E_0 at m = 1. The clamp gives kappa = j16368, h[1] = j4092 and p = 1, and the bin is
+  repaired. Stopping at the order reached before the clamp would have flagged it.
+- **Gap at chirp 0 or at the last chirp.** Such a gap takes only the backward or only the forward prediction.
+  A single gap cannot touch both ends, because such a bin would be under half clean.
+- **Fewer than 8 neighbours.** The recurrences run over the whole bin with F[j] = 0 before chirp 0 and B[j] = 0
+  after chirp N-1. Within a short clean run between two gaps, the taps that reach into the earlier gap use that
+  gap's own forward (or backward) predictions, never the blended values.
+- **Saturation.** a, h, F, B and y saturate as shown. u, w, r and acc cannot overflow their widths.
+- **Shape change between tiles.** Each bin carries its own length (``in_long``) and tag into the lane, and each
+  bank keeps the length of the bin it holds. A lane can therefore drain a 128-chirp bin while it loads a
+  256-chirp bin. The egress collector frames bins by ``out_last`` and follows the dealt order, so bins of the old
+  shape leave ahead of the new ones with their own indices.
+
+Lane structure and cycle budget
+===============================
+
+A lane has two complex MACs (``CMACS = 2`` in the lane package). Each CMAC is four 16x16 multipliers with
+registered inputs and outputs, an adder stage for the partial products and an accumulator. The autocorrelation
+keeps nine lag accumulators and a window of the last eight chirps, and issues a product only for a clean pair. A
+serial divider gives one quotient bit per cycle. The forward and backward recurrences are interleaved on the CMACs.
+A predicted chirp must reach the tap that uses it within 5 cycles, and the taps of each prediction are ordered so
+that the newest sample is used last.
+
+A bank is a single-port SRAM, so it reads or writes one chirp per cycle. The drain starts only once the bin's
+outcome is known: at once after loading for PASS and for a FLAG by count or gap, and after the recursion for
+REPAIR and for a FLAG at order 0. It then reads the chirps in order in the bank's idle cycles, each as soon as it is
+final, so only a tail remains after the last blend. A beat holds two chirps, so a 128-chirp bin is 64 beats and
+128 reads.
+
+The budget below is for the worst repairable 128-chirp bin: 64 corrupted chirps in two gaps of 32, about 470
+clean pairs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - phase
+     - work
+     - cycles at 2 CMACs
+   * - autocorrelation
+     - at most 500 complex products
+     - 250
+   * - lag scaling
+     - 9 reciprocals on the divider, overlapped with the autocorrelation, then 9 products
+     - 30
+   * - Levinson-Durbin
+     - 56 complex products, 8 divisions of about 26 cycles, pipeline latency
+     - 300
+   * - prediction and blend
+     - 64 x 16 products and 64 blends, drain in idle bank cycles
+     - 580
+   * - drain tail
+     - at most 128 reads
+     - 128
+   * - total
+     -
+     - about 1,290
+
+With few corrupted chirps the autocorrelation grows and the prediction shrinks, so every repairable bin stays under
+about 1,310 cycles. A PASS bin, or one flagged by count or gap, drains in about 130 cycles. One CMAC would need
+about 2,140 cycles and three about 1,000. A 256-chirp bin takes about twice as long, and each lane then gets one bin
+per tile, so the rate per sample is the same.
+
+Throughput figures
+------------------
+
+The benches print two figures, and the goals on them are locked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - figure
+     - definition
+     - goal
+   * - ``FIGURE bin128_cycles N``
+     - longest time from a bin's last input chirp (``in_valid && in_ready && in_last``) to its last output beat
+       (``out_valid && out_ready && out_last``), output always ready, 128-chirp bins
+     - at most 1,536
+   * - ``FIGURE tile_cycles N``
+     - mean cycles per 1,024-sample tile from the fourth tile on, input always valid, output always ready
+     - at most 3,072
+
+3,072 cycles per tile is a third of a sample per cycle. The lane bench prints ``bin128_cycles`` in its run of worst
+repairable bins. The top bench prints ``tile_cycles`` in its full-load workload and in a rate run made of worst
+repairable bins.
+
+Lane wake
+---------
+
+An idle lane has its root clock gate closed. The input registers sit outside the root gate, behind their own gate
+enabled by ``in_valid`` at the pin, and ``in_ready`` comes from an ungated flop.
+
+- The first chirp offered to an idle lane with ``in_ready`` high is taken at the edge where it is offered. The root
+  gate opens for the next edge, which moves the chirp into the bank.
+- ``in_ready`` is high whenever a bank is free to load and the lane is not in reset. Once a bin has started, it
+  stays high until that bin's ``in_last`` is taken, so a bin is never stalled halfway.
+- ``bist_start`` is a level, so a lane that wakes on it misses nothing.
+- The root gate stays open while ``sts_busy`` is high. An output register that still holds a beat counts as busy,
+  so a lane never stops with a beat waiting under back-pressure.
+
+MBIST
+=====
+
+Every SRAM is tested by a March C- engine with solid backgrounds over its 256 words (10 operations a word, 2,560
+accesses per SRAM). An engine tests one SRAM at a time, with one idle cycle without access before and after each
+change of ``A_BIST_EN``. The functional enables of a memory stay low in the cycle before and after its ``A_BIST_EN``
+changes. Testing one memory at a time keeps the MBIST draw below full load.
+
+A start written to BIST_CTRL drops ``s_axis_tready`` and halts the dealer within 3 cycles. The start is judged once
+every path that can still carry a beat or a chirp has settled, so a beat taken before ``s_axis_tready`` fell counts
+as being in the block. The start is accepted only if both tile buffers are empty (no tile partly or completely
+filled and not yet dealt), no chirp is in the dealer or in the registers in front of the lanes, and every lane's
+``sts_busy`` is low. Otherwise it is refused, and traffic resumes. Beats already on their way to the egress keep
+leaving in either case.
+
+An accepted run tests the five top SRAMs in turn (buffer 0 SRAM 0 and 1, buffer 1 SRAM 0 and 1, mask), then raises
+``bist_start`` of lane 0 to 3 one lane at a time. Each lane tests its two banks in turn. The top lowers a lane's
+``bist_start`` once it has seen ``bist_done``, and raises the next lane's once the previous ``bist_done`` has fallen.
+A memory takes 2,563 cycles, so a complete run takes about 33,400 cycles and must end within 40,000 cycles of the
+accepted start. The buffers and banks are empty afterwards, and traffic resumes.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - clock
+     - period
+     - use
+   * - ``clk``
+     - 7.142 ns (140 MHz)
+     - core, lanes and register file, set by the 256-word SRAMs
+   * - ``reg_clk``
+     - 20 ns (50 MHz)
+     - register port front end only, asynchronous to ``clk``
+   * - shift
+     - 40 ns (25 MHz)
+     - both clock ports in scan shift, with ``scan_en`` and ``test_mode`` at 1
+
+Timing is closed at ``slow_1p08V_125C`` with 5% OCV. Hold is also closed at ``fast_1p32V_m40C``, where the SRAMs use
+their fast view, which the kit characterises at -55 C. The setup
+uncertainty is 0.21 ns on ``clk`` and 0.6 ns on ``reg_clk``, and the hold uncertainty is 0.05 ns.
+
+- SRAM clock-to-output is 5.15 to 5.45 ns at the slow corner. Every SRAM output goes straight into a flop next to the
+  macro pins, with no logic before it.
+- A 16x16 multiply takes nearly a full period, so multiplier inputs and outputs are registered and the partial
+  products are summed in the next stage.
+- Every lane port is registered inside the lane, and every signal to or from a lane is registered at the top next
+  to the lane pins. Each crossing of the spine is therefore one full cycle, shared evenly: half a period outside each
+  lane port in the lane's constraints.
+- Paths between ``clk`` and ``reg_clk`` and from asynchronous inputs are bounded by
+  ``set_max_delay -ignore_clock_latency`` of at most 7.0 ns. The register port crossings are a level request and a
+  level completion through two-flop synchronisers, and buses held stable while they are qualified.
+
+Resets
+======
+
+``rst_n`` (core) and ``reg_rst_n`` (register port) are active low and asserted asynchronously. Each must be held low
+for at least 200 ns. The longest chain a reset must clear is a two-flop release followed by a two-flop handshake
+synchroniser in the slower clock (4 x 20 ns = 80 ns), and 200 ns covers it with margin.
+
+- ``rst_n`` is synchronised in ``clk`` (asynchronous assert, two-flop release) and resets the core, the register file
+  and the lanes. A copy synchronised into ``reg_clk`` (asynchronous assert) keeps ``reg_ack`` from rising while the
+  core is in reset. The core half of the register handshake (request synchroniser, completion flop and read-data
+  register) is never reset by ``rst_n``.
+- ``reg_rst_n`` is synchronised in ``reg_clk`` (asynchronous assert, two-flop release) for the front end. In
+  ``clk`` it passes two flops as data, without asynchronous reset, and is used only as a synchronous clear of the
+  core half of the handshake. An asynchronous clear there could tear a write that the core is performing.
+- In ``test_mode`` both synchronised resets follow their pins directly, so scan controls them.
+- SRAM contents are not cleared by any reset. Buffers and banks are empty after ``rst_n`` because their pointers are.
+
+What each reset does alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - Tiles, bins in the lanes, beats in the egress and any MBIST run are lost. Every register returns to its reset
+       value, including counters, sticky bits, BIST_RESULT and the bin counter. ``s_axis_tready`` and
+       ``m_axis_tvalid`` are low from the assertion until the synchronised release, and ``s_axis_tready`` rises
+       within 5 cycles after ``rst_n`` rises. A register access in flight is performed exactly once and
+       acknowledged after the reset.
+   * - ``reg_rst_n`` alone
+     - The register front end returns to idle and ``reg_ack`` is low. Traffic and every register of the register
+       map are unaffected. A request in flight is withdrawn, and the core has either performed it exactly as captured
+       or never seen it.
+   * - both
+     - As ``rst_n``, and no access is pending afterwards.
+
+The outcomes for a register access that meets a reset are listed in *Zittau-GRE ports and registers*, section
+Concurrent requests.
+
+Clock gating
+============
+
+At least 92% of the flops of the whole hierarchy are behind a clock gate.
+
+- Each lane has one gate (``gre_clock_gate`` on ``sg13g2_slgcp_1``) at its clock root, enabled by ungated wake logic
+  that sees ``in_valid``, ``bist_start`` and the lane's busy state. The input registers have their own gate, enabled
+  by ``in_valid`` at the pin.
+- Below the root gate and at the top, every register that holds its value is written with an enable, and synthesis
+  infers the gates (``sg13g2_slgcp_1``).
+- ``scan_en`` drives the test enable (SCE) of every gate, so all gates are open in shift.
+- The flops left ungated are mainly the wake logic, ``in_ready``, the synchronisers and the reset flops.
+
+Scan
+====
+
+Full scan. The flow inserts and stitches the chains. The RTL ties ``scan_out`` to 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - level
+     - chains
+     - composition
+   * - ``gre_lane``
+     - 2 (``clk``)
+     - the lane's flops split evenly, about 1,750 each
+   * - ``gre_top``, chains 0 to 7
+     - 8 (``clk``)
+     - chain c is a top segment followed by chain c mod 2 of lane c/2 (integer division)
+   * - ``gre_top``, chain 8
+     - 1 (``reg_clk``)
+     - the register front end
+
+Chains never mix clocks, and no chain ends on the first stage of a synchroniser. The top's ``clk`` flops are split
+evenly over its eight segments.
+
+Floorplan
+=========
+
+The die is a 2:1 rectangle. The lanes sit two by two, and the spine between the rows holds the top logic and its
+SRAMs. Ingress, ``clk`` and ``rst_n`` are on the west edge, egress on the east edge, and the register port and test
+ports on the south edge. Standard cells of the top stay in the spine, and the margins and channels carry wires and
+straps only.
+
+Sizes
+-----
+
+The lane core holds its cells and its two SRAMs at the utilization U = 0.56::
+
+    A_cells = N_ff * a_ff + (N_cells - N_ff) * a_other
+    A_sram  = 2 * 416.64 um * 118.78 um = 98,979 um2
+    A_lane  = (A_cells + A_sram) / U
+
+The die follows from the lane with spine height S, north and south margins m_y, west and east margins m_x and the
+channel c between the two lanes of a row::
+
+    H_die = 2 H + S + 2 m_y
+    W_die = 2 W + c + 2 m_x = 2 H_die
+    so    W = 2 H + k,   with k = S + 2 m_y - m_x - c/2
+    and   W * H = A_lane  gives  H = (sqrt(k^2 + 8 A_lane) - k) / 4
+
+H is taken to the nearest row of 3.78 um, and W = A_lane / H is rounded up to the site grid of 0.48 um. The die
+height is then 2H + S + 2 m_y, its width twice that, and the west and east margins take what is left,
+(W_die - 2W - c) / 2, which must stay at least 20 um.
+
+The first estimate took N_cells = 18,000 with N_ff = 3,500 scan flops of a_ff = 64 um2 and a_other = 10.1 um2, so
+A_cells = 370,000 um2 and A_lane = 837,500 um2. With 40 um margins all round, a 340 um spine and a 30 um channel it
+gave a lane of 1,492.32 x 563.22 um (3,109 sites by 149 rows, 55.8% full) and a die of about 3,094.6 x 1,546.4 um.
+The floorplan script repeats the derivation on the synthesised netlist with the vertical figures on the row grid
+and the channel on the site grid:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - value
+     - after synthesis
+   * - spine S
+     - 90 rows, 340.2 um
+     -
+   * - margin m_y
+     - 10 rows, 37.8 um
+     -
+   * - margin m_x (in k)
+     - 40 um
+     - to be measured
+   * - channel c
+     - 62 sites, 29.76 um
+     -
+   * - lane W x H
+     - 1,492.32 x 563.22 um (estimate)
+     - to be measured
+   * - lane utilization
+     - 56%, within 2 points
+     - to be measured
+   * - die W_die x H_die
+     - about 3,094.6 x 1,546.4 um (estimate)
+     - to be measured
+
+Placement
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - instance
+     - orientation
+     - place
+   * - ``u_lane0``
+     - R0
+     - north-west, at (m_x, m_y + H + S)
+   * - ``u_lane1``
+     - MY
+     - north-east, at (m_x + W + c, m_y + H + S)
+   * - ``u_lane2``
+     - MX
+     - south-west, at (m_x, m_y)
+   * - ``u_lane3``
+     - R180
+     - south-east, at (m_x + W + c, m_y)
+
+- **Lane.** In the lane's own frame the two SRAMs stand side by side against the north (outer) edge, centred, in R0,
+  with 9.6 um between them. Their pins face south into the lane. The CMACs and the sample window sit under the SRAM
+  pin edge, the control in the middle, and the ports on the south edge (spine edge), grouped at the east end on
+  Metal4. With the orientations above, every lane's SRAMs face the die edge and every lane's ports meet at the
+  centre of the spine.
+- **Spine.** The spine SRAMs stand in two rows, 2 rows (7.56 um) inside the lane edges, which leaves a channel of
+  about 87 um between them for the SRAM pins, their capture flops and the east-west buses. The north row is placed
+  in R0 and the south row in MX, so every spine SRAM faces its pins to the spine's centre line. The mask SRAM takes
+  the west end of the south row at x = m_x. Buffer 0 follows 9.6 um east of it (word 0 to 255 north, 256 to 511
+  south), and buffer 1 is its mirror image about the die's centre line.
+- **Spine centre.** No macro lies within 450 um of the die's centre line. With the mask and buffer 0 in one row from
+  the west margin, buffer 0 ends at about m_x + 1,031 um, so the free span is about 950 um at the estimate and a
+  span of 1,000 um cannot be kept. The dealer, the lane interfaces, the egress collector and the register file sit
+  there, where the lane ports meet. The ingress write path to buffer 1 and the egress path to the east edge pass
+  register stages on the way.
+- **Pins.** Ingress and egress pins are on Metal3 within the spine's height. The register port (81 signals with
+  ``reg_clk`` and ``reg_rst_n``) sits on the south edge at the mouth of the channel between ``u_lane2`` and
+  ``u_lane3``, one track each on Metal2 and Metal4 (124 tracks in 30 um). The test ports sit at the west end of the
+  south edge and are routed up the west margin.
+
+The floorplan check in CI holds the placed design to these rules: lane utilization, die ratio within 2% of 2:1,
+channel width at most 30 um, the keep-out at the spine centre, SRAM orientation and place, pin sides, supply pin
+layers, signal layers up to Metal5 and the scan chains.
+
+Power grid
+==========
+
+- **Lane.** Metal1 rails, Metal5 stripes over the rails and across the SRAMs (whose supply pins are on Metal4), and
+  TopMetal1 stripes, which are the lane's supply pins. Lane signals stay on Metal5 and below.
+- **Top.** Metal1 rails in the spine, TopMetal1 straps in the spine, the margins and the channels, and TopMetal2
+  straps over the whole die, joined to the lanes' TopMetal1 pins with ``add_pdn_connect`` only. Metal5 stripes over
+  each spine SRAM join its Metal4 supply pins to the TopMetal1 straps. Top signals stay on Metal5 and below.
+- **Supply taps.** Five TopMetal2 pins per rail on the north edge and five on the south edge, spaced evenly along the
+  edge where the chip's straps land.
+
+The limit is a static drop of 2% per rail at 1.25 times full-load power. Drop is linear in current, so this is 1.6%
+at the full-load power of the workload run. We split it 1.0% for the top (taps to lane pins and top cells) and 0.6%
+inside a lane (lane pins to lane cells), and each level's IR check applies its share at the workload's power. The
+top's analysis must conduct through the lanes' TopMetal1 pins. If it does not, the only vertical paths to the spine
+are the margin and channel straps, and those are sized for the whole current.
+
+Power targets
+=============
+
+Full load is all four lanes busy with a quarter of the chirps corrupted. Power is measured on the final netlist with
+extracted parasitics and the activity of a bench run, at 7.142 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - run
+     - stimulus
+     - target
+   * - ``workload``
+     - 8x128 tiles, input always valid, output always ready, 32 of the 128 chirps of every bin corrupted in
+       repairable gaps
+     - full load (reference)
+   * - ``idle``
+     - clocks running, no traffic, after reset and register setup
+     - standard-cell power at most 15% of full load
+   * - ``one_lane``
+     - 4x256 tiles with one bin to repair and three clean bins each, every tile sent once the previous one has
+       left, so one lane is busy for most of the run
+     - at most 40% of full load
+   * - ``mbist``
+     - one complete MBIST run
+     - below full load
+
+The IR analysis uses the workload's power. The SRAMs' share comes from the scalar power tables of their Liberty
+views, so every power figure is an estimate to that extent.
+
+Size
+====
+
+The estimate is 18,000 cells per lane and 12,000 for the top, about 84,000 placed cells with 13 SRAMs. The CMAC
+count moves the lane size most. Two is planned, and 1 to 3 is accepted, with the bin time roughly inverse to the
+count.
+
+Verification
+============
+
+The bit-exact Python model writes the vectors, and the benches compare every output beat, flag and count with it.
+Each reset test holds the reset for exactly the minimum length, and offers a register access or a beat in the first
+cycle after the reset ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - checks
+   * - ``gre_lane_tb +test=corners``
+     - the lane cases for outcome, lag limit, error power, clamp, gap edges, saturation and order limit against the
+       model, with flags on every beat
+   * - ``gre_lane_tb +test=backpressure``, ``+test=random``
+     - the same and random bins with gaps in the input and random ``out_ready``
+   * - ``gre_lane_tb +test=idle``
+     - bins into an idle lane at many alignments, the last beat held under back-pressure
+   * - ``gre_lane_tb +test=worst``
+     - worst repairable bins, printing ``FIGURE bin128_cycles``
+   * - ``gre_lane_tb +test=bist``
+     - MBIST from idle, ``bist_done`` held and released, traffic afterwards
+   * - ``gre_top_tb +test=workload``, ``+test=rate``
+     - the workload and rate cases against the model, printing ``FIGURE tile_cycles``, activity for power
+   * - ``gre_top_tb +test=idle``, ``+test=one_lane``
+     - activity for the power targets
+   * - ``gre_top_tb +test=shapes``, ``+test=stress``
+     - shape, frame-size and order changes between tiles, ``tuser`` on every bin, framing errors, back-pressure
+   * - ``gre_top_tb +test=registers``
+     - reset values, unlisted addresses, read-back, counter clears and W1C against traffic
+   * - ``gre_top_tb +test=mbist``
+     - MBIST from idle, refusals with a partial tile and busy lanes, starts in every cycle around the first and the
+       512th beat
+   * - ``gre_top_tb +test=resets``
+     - each reset alone and both together in mid-traffic, with an access in flight
+   * - ``gre_top_tb +test=reset_sweep``
+     - each reset alone at its minimum length in every core cycle of a register write and read
+
+Our own scripts cover what the sign-off command does not measure: a scan shift simulation through all nine chains,
+a short four-state simulation in which no control output is unknown after reset, flat timing across the hierarchy,
+the floorplan check, the share of gated flops, and the power ratios of the ``idle``, ``one_lane`` and ``mbist`` runs
+to the ``workload`` run.
