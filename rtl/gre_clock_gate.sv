@@ -1,0 +1,16 @@
+// Clock gate with scan enable, wrapping the kit's latch-based gate cell.
+module gre_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .GCLK (gclk),
+    .GATE (enable),
+    .CLK  (clk),
+    .SCE  (scan_en)
+  );
+
+endmodule

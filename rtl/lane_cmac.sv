@@ -1,0 +1,104 @@
+// Complex multiply-accumulate: operand, product, sum and accumulate stages.
+module lane_cmac
+  import gre_lane_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  cmac_issue_t                issue,
+  output logic                       sum_valid,
+  output logic [3:0]                 sum_tag,
+  output logic signed [32:0]         sum_re,
+  output logic signed [32:0]         sum_im,
+  output logic                       acc_valid,
+  output logic [3:0]                 acc_tag,
+  output logic signed [ACC_BITS-1:0] acc_re,
+  output logic signed [ACC_BITS-1:0] acc_im
+);
+
+  // STAGE VALIDS
+  logic operand_valid;
+  logic product_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+      product_valid <= 1'b0;
+      sum_valid     <= 1'b0;
+      acc_valid     <= 1'b0;
+    end else if (issue.valid || operand_valid || product_valid || sum_valid || acc_valid) begin
+      operand_valid <= issue.valid;
+      product_valid <= operand_valid;
+      sum_valid     <= product_valid;
+      acc_valid     <= sum_valid;
+    end
+  end
+
+  // OPERAND REGISTERS
+  logic signed [SAMPLE_BITS-1:0] x [4];
+  logic signed [SAMPLE_BITS-1:0] y [4];
+  logic [3:0]                    operand_tag;
+  logic                          operand_first;
+  logic                          operand_sub_re;
+  logic                          operand_sub_im;
+
+  always_ff @(posedge clk) begin
+    if (issue.valid) begin
+      for (int i = 0; i < 4; i++) begin
+        x[i] <= issue.x[i];
+        y[i] <= issue.y[i];
+      end
+      operand_tag    <= issue.tag;
+      operand_first  <= issue.first;
+      operand_sub_re <= issue.sub_re;
+      operand_sub_im <= issue.sub_im;
+    end
+  end
+
+  // PRODUCT REGISTERS
+  logic signed [31:0] product [4];
+  logic [3:0]         product_tag;
+  logic               product_first;
+  logic               product_sub_re;
+  logic               product_sub_im;
+
+  always_ff @(posedge clk) begin
+    if (operand_valid) begin
+      for (int i = 0; i < 4; i++) begin
+        product[i] <= x[i] * y[i];
+      end
+      product_tag    <= operand_tag;
+      product_first  <= operand_first;
+      product_sub_re <= operand_sub_re;
+      product_sub_im <= operand_sub_im;
+    end
+  end
+
+  // SUM REGISTERS
+  logic signed [32:0] product_ext [4];
+  logic               sum_first;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      product_ext[i] = 33'(product[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_valid) begin
+      sum_re    <= product_sub_re ? product_ext[0] - product_ext[1] : product_ext[0] + product_ext[1];
+      sum_im    <= product_sub_im ? product_ext[2] - product_ext[3] : product_ext[2] + product_ext[3];
+      sum_tag   <= product_tag;
+      sum_first <= product_first;
+    end
+  end
+
+  // ACCUMULATORS
+  always_ff @(posedge clk) begin
+    if (sum_valid) begin
+      acc_re  <= (sum_first ? ACC_BITS'(0) : acc_re) + ACC_BITS'(sum_re);
+      acc_im  <= (sum_first ? ACC_BITS'(0) : acc_im) + ACC_BITS'(sum_im);
+      acc_tag <= sum_tag;
+    end
+  end
+
+endmodule

@@ -1,0 +1,243 @@
+// Lag scaling by clean-pair reciprocals and block floating point.
+module lane_scale
+  import gre_lane_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       start_reciprocal,
+  input  logic                       start_scale,
+  input  logic [8:0]                 pairs [ORDER_MAX+1],
+  input  logic [3:0]                 lag_limit,
+  output logic                       div_request,
+  output div_args_t                  div_args,
+  input  logic                       div_grant,
+  input  logic                       div_done,
+  input  logic [QUO_BITS-1:0]        div_quotient,
+  input  logic signed [ACC_BITS-1:0] r_re [ORDER_MAX+1],
+  input  logic signed [ACC_BITS-1:0] r_im [ORDER_MAX+1],
+  output cmac_issue_t                cmac_issue,
+  input  logic                       acc_valid,
+  input  logic [3:0]                 acc_tag,
+  input  logic signed [ACC_BITS-1:0] acc_re,
+  input  logic signed [ACC_BITS-1:0] acc_im,
+  output logic signed [15:0]         a_re [ORDER_MAX+1],
+  output logic signed [15:0]         a_im [ORDER_MAX+1],
+  output logic                       reciprocal_done,
+  output logic                       done
+);
+
+  function automatic logic [5:0] bit_length(input logic [ACC_BITS-1:0] value);
+    bit_length = '0;
+    for (int i = 0; i < ACC_BITS; i++) begin
+      if (value[i]) begin
+        bit_length = 6'(i + 1);
+      end
+    end
+  endfunction
+
+  function automatic logic signed [15:0] saturate(input logic signed [ACC_BITS-1:0] value);
+    if (value > 40'sd32767) begin
+      saturate = 16'sh7fff;
+    end else if (value < -40'sd32768) begin
+      saturate = -16'sh8000;
+    end else begin
+      saturate = value[15:0];
+    end
+  endfunction
+
+  // RECIPROCALS
+  // d[k] = floor(2^(14 + t[k]) / P[k]) with t[k] = floor(log2 P[k]).
+  typedef enum logic [1:0] {
+    RECIPROCAL_IDLE,
+    RECIPROCAL_ASK,
+    RECIPROCAL_WAIT
+  } reciprocal_state_t;
+
+  reciprocal_state_t reciprocal_state;
+  logic [3:0]        reciprocal_lag;
+  logic [3:0]        log2_pairs [ORDER_MAX+1];
+  logic [14:0]       reciprocal [ORDER_MAX+1];
+  logic [8:0]        pair_count;
+  logic [3:0]        pair_log2;
+
+  assign pair_count = pairs[reciprocal_lag];
+
+  always_comb begin
+    pair_log2 = '0;
+    for (int i = 0; i < 9; i++) begin
+      if (pair_count[i]) begin
+        pair_log2 = 4'(i);
+      end
+    end
+  end
+
+  assign div_request = (reciprocal_state == RECIPROCAL_ASK);
+
+  always_comb begin
+    div_args      = '0;
+    div_args.num0 = NUM_BITS'(1) << (5'd14 + 5'(pair_log2));
+    div_args.den  = DEN_BITS'(pair_count);
+    div_args.bits = 4'd15;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reciprocal_state <= RECIPROCAL_IDLE;
+      reciprocal_lag   <= '0;
+      reciprocal_done  <= 1'b0;
+    end else begin
+      case (reciprocal_state)
+        RECIPROCAL_IDLE: begin
+          if (start_reciprocal) begin
+            reciprocal_state <= RECIPROCAL_ASK;
+            reciprocal_lag   <= '0;
+            reciprocal_done  <= 1'b0;
+          end
+        end
+        RECIPROCAL_ASK: begin
+          if (div_grant) begin
+            reciprocal_state <= RECIPROCAL_WAIT;
+          end
+        end
+        RECIPROCAL_WAIT: begin
+          if (div_done) begin
+            if (reciprocal_lag == lag_limit) begin
+              reciprocal_state <= RECIPROCAL_IDLE;
+              reciprocal_done  <= 1'b1;
+            end else begin
+              reciprocal_state <= RECIPROCAL_ASK;
+              reciprocal_lag   <= reciprocal_lag + 4'd1;
+            end
+          end
+        end
+        default: begin
+          reciprocal_state <= RECIPROCAL_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reciprocal_state == RECIPROCAL_WAIT && div_done) begin
+      reciprocal[reciprocal_lag] <= div_quotient[14:0];
+      log2_pairs[reciprocal_lag] <= pair_log2;
+    end
+  end
+
+  // SCALING
+  typedef enum logic [2:0] {
+    SCALE_IDLE,
+    SCALE_FIRST,
+    SCALE_WAIT_FIRST,
+    SCALE_EXPONENT,
+    SCALE_REST,
+    SCALE_WAIT_REST
+  } scale_state_t;
+
+  scale_state_t             scale_state;
+  logic [3:0]               issue_lag;
+  logic [5:0]               shift_r;
+  logic [5:0]               shift_w;
+  logic signed [ACC_BITS-1:0] first_w;
+  logic signed [15:0]       u_re;
+  logic signed [15:0]       u_im;
+  logic signed [ACC_BITS-1:0] w_re;
+  logic signed [ACC_BITS-1:0] w_im;
+  logic [5:0]               r0_length;
+  logic [5:0]               w0_length;
+
+  assign r0_length = bit_length(r_re[0]);
+  assign u_re      = 16'(r_re[issue_lag] >>> shift_r);
+  assign u_im      = 16'(r_im[issue_lag] >>> shift_r);
+  assign w_re      = acc_re >>> log2_pairs[acc_tag];
+  assign w_im      = acc_im >>> log2_pairs[acc_tag];
+  assign w0_length = bit_length(w_re);
+
+  always_comb begin
+    cmac_issue = '0;
+    if (scale_state == SCALE_FIRST || scale_state == SCALE_REST) begin
+      cmac_issue.valid = 1'b1;
+      cmac_issue.first = 1'b1;
+      cmac_issue.tag   = issue_lag;
+      cmac_issue.x[0]  = u_re;
+      cmac_issue.x[2]  = u_im;
+      cmac_issue.y[0]  = {1'b0, reciprocal[issue_lag]};
+      cmac_issue.y[2]  = {1'b0, reciprocal[issue_lag]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_state <= SCALE_IDLE;
+      issue_lag   <= '0;
+      done        <= 1'b0;
+    end else begin
+      case (scale_state)
+        SCALE_IDLE: begin
+          if (start_scale) begin
+            scale_state <= SCALE_FIRST;
+            issue_lag   <= '0;
+            done        <= 1'b0;
+          end
+        end
+        SCALE_FIRST: begin
+          scale_state <= SCALE_WAIT_FIRST;
+        end
+        SCALE_WAIT_FIRST: begin
+          if (acc_valid) begin
+            scale_state <= SCALE_EXPONENT;
+          end
+        end
+        SCALE_EXPONENT: begin
+          if (lag_limit == 4'd0) begin
+            scale_state <= SCALE_IDLE;
+            done        <= 1'b1;
+          end else begin
+            scale_state <= SCALE_REST;
+            issue_lag   <= 4'd1;
+          end
+        end
+        SCALE_REST: begin
+          if (issue_lag == lag_limit) begin
+            scale_state <= SCALE_WAIT_REST;
+          end else begin
+            issue_lag <= issue_lag + 4'd1;
+          end
+        end
+        SCALE_WAIT_REST: begin
+          if (acc_valid && acc_tag == lag_limit) begin
+            scale_state <= SCALE_IDLE;
+            done        <= 1'b1;
+          end
+        end
+        default: begin
+          scale_state <= SCALE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Shift s of r and exponent e of w
+  always_ff @(posedge clk) begin
+    if (start_scale) begin
+      shift_r <= (r0_length > 6'd15) ? r0_length - 6'd15 : 6'd0;
+    end
+    if (scale_state == SCALE_WAIT_FIRST && acc_valid) begin
+      first_w <= w_re;
+      shift_w <= (w0_length > 6'd14) ? w0_length - 6'd14 : 6'd0;
+    end
+  end
+
+  // Scaled lags
+  always_ff @(posedge clk) begin
+    if (scale_state == SCALE_EXPONENT) begin
+      a_re[0] <= saturate(first_w >>> shift_w);
+      a_im[0] <= '0;
+    end
+    if ((scale_state == SCALE_REST || scale_state == SCALE_WAIT_REST) && acc_valid) begin
+      a_re[acc_tag] <= saturate(w_re >>> shift_w);
+      a_im[acc_tag] <= saturate(w_im >>> shift_w);
+    end
+  end
+
+endmodule
