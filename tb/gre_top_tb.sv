@@ -1,0 +1,1876 @@
+`timescale 1ns/1ps
+
+module gre_top_tb;
+
+  // REGISTER MAP
+
+  localparam logic [11:0] ADDR_ID            = 12'h000;
+  localparam logic [11:0] ADDR_SHAPE         = 12'h004;
+  localparam logic [11:0] ADDR_FRAME_BINS    = 12'h008;
+  localparam logic [11:0] ADDR_ORDER         = 12'h00C;
+  localparam logic [11:0] ADDR_STATUS        = 12'h010;
+  localparam logic [11:0] ADDR_BIST_CTRL     = 12'h014;
+  localparam logic [11:0] ADDR_BIST_RESULT   = 12'h018;
+  localparam logic [11:0] ADDR_ERRORS        = 12'h01C;
+  localparam logic [11:0] ADDR_BINS_REPAIRED = 12'h020;
+  localparam logic [11:0] ADDR_BINS_FLAGGED  = 12'h024;
+  localparam logic [11:0] ADDR_TILES_IN      = 12'h028;
+  localparam logic [11:0] ADDR_CLAMPS        = 12'h02C;
+  localparam int          REGISTER_COUNT     = 12;
+
+  localparam logic [31:0] ID_VALUE = 32'h4752_4501;
+
+  // BENCH LIMITS
+
+  localparam realtime REG_PERIOD       = 20.0;
+  localparam realtime RESET_LENGTH     = 200.0;
+  localparam realtime DRIVE_SKEW       = 0.5;     // inputs change this long after the edge that launches them
+  localparam int      LIBRARY_SIZE     = 2048;
+  localparam int      CASE_BEATS       = 16384;
+  localparam int      CASE_BINS        = 256;
+  localparam int      SCRIPT_SIZE      = 256;
+  localparam int      TILE_LIMIT       = 4096;
+  localparam int      MARCH_CYCLES     = 13 * 10 * 256;   // March C- is 10 accesses a word, one SRAM at a time
+  localparam int      REGISTER_TIMEOUT = 2000;            // reg_clk cycles
+  localparam int      ERROR_PRINTS     = 40;
+
+  localparam int STREAM_MAIN   = 0;
+  localparam int STREAM_SOURCE = 1;
+  localparam int STREAM_SINK   = 2;
+
+  localparam int BIN_CLEAN      = 0;
+  localparam int BIN_UNDER_HALF = 1;
+  localparam int BIN_LONG_GAP   = 2;
+  localparam int BIN_ZERO       = 3;
+  localparam int BIN_ALTERNATE  = 4;
+  localparam int BIN_SCATTERED  = 5;
+
+  localparam logic [1:0] FRAMING_NORMAL  = 2'd0;
+  localparam logic [1:0] FRAMING_EARLY   = 2'd1;
+  localparam logic [1:0] FRAMING_MISSING = 2'd2;
+
+  // CLOCKS AND PORTS
+
+  real  clk_period;
+  logic clk;
+  logic reg_clk;
+  logic rst_n;
+  logic reg_rst_n;
+
+  logic        test_mode;
+  logic        scan_en;
+  logic [8:0]  scan_in;
+  wire  [8:0]  scan_out;
+
+  logic        s_axis_tvalid;
+  wire         s_axis_tready;
+  logic [63:0] s_axis_tdata;
+  logic [1:0]  s_axis_tuser;
+  logic        s_axis_tlast;
+
+  wire         m_axis_tvalid;
+  logic        m_axis_tready;
+  wire  [63:0] m_axis_tdata;
+  wire  [12:0] m_axis_tuser;
+  wire         m_axis_tlast;
+
+  logic        reg_req;
+  wire         reg_ack;
+  logic        reg_wr;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+  wire  [31:0] reg_rdata;
+
+  gre_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .reg_clk       (reg_clk),
+    .reg_rst_n     (reg_rst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tlast  (s_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tlast  (m_axis_tlast),
+    .reg_req       (reg_req),
+    .reg_ack       (reg_ack),
+    .reg_wr        (reg_wr),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_rdata     (reg_rdata)
+  );
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 7.142;
+    clk = 1'b0;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // The register clock starts off the core clock's phase and drifts through it.
+  initial begin
+    reg_clk = 1'b0;
+    #1.3;
+    forever #(REG_PERIOD / 2.0) reg_clk = ~reg_clk;
+  end
+
+  // BENCH STATE
+
+  string  test_name;
+  string  cases_dir;
+  int     seed;
+  int     errors;
+  bit     finished;
+  bit     checks_on;
+  longint cycle;
+  longint watchdog_cycles;
+  logic [31:0] random_state [3];
+
+  function automatic void report_error(string what);
+    if (finished)
+      return;
+    errors++;
+    if (errors <= ERROR_PRINTS)
+      $display("ERROR %s at %0.3f ns (cycle %0d): %s", test_name, $realtime, cycle, what);
+    else if (errors == ERROR_PRINTS + 1)
+      $display("ERROR %s: further errors not printed", test_name);
+  endfunction
+
+  function automatic void note(string what);
+    if (!finished)
+      $display("NOTE %s at %0.3f ns: %s", test_name, $realtime, what);
+  endfunction
+
+  function automatic logic [31:0] random32(int stream);
+    logic [31:0] x;
+    x = random_state[stream];
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    random_state[stream] = x;
+    return x;
+  endfunction
+
+  function automatic int random_below(int stream, int limit);
+    return int'(random32(stream) % limit);
+  endfunction
+
+  // BIN LIBRARY
+
+  logic [31:0]  library_input  [LIBRARY_SIZE][256];
+  logic [31:0]  library_output [LIBRARY_SIZE][256];
+  logic [255:0] library_mask   [LIBRARY_SIZE];
+  int           library_chirps [LIBRARY_SIZE];
+  bit           library_repaired [LIBRARY_SIZE];
+  bit           library_flagged  [LIBRARY_SIZE];
+  bit           library_clamped  [LIBRARY_SIZE];
+  int           library_order    [LIBRARY_SIZE];   // order limit the outcome was computed for, -1 if it needs none
+  int           library_index    [LIBRARY_SIZE];   // model's egress index when replayed in its own case, else -1
+  int           library_count;
+
+  function automatic int new_entry(int chirps);
+    int entry;
+    if (library_count >= LIBRARY_SIZE) begin
+      report_error("bench: bin library full");
+      return LIBRARY_SIZE - 1;
+    end
+    entry = library_count;
+    library_count++;
+    library_chirps[entry] = chirps;
+    library_mask[entry] = '0;
+    library_repaired[entry] = 1'b0;
+    library_flagged[entry] = 1'b0;
+    library_clamped[entry] = 1'b0;
+    library_order[entry] = -1;
+    library_index[entry] = -1;
+    return entry;
+  endfunction
+
+  // Outcomes of these bins follow from the classification rules alone (unchanged, and flagged unless clean).
+  function automatic int make_bin(int chirps, int kind);
+    int entry;
+    int count;
+    int start;
+    int length;
+    entry = new_entry(chirps);
+    for (int c = 0; c < chirps; c++)
+      library_input[entry][c] = random32(STREAM_MAIN);
+
+    case (kind)
+      BIN_UNDER_HALF: begin
+        count = 0;
+        while (count < chirps / 2 + 1) begin
+          start = random_below(STREAM_MAIN, chirps);
+          if (!library_mask[entry][start]) begin
+            library_mask[entry][start] = 1'b1;
+            count++;
+          end
+        end
+      end
+      BIN_LONG_GAP: begin
+        length = 33 + random_below(STREAM_MAIN, 8);
+        start = random_below(STREAM_MAIN, chirps - length + 1);
+        for (int c = start; c < start + length; c++)
+          library_mask[entry][c] = 1'b1;
+        for (int k = 0; k < 4; k++)
+          library_mask[entry][random_below(STREAM_MAIN, chirps)] = 1'b1;
+      end
+      BIN_ZERO: begin
+        for (int c = 0; c < chirps; c++)
+          if (c < 100 || c > 107)
+            library_input[entry][c] = '0;
+        for (int c = 100; c <= 107; c++)
+          library_mask[entry][c] = 1'b1;
+      end
+      BIN_ALTERNATE: begin
+        start = random_below(STREAM_MAIN, 2);
+        for (int c = start; c < chirps; c += 2)
+          library_mask[entry][c] = 1'b1;
+      end
+      BIN_SCATTERED: begin
+        count = 1 + random_below(STREAM_MAIN, 24);
+        for (int k = 0; k < count; k++)
+          library_mask[entry][random_below(STREAM_MAIN, chirps)] = 1'b1;
+        library_order[entry] = 0;
+      end
+      default: ;
+    endcase
+
+    for (int c = 0; c < chirps; c++)
+      library_output[entry][c] = library_input[entry][c];
+    library_flagged[entry] = kind != BIN_CLEAN;
+    return entry;
+  endfunction
+
+  // VECTOR FILES
+
+  logic [31:0] case_meta [8];
+  logic [15:0] case_tile_records [SCRIPT_SIZE];
+  logic [19:0] case_bin_records [CASE_BINS];
+  logic [67:0] case_ingress [CASE_BEATS];
+  logic [79:0] case_egress [CASE_BEATS];
+  logic [35:0] lane_input [CASE_BEATS];
+  logic [63:0] lane_output [CASE_BEATS];
+
+  typedef struct packed {
+    logic            shape;        // 1 = 4 bins x 256 chirps
+    logic [1:0]      framing;
+    logic [8:0]      early_beat;   // beat index (0..511) that carries an early tlast
+    logic [7:0][10:0] bin_entry;       // library entries
+  } tile_t;
+
+  tile_t       script_tile [SCRIPT_SIZE];
+  logic [15:0] script_record [SCRIPT_SIZE];   // register writes before the tile, as in the case's tiles file
+  int          script_count;
+
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load_top_case(input string name, output int first, output int count);
+    string base;
+    int tiles;
+    int dealt;
+    int order;
+    int egress_pointer;
+    int dealt_pointer;
+    base = {cases_dir, "/top/", name};
+    first = script_count;
+    count = 0;
+    if (!file_exists({base, "_meta.hex"}) || !file_exists({base, "_tiles.hex"}) || !file_exists({base, "_bins.hex"})
+        || !file_exists({base, "_in.hex"}) || !file_exists({base, "_out.hex"})) begin
+      report_error($sformatf("vector files of top case %s missing", base));
+      return;
+    end
+    $readmemh({base, "_meta.hex"}, case_meta);
+    $readmemh({base, "_tiles.hex"}, case_tile_records);
+    $readmemh({base, "_bins.hex"}, case_bin_records);
+    $readmemh({base, "_in.hex"}, case_ingress);
+    $readmemh({base, "_out.hex"}, case_egress);
+    tiles = int'(case_meta[0]);
+    dealt = int'(case_meta[3]);
+    order = int'(case_meta[4]);
+    if (order > 8)
+      order = 8;
+    if (tiles * 512 != int'(case_meta[1]) || tiles > SCRIPT_SIZE || dealt > CASE_BINS
+        || int'(case_meta[2]) > CASE_BEATS || int'(case_meta[1]) > CASE_BEATS) begin
+      report_error($sformatf("top case %s: sizes in its meta file do not fit the bench", name));
+      return;
+    end
+
+    egress_pointer = 0;
+    dealt_pointer = 0;
+    for (int t = 0; t < tiles; t++) begin
+      tile_t tile;
+      int bin_count;
+      int chirps;
+      tile = '0;
+      tile.shape = case_tile_records[t][13];
+      bin_count = tile.shape ? 4 : 8;
+      chirps = tile.shape ? 256 : 128;
+      for (int b = 0; b < bin_count; b++) begin
+        int entry;
+        logic [19:0] record;
+        entry = new_entry(chirps);
+        for (int c = 0; c < chirps; c++) begin
+          logic [67:0] word;
+          word = case_ingress[t * 512 + c * (bin_count / 2) + b / 2];
+          library_input[entry][c] = word[32 * (b % 2) +: 32];
+          library_mask[entry][c] = word[64 + b % 2];
+        end
+        for (int k = 0; k < chirps / 2; k++) begin
+          logic [79:0] beat;
+          beat = case_egress[egress_pointer];
+          egress_pointer++;
+          library_output[entry][2 * k] = beat[31:0];
+          library_output[entry][2 * k + 1] = beat[63:32];
+          if (beat[77] != (k == chirps / 2 - 1))
+            report_error($sformatf("top case %s: egress file tlast out of step at beat %0d", name, egress_pointer - 1));
+        end
+        record = case_bin_records[dealt_pointer];
+        dealt_pointer++;
+        library_repaired[entry] = record[10];
+        library_flagged[entry] = record[11];
+        library_clamped[entry] = record[13];
+        library_index[entry] = int'(record[9:0]);
+        library_order[entry] = library_mask[entry] == '0 ? -1 : order;
+        tile.bin_entry[b] = entry[10:0];
+      end
+      script_tile[script_count] = tile;
+      script_record[script_count] = case_tile_records[t];
+      script_count++;
+      count++;
+    end
+    if (egress_pointer != int'(case_meta[2]) || dealt_pointer != dealt)
+      report_error($sformatf("top case %s: %0d egress beats and %0d bin_count read, meta file says %0d and %0d",
+                             name, egress_pointer, dealt_pointer, case_meta[2], dealt));
+  endtask
+
+  task automatic load_lane_case(input string name, output int first, output int count);
+    string base;
+    int bin_count;
+    int order;
+    int input_pointer;
+    int output_pointer;
+    base = {cases_dir, "/lane/", name};
+    first = library_count;
+    count = 0;
+    if (!file_exists({base, "_meta.hex"}) || !file_exists({base, "_bins.hex"}) || !file_exists({base, "_in.hex"})
+        || !file_exists({base, "_out.hex"})) begin
+      report_error($sformatf("vector files of lane case %s missing", base));
+      return;
+    end
+    $readmemh({base, "_meta.hex"}, case_meta);
+    $readmemh({base, "_bins.hex"}, case_bin_records);
+    $readmemh({base, "_in.hex"}, lane_input);
+    $readmemh({base, "_out.hex"}, lane_output);
+    bin_count = int'(case_meta[0]);
+    order = int'(case_meta[1]);
+    if (order > 8)
+      order = 8;
+    if (bin_count > CASE_BINS || int'(case_meta[2]) > CASE_BEATS || int'(case_meta[3]) > CASE_BEATS) begin
+      report_error($sformatf("lane case %s: sizes in its meta file do not fit the bench", name));
+      return;
+    end
+
+    input_pointer = 0;
+    output_pointer = 0;
+    for (int j = 0; j < bin_count; j++) begin
+      int entry;
+      int chirps;
+      logic [19:0] record;
+      record = case_bin_records[j];
+      chirps = record[11] ? 256 : 128;
+      entry = new_entry(chirps);
+      for (int c = 0; c < chirps; c++) begin
+        library_input[entry][c] = lane_input[input_pointer][31:0];
+        library_mask[entry][c] = lane_input[input_pointer][32];
+        input_pointer++;
+      end
+      for (int k = 0; k < chirps / 2; k++) begin
+        library_output[entry][2 * k] = lane_output[output_pointer][31:0];
+        library_output[entry][2 * k + 1] = lane_output[output_pointer][63:32];
+        output_pointer++;
+      end
+      library_repaired[entry] = record[12];
+      library_flagged[entry] = record[13];
+      library_clamped[entry] = record[14];
+      library_order[entry] = library_mask[entry] == '0 ? -1 : order;
+      count++;
+    end
+    if (input_pointer != int'(case_meta[2]) || output_pointer != int'(case_meta[3]))
+      report_error($sformatf("lane case %s: %0d chirps and %0d beats read, meta file says %0d and %0d",
+                             name, input_pointer, output_pointer, case_meta[2], case_meta[3]));
+  endtask
+
+  // REGISTER AND STREAM MODEL
+
+  logic       model_shape;
+  logic [9:0] model_frame_bins;
+  logic [3:0] model_order;
+  bit         model_restart;
+  int         model_bin_counter;
+  int         model_repaired;
+  int         model_flagged;
+  int         model_clamps;
+  int         model_tiles;
+  bit         compare_model_index;
+
+  typedef struct packed {
+    logic [10:0] entry;
+    logic [9:0]  index;
+    logic        first;
+    logic        order_zero;   // ORDER was 0: every bin with a corrupted chirp leaves unchanged and flagged
+    logic        tile_last;
+    logic [31:0] tile;
+  } expected_t;
+
+  expected_t expected_queue [$];
+  tile_t     tile_queue [$];
+  int        tile_serial;
+  longint    tile_done_cycle [TILE_LIMIT];
+  int        bins_checked;
+  longint    beats_checked;
+  int        register_accesses;
+
+  function automatic void model_reset();
+    model_shape = 1'b0;
+    model_frame_bins = 10'd256;
+    model_order = 4'd8;
+    model_restart = 1'b0;
+    model_bin_counter = 0;
+    model_repaired = 0;
+    model_flagged = 0;
+    model_clamps = 0;
+    model_tiles = 0;
+  endfunction
+
+  function automatic int effective_order(logic [3:0] order);
+    return order > 8 ? 8 : int'(order);
+  endfunction
+
+  // The tile's shape and bin indices are taken at its first beat, as the specification samples them.
+  function automatic void tile_started(tile_t tile);
+    int bin_count;
+    int frame;
+    expected_t item;
+    bin_count = tile.shape ? 4 : 8;
+    frame = model_frame_bins == 0 ? 1024 : int'(model_frame_bins);
+    if (tile.shape != model_shape)
+      report_error($sformatf("bench: tile %0d sent as shape %0d while SHAPE is %0d", tile_serial, tile.shape, model_shape));
+    if (model_restart) begin
+      model_bin_counter = 0;
+      model_restart = 1'b0;
+    end
+    for (int b = 0; b < bin_count; b++) begin
+      int entry;
+      entry = int'(tile.bin_entry[b]);
+      if (library_chirps[entry] != (tile.shape ? 256 : 128))
+        report_error($sformatf("bench: bin of %0d chirps in a tile of shape %0d", library_chirps[entry], tile.shape));
+      if (model_order != 0 && library_order[entry] >= 0 && library_order[entry] != effective_order(model_order))
+        report_error($sformatf("bench: bin computed for order %0d sent with ORDER %0d", library_order[entry], model_order));
+      item = '0;
+      item.entry = entry[10:0];
+      item.index = 10'((model_bin_counter + b) % frame);
+      item.first = item.index == 0;
+      item.order_zero = model_order == 0 && library_mask[entry] != '0;
+      item.tile_last = b == bin_count - 1;
+      item.tile = tile_serial;
+      if (compare_model_index && library_index[entry] >= 0 && library_index[entry] != int'(item.index))
+        report_error($sformatf("bench and model disagree on bin index: bench %0d, model %0d", item.index, library_index[entry]));
+      expected_queue.push_back(item);
+    end
+    model_bin_counter = (model_bin_counter + bin_count) % frame;
+    if (tile_serial < TILE_LIMIT)
+      tile_done_cycle[tile_serial] = -1;
+    tile_serial++;
+  endfunction
+
+  // INGRESS DRIVER
+
+  int     source_gap_percent;
+  int     source_pause_beat;
+  bit     source_paused;
+  longint source_release_cycle;
+  bit     source_active;
+  longint source_beat_cycle;      // edge at which the last beat was taken
+  longint source_offer_cycle;     // first edge that sees the last beat offered
+  longint beats_sent;
+  longint tile_accept_cycle [TILE_LIMIT];
+
+  task automatic send_tile(input tile_t tile);
+    int pairs;
+    int serial;
+    pairs = tile.shape ? 2 : 4;
+    serial = tile_serial;
+    for (int beat = 0; beat < 512; beat++) begin
+      int chirp;
+      int low;
+      int high;
+      logic last;
+      chirp = beat / pairs;
+      low = int'(tile.bin_entry[2 * (beat % pairs)]);
+      high = int'(tile.bin_entry[2 * (beat % pairs) + 1]);
+      case (tile.framing)
+        FRAMING_EARLY: last = beat == 511 || beat == int'(tile.early_beat);
+        FRAMING_MISSING: last = 1'b0;
+        default: last = beat == 511;
+      endcase
+
+      // pause on request
+      if (beat == source_pause_beat) begin
+        s_axis_tvalid <= #(DRIVE_SKEW) 1'b0;
+        source_paused = 1'b1;
+        while (source_pause_beat == beat || cycle < source_release_cycle) begin
+          @(posedge clk);
+          if (!rst_n) begin
+            source_paused = 1'b0;
+            s_axis_tvalid <= #(DRIVE_SKEW) 1'b0;
+            return;
+          end
+        end
+        source_paused = 1'b0;
+      end
+
+      // random gaps
+      while (source_gap_percent > 0 && random_below(STREAM_SOURCE, 100) < source_gap_percent) begin
+        s_axis_tvalid <= #(DRIVE_SKEW) 1'b0;
+        @(posedge clk);
+        if (!rst_n) begin
+          s_axis_tvalid <= #(DRIVE_SKEW) 1'b0;
+          return;
+        end
+      end
+
+      s_axis_tvalid <= #(DRIVE_SKEW) 1'b1;
+      source_offer_cycle = cycle + 1;
+      s_axis_tdata <= #(DRIVE_SKEW) {library_input[high][chirp], library_input[low][chirp]};
+      s_axis_tuser <= #(DRIVE_SKEW) {library_mask[high][chirp], library_mask[low][chirp]};
+      s_axis_tlast <= #(DRIVE_SKEW) last;
+      do begin
+        @(posedge clk);
+        if (!rst_n) begin
+          s_axis_tvalid <= #(DRIVE_SKEW) 1'b0;
+          return;
+        end
+      end while (!s_axis_tready);
+
+      source_beat_cycle = cycle;
+      beats_sent++;
+      if (beat == 0)
+        tile_started(tile);
+      if (beat == 511) begin
+        model_tiles++;
+        if (serial < TILE_LIMIT)
+          tile_accept_cycle[serial] = cycle;
+      end
+    end
+    s_axis_tvalid <= #(DRIVE_SKEW) 1'b0;
+    s_axis_tlast <= #(DRIVE_SKEW) 1'b0;
+  endtask
+
+  initial begin
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = '0;
+    s_axis_tuser = '0;
+    s_axis_tlast = 1'b0;
+    source_active = 1'b0;
+    source_paused = 1'b0;
+    forever begin
+      @(posedge clk);
+      if (rst_n && tile_queue.size() > 0) begin
+        tile_t tile;
+        tile = tile_queue.pop_front();
+        source_active = 1'b1;
+        send_tile(tile);
+        source_active = 1'b0;
+      end
+    end
+  end
+
+  // EGRESS SINK AND SCOREBOARD
+
+  int          sink_ready_percent;
+  bit          sink_stop;
+  bit          held_valid;
+  logic [63:0] held_data;
+  logic [12:0] held_user;
+  logic        held_last;
+  int          beat_in_bin;
+  logic [12:0] bin_first_user;
+  int          bin_mismatches;
+  int          bin_user_changes;
+  string       bin_first_mismatch;
+
+  function automatic int bin_in_tile(expected_t item);
+    int position;
+    position = 0;
+    foreach (expected_queue[i])
+      if (expected_queue[i].tile == item.tile && expected_queue[i] != item)
+        position++;
+    return (library_chirps[item.entry] == 256 ? 4 : 8) - 1 - position;
+  endfunction
+
+  initial begin
+    m_axis_tready = 1'b0;
+    forever begin
+      @(posedge clk);
+      m_axis_tready <= #(DRIVE_SKEW) !sink_stop && (sink_ready_percent >= 100 || random_below(STREAM_SINK, 100) < sink_ready_percent);
+    end
+  end
+
+  function automatic void check_egress_beat(logic [63:0] data, logic [12:0] user, logic last);
+    expected_t item;
+    int entry;
+    int chirps;
+    logic [63:0] want_data;
+    logic [12:0] want_user;
+    logic        want_last;
+    logic        repaired;
+    logic        flagged;
+    if (expected_queue.size() == 0) begin
+      report_error($sformatf("egress beat with no bin outstanding: tdata %h tuser %h tlast %b", data, user, last));
+      return;
+    end
+    item = expected_queue[0];
+    entry = int'(item.entry);
+    chirps = library_chirps[entry];
+    if (item.order_zero) begin
+      want_data = {library_input[entry][2 * beat_in_bin + 1], library_input[entry][2 * beat_in_bin]};
+      repaired = 1'b0;
+      flagged = 1'b1;
+    end else begin
+      want_data = {library_output[entry][2 * beat_in_bin + 1], library_output[entry][2 * beat_in_bin]};
+      repaired = library_repaired[entry];
+      flagged = library_flagged[entry];
+    end
+    want_user = {item.first, flagged, repaired, item.index};
+    want_last = beat_in_bin == chirps / 2 - 1;
+
+    if (data !== want_data || user !== want_user || last !== want_last) begin
+      if (bin_mismatches == 0)
+        bin_first_mismatch = $sformatf("beat %0d expected tdata %h tuser %h tlast %b, got tdata %h tuser %h tlast %b",
+                                       beat_in_bin, want_data, want_user, want_last, data, user, last);
+      bin_mismatches++;
+    end
+    if (beat_in_bin == 0)
+      bin_first_user = user;
+    else if (user[12:10] !== bin_first_user[12:10] || user[9:0] !== bin_first_user[9:0])
+      bin_user_changes++;
+    beats_checked++;
+    beat_in_bin++;
+
+    if (want_last) begin
+      if (bin_mismatches > 0)
+        report_error($sformatf("tile %0d bin %0d index %0d (%0d chirps, expected repaired %b flagged %b): %0d of %0d beats differ, first at %s",
+                               item.tile, bin_in_tile(item), item.index, chirps, repaired, flagged, bin_mismatches, chirps / 2,
+                               bin_first_mismatch));
+      if (bin_user_changes > 0)
+        report_error($sformatf("tile %0d index %0d: tuser changed within the bin on %0d beats", item.tile, item.index, bin_user_changes));
+      bin_mismatches = 0;
+      bin_user_changes = 0;
+      void'(expected_queue.pop_front());
+      beat_in_bin = 0;
+      bins_checked++;
+      if (repaired)
+        model_repaired++;
+      if (flagged)
+        model_flagged++;
+      if (library_clamped[entry] && !item.order_zero)
+        model_clamps++;
+      if (item.tile_last && item.tile < TILE_LIMIT)
+        tile_done_cycle[item.tile] = cycle;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (checks_on && rst_n) begin
+      if (held_valid && (!m_axis_tvalid || m_axis_tdata !== held_data || m_axis_tuser !== held_user || m_axis_tlast !== held_last))
+        report_error($sformatf("egress beat changed while stalled: held tdata %h tuser %h tlast %b, now tvalid %b tdata %h tuser %h tlast %b",
+                               held_data, held_user, held_last, m_axis_tvalid, m_axis_tdata, m_axis_tuser, m_axis_tlast));
+      if (m_axis_tvalid && m_axis_tready)
+        check_egress_beat(m_axis_tdata, m_axis_tuser, m_axis_tlast);
+      held_valid <= m_axis_tvalid && !m_axis_tready;
+      held_data <= m_axis_tdata;
+      held_user <= m_axis_tuser;
+      held_last <= m_axis_tlast;
+    end else begin
+      held_valid <= 1'b0;
+    end
+  end
+
+  // INGRESS READY OBSERVER
+
+  logic   ready_seen;
+  longint ready_fall_cycle;      // first edge with tready low after ready_watch_from
+  longint ready_watch_from;
+  longint ready_low_start;
+  longint ready_low_longest;
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n) begin
+      if (!s_axis_tready && ready_seen && cycle >= ready_watch_from && ready_fall_cycle < 0)
+        ready_fall_cycle <= cycle;
+      if (!s_axis_tready && ready_seen && ready_low_start < 0)
+        ready_low_start <= cycle;
+      if (s_axis_tready && ready_low_start >= 0) begin
+        if (cycle - ready_low_start > ready_low_longest)
+          ready_low_longest <= cycle - ready_low_start;
+        ready_low_start <= -1;
+      end
+      ready_seen <= s_axis_tready ? 1'b1 : ready_seen;
+    end else begin
+      ready_low_start <= -1;
+    end
+  end
+
+  // RESET BEHAVIOUR AT THE PORTS
+
+  always @(posedge clk) begin
+    if (checks_on && !rst_n) begin
+      if (s_axis_tready)
+        report_error("s_axis_tready high while rst_n is asserted");
+      if (m_axis_tvalid)
+        report_error("m_axis_tvalid high while rst_n is asserted");
+    end
+  end
+
+  always @(negedge rst_n) begin
+    expected_queue.delete();
+    beat_in_bin = 0;
+    bin_mismatches = 0;
+    bin_user_changes = 0;
+    model_reset();
+    #1;
+    if (checks_on && !rst_n && (s_axis_tready || m_axis_tvalid))
+      report_error($sformatf("1 ns after rst_n fell: s_axis_tready %b m_axis_tvalid %b", s_axis_tready, m_axis_tvalid));
+  end
+
+  always @(negedge reg_rst_n) begin
+    #1;
+    if (checks_on && !reg_rst_n && reg_ack)
+      report_error("reg_ack high 1 ns after reg_rst_n fell");
+  end
+
+  always @(posedge reg_clk) begin
+    if (checks_on && !reg_rst_n && reg_ack)
+      report_error("reg_ack high while reg_rst_n is asserted");
+  end
+
+  always @(posedge reg_ack) begin
+    if (checks_on) begin
+      if (!reg_req)
+        report_error("reg_ack rose with no request");
+      if (!rst_n)
+        report_error("reg_ack rose while rst_n is asserted");
+      if (!reg_rst_n)
+        report_error("reg_ack rose while reg_rst_n is asserted");
+    end
+  end
+
+  always @(negedge reg_ack) begin
+    if (checks_on && reg_req && rst_n && reg_rst_n)
+      report_error("reg_ack fell while reg_req is still high");
+  end
+
+  // REGISTER MASTER
+
+  realtime request_time;
+  realtime acknowledge_time;
+  longint  request_cycle;
+
+  // The master shares reg_rst_n, so it drops its request at once; the second clear catches a launch still in flight.
+  task automatic withdraw_request();
+    reg_req = 1'b0;
+    #(DRIVE_SKEW);
+    reg_req = 1'b0;
+  endtask
+
+  task automatic register_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                 output logic [31:0] read_data, output bit acknowledged);
+    int waited;
+    acknowledged = 1'b0;
+    read_data = '0;
+    @(posedge reg_clk);
+    while (!reg_rst_n)
+      @(posedge reg_clk);
+    reg_wr <= #(DRIVE_SKEW) write;
+    reg_addr <= #(DRIVE_SKEW) address;
+    reg_wdata <= #(DRIVE_SKEW) write ? data : random32(STREAM_MAIN);
+    reg_req <= #(DRIVE_SKEW) 1'b1;
+    request_time = $realtime;
+    request_cycle = cycle;
+    register_accesses++;
+
+    waited = 0;
+    forever begin
+      @(posedge reg_clk or negedge reg_rst_n);
+      if (!reg_rst_n) begin
+        withdraw_request();
+        return;
+      end
+      if (reg_ack)
+        break;
+      waited++;
+      if (waited > REGISTER_TIMEOUT) begin
+        report_error($sformatf("no reg_ack for %s of address %h", write ? "write" : "read", address));
+        reg_req <= #(DRIVE_SKEW) 1'b0;
+        return;
+      end
+    end
+    read_data = reg_rdata;
+    acknowledged = 1'b1;
+    acknowledge_time = $realtime;
+    reg_req <= #(DRIVE_SKEW) 1'b0;
+
+    waited = 0;
+    forever begin
+      @(posedge reg_clk or negedge reg_rst_n);
+      if (!reg_rst_n) begin
+        withdraw_request();
+        return;
+      end
+      if (!reg_ack)
+        break;
+      waited++;
+      if (waited > REGISTER_TIMEOUT) begin
+        report_error($sformatf("reg_ack stuck high after %s of address %h", write ? "write" : "read", address));
+        return;
+      end
+    end
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit acknowledged;
+    register_access(1'b1, address, data, unused, acknowledged);
+    if (!acknowledged) begin
+      report_error($sformatf("write of %h to %h not acknowledged", data, address));
+      return;
+    end
+    model_write(address, data);
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    bit acknowledged;
+    register_access(1'b0, address, '0, data, acknowledged);
+    if (!acknowledged)
+      report_error($sformatf("read of %h not acknowledged", address));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] want, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== want)
+      report_error($sformatf("%s: read of %h gave %h, expected %h", what, address, data, want));
+  endtask
+
+  function automatic void model_write(logic [11:0] address, logic [31:0] data);
+    case (address)
+      ADDR_SHAPE: begin
+        model_shape = data[0];
+        model_restart = 1'b1;
+      end
+      ADDR_FRAME_BINS: begin
+        model_frame_bins = data[9:0];
+        model_restart = 1'b1;
+      end
+      ADDR_ORDER: model_order = data[3:0];
+      ADDR_BINS_REPAIRED: model_repaired = 0;
+      ADDR_BINS_FLAGGED: model_flagged = 0;
+      ADDR_TILES_IN: model_tiles = 0;
+      ADDR_CLAMPS: model_clamps = 0;
+      default: ;
+    endcase
+  endfunction
+
+  task automatic check_counters(input string what);
+    reg_expect(ADDR_BINS_REPAIRED, model_repaired, {what, ", BINS_REPAIRED"});
+    reg_expect(ADDR_BINS_FLAGGED, model_flagged, {what, ", BINS_FLAGGED"});
+    reg_expect(ADDR_TILES_IN, model_tiles, {what, ", TILES_IN"});
+    reg_expect(ADDR_CLAMPS, model_clamps, {what, ", CLAMPS"});
+  endtask
+
+  task automatic read_all(output logic [31:0] values [REGISTER_COUNT]);
+    for (int i = 0; i < REGISTER_COUNT; i++)
+      reg_read(12'(4 * i), values[i]);
+  endtask
+
+  // RESETS AND WAITS
+
+  task automatic pulse_resets(input bit core, input bit register);
+    if (core)
+      rst_n = 1'b0;
+    if (register)
+      reg_rst_n = 1'b0;
+    #(RESET_LENGTH);
+    if (core)
+      rst_n = 1'b1;
+    if (register)
+      reg_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_drained(input int timeout);
+    longint start;
+    start = cycle;
+    while (tile_queue.size() > 0 || source_active || expected_queue.size() > 0) begin
+      @(posedge clk);
+      if (cycle - start > timeout) begin
+        report_error($sformatf("%0d bin_count still outstanding after %0d cycles (%0d tiles queued, source active %b)",
+                               expected_queue.size(), timeout, tile_queue.size(), source_active));
+        finish_bench();
+      end
+    end
+    wait_cycles(16);
+  endtask
+
+  task automatic wait_source_idle();
+    while (tile_queue.size() > 0 || source_active)
+      @(posedge clk);
+  endtask
+
+  task automatic finish_bench();
+    if (finished)
+      return;
+    $display("SUMMARY %s: %0d bins and %0d egress beats checked, %0d tiles sent, %0d register accesses, %0d errors",
+             test_name, bins_checked, beats_checked, tile_serial, register_accesses, errors);
+    finished = 1'b1;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (watchdog_cycles > 0 && cycle > watchdog_cycles) begin
+        report_error($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+        finish_bench();
+      end
+    end
+  end
+
+  // TILE BUILDERS
+
+  function automatic tile_t tile_of(logic shape, int entries [8]);
+    tile_t tile;
+    tile = '0;
+    tile.shape = shape;
+    for (int b = 0; b < 8; b++)
+      tile.bin_entry[b] = entries[b][10:0];
+    return tile;
+  endfunction
+
+  function automatic tile_t generated_tile(logic shape, int kinds [8]);
+    int entries [8];
+    for (int b = 0; b < 8; b++)
+      entries[b] = b < (shape ? 4 : 8) ? make_bin(shape ? 256 : 128, kinds[b]) : 0;
+    return tile_of(shape, entries);
+  endfunction
+
+  // A tile of bins that need no model: clean, under half clean, a long gap, zero energy, alternating mask.
+  function automatic tile_t rule_tile(logic shape);
+    int kinds [8];
+    for (int b = 0; b < 8; b++)
+      kinds[b] = random_below(STREAM_MAIN, 5);
+    return generated_tile(shape, kinds);
+  endfunction
+
+  function automatic tile_t clean_tile(logic shape);
+    int kinds [8];
+    for (int b = 0; b < 8; b++)
+      kinds[b] = BIN_CLEAN;
+    return generated_tile(shape, kinds);
+  endfunction
+
+  // Draws bins of one length from a library range, filling the rest of the tile with generated bins.
+  function automatic tile_t mixed_tile(logic shape, int first, int count);
+    int entries [8];
+    int bin_count;
+    int chirps;
+    bin_count = shape ? 4 : 8;
+    chirps = shape ? 256 : 128;
+    for (int b = 0; b < 8; b++) begin
+      entries[b] = 0;
+      if (b < bin_count) begin
+        int pick;
+        pick = -1;
+        for (int attempt = 0; attempt < 8 && pick < 0 && count > 0; attempt++) begin
+          int candidate;
+          candidate = first + random_below(STREAM_MAIN, count);
+          if (library_chirps[candidate] == chirps)
+            pick = candidate;
+        end
+        entries[b] = pick >= 0 ? pick : make_bin(chirps, random_below(STREAM_MAIN, 5));
+      end
+    end
+    return tile_of(shape, entries);
+  endfunction
+
+  task automatic set_shape(input logic shape);
+    wait_source_idle();
+    reg_write(ADDR_SHAPE, {31'b0, shape});
+  endtask
+
+  // Replays a top case as the model ran it, register writes included.
+  task automatic replay(input int first, input int count);
+    for (int t = first; t < first + count; t++) begin
+      logic [15:0] record;
+      record = script_record[t];
+      if (record[10] || record[12])
+        wait_source_idle();
+      if (record[10])
+        reg_write(ADDR_FRAME_BINS, {22'b0, record[9:0]});
+      if (record[12])
+        reg_write(ADDR_SHAPE, {31'b0, record[11]});
+      tile_queue.push_back(script_tile[t]);
+    end
+  endtask
+
+  function automatic int tile_figure(int first, int count);
+    longint span;
+    if (count < 4 || tile_done_cycle[first + 2] < 0 || tile_done_cycle[first + count - 1] < 0) begin
+      report_error("tile_cycles: too few tiles completed");
+      return 0;
+    end
+    span = tile_done_cycle[first + count - 1] - tile_done_cycle[first + 2];
+    return int'((span + (count - 3) / 2) / (count - 3));
+  endfunction
+
+  // RUN: WORKLOAD AND RATE
+
+  // Input always valid and output always ready, so the figure is the block's own tile period.
+  task automatic run_rate(input string name);
+    int first;
+    int count;
+    int serial;
+    int figure;
+    load_top_case(name, first, count);
+    if (count == 0)
+      return;
+    compare_model_index = 1'b1;
+    serial = tile_serial;
+    replay(first, count);
+    wait_drained(count * 6000 + 20000);
+    figure = tile_figure(serial, count);
+    $display("FIGURE tile_cycles %0d", figure);
+    if (figure > 3072)
+      report_error($sformatf("tile_cycles %0d above the specification's 3072", figure));
+    reg_expect(ADDR_BINS_REPAIRED, case_meta[5], "model's repaired count");
+    reg_expect(ADDR_BINS_FLAGGED, case_meta[6], "model's flagged count");
+    reg_expect(ADDR_CLAMPS, case_meta[7], "model's clamp count");
+    check_counters(name);
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after the last tile");
+  endtask
+
+  // RUN: IDLE
+
+  task automatic run_idle();
+    wait_cycles(14000);
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS idle");
+    reg_expect(ADDR_ID, ID_VALUE, "ID");
+    check_counters("idle");
+  endtask
+
+  // RUN: ONE LANE
+
+  // Each tile holds one bin to repair, placed last so that the clean bins ahead of it leave first.
+  task automatic run_one_lane();
+    int first;
+    int count;
+    int used;
+    load_lane_case("long", first, count);
+    if (count == 0)
+      return;
+    set_shape(1'b1);
+    used = 0;
+    for (int j = first; j < first + count && used < 5; j++) begin
+      int entries [8];
+      if (library_chirps[j] != 256 || !library_repaired[j])
+        continue;
+      for (int b = 0; b < 8; b++)
+        entries[b] = b < 3 ? make_bin(256, BIN_CLEAN) : 0;
+      entries[3] = j;
+      tile_queue.push_back(tile_of(1'b1, entries));
+      wait_drained(30000);
+      used++;
+    end
+    if (used < 3)
+      report_error("one_lane: too few repaired 256-chirp bin_count in the lane vectors");
+    check_counters("one_lane");
+  endtask
+
+  // RUN: SHAPES, FRAME SIZES AND ORDER
+
+  task automatic frame_segment(input logic shape, input logic [9:0] frame, input int tiles);
+    wait_source_idle();
+    reg_write(ADDR_FRAME_BINS, {22'b0, frame});
+    if (model_shape != shape)
+      reg_write(ADDR_SHAPE, {31'b0, shape});
+    for (int t = 0; t < tiles; t++)
+      tile_queue.push_back(rule_tile(shape));
+  endtask
+
+  task automatic order_segment(input logic [3:0] order, input int first, input int count, input int tiles);
+    wait_drained(60000);
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS before an ORDER write");
+    reg_write(ADDR_ORDER, {28'b0, order});
+    reg_expect(ADDR_ORDER, {28'b0, order}, "ORDER");
+    for (int t = 0; t < tiles; t++) begin
+      logic shape;
+      shape = t % 3 == 2;
+      if (shape != model_shape)
+        set_shape(shape);
+      tile_queue.push_back(mixed_tile(shape, first, count));
+    end
+    wait_drained(tiles * 12000 + 20000);
+  endtask
+
+  task automatic run_shapes();
+    int first;
+    int count;
+    int lane_first;
+    int lane_count;
+    int order_first;
+    int order_count;
+
+    // model cases with shape and frame-size writes
+    sink_ready_percent = 85;
+    load_top_case("reshape", first, count);
+    compare_model_index = 1'b1;
+    replay(first, count);
+    wait_drained(count * 12000 + 20000);
+    check_counters("reshape");
+    load_top_case("long", first, count);
+    replay(first, count);
+    wait_drained(count * 12000 + 20000);
+    compare_model_index = 1'b0;
+
+    // frame sizes that wrap inside a tile
+    sink_ready_percent = 70;
+    frame_segment(1'b0, 10'd1, 2);
+    frame_segment(1'b0, 10'd3, 3);
+    frame_segment(1'b1, 10'd6, 4);
+    frame_segment(1'b0, 10'd100, 14);
+    frame_segment(1'b1, 10'd0, 2);
+    frame_segment(1'b0, 10'd0, 3);
+    wait_drained(200000);
+
+    // predictor order limit
+    load_lane_case("random", lane_first, lane_count);
+    order_segment(4'd0, lane_first, lane_count, 4);
+    load_lane_case("order1", order_first, order_count);
+    order_segment(4'd1, order_first, order_count, 2);
+    load_lane_case("order3", order_first, order_count);
+    order_segment(4'd3, order_first, order_count, 2);
+    order_segment(4'd15, lane_first, lane_count, 3);
+    order_segment(4'd8, lane_first, lane_count, 2);
+    check_counters("shapes");
+  endtask
+
+  // RUN: STRESS
+
+  string stress_cases [9] = '{"outcome", "lags", "zero", "clamp", "edges", "saturation", "random", "long", "worst"};
+
+  task automatic run_stress();
+    int first;
+    int count;
+    int junk;
+    int tiles;
+    logic [31:0] data;
+    logic [1:0] errors_seen;
+    first = library_count;
+    foreach (stress_cases[i])
+      load_lane_case(stress_cases[i], junk, count);
+    count = library_count - first;
+    errors_seen = 2'b00;
+    tiles = 0;
+    for (int segment = 0; segment < 6; segment++) begin
+      logic shape;
+      sink_ready_percent = 30 + random_below(STREAM_MAIN, 70);
+      source_gap_percent = random_below(STREAM_MAIN, 40);
+      shape = random_below(STREAM_MAIN, 3) == 0;
+      wait_source_idle();
+      if (random_below(STREAM_MAIN, 2) == 0)
+        reg_write(ADDR_FRAME_BINS, {22'b0, 10'(1 + random_below(STREAM_MAIN, 64))});
+      if (shape != model_shape)
+        reg_write(ADDR_SHAPE, {31'b0, shape});
+      for (int t = 0; t < 3; t++) begin
+        tile_t tile;
+        tile = mixed_tile(shape, first, count);
+        if (random_below(STREAM_MAIN, 6) == 0) begin
+          tile.framing = FRAMING_EARLY;
+          tile.early_beat = 9'(random_below(STREAM_MAIN, 511));
+          errors_seen[0] = 1'b1;
+        end else if (random_below(STREAM_MAIN, 6) == 0) begin
+          tile.framing = FRAMING_MISSING;
+          errors_seen[1] = 1'b1;
+        end
+        tile_queue.push_back(tile);
+        tiles++;
+      end
+    end
+    wait_drained(tiles * 15000 + 20000);
+    check_counters("stress");
+    reg_expect(ADDR_ERRORS, {30'b0, errors_seen}, "ERRORS after stress");
+    reg_write(ADDR_ERRORS, 32'h3);
+    reg_expect(ADDR_ERRORS, 32'h0, "ERRORS after W1C");
+    reg_read(ADDR_STATUS, data);
+    if (data != 0)
+      report_error($sformatf("STATUS %h after stress", data));
+  endtask
+
+  // RUN: REGISTERS
+
+  task automatic snapshot_compare(input logic [31:0] old_values [REGISTER_COUNT], input int skip, input string what);
+    logic [31:0] new_values [REGISTER_COUNT];
+    read_all(new_values);
+    for (int i = 0; i < REGISTER_COUNT; i++)
+      if (i != skip && new_values[i] !== old_values[i])
+        report_error($sformatf("%s: register %h changed from %h to %h", what, 4 * i, old_values[i], new_values[i]));
+  endtask
+
+  // Clears a counter around its increments; the core's cycle is only known to lie between request and acknowledge.
+  task automatic clear_sweep(input logic [11:0] address, input int lead);
+    longint window_start;
+    longint window_end;
+    int low;
+    int high;
+    logic [31:0] data;
+    int serial;
+    serial = tile_serial;
+    tile_queue.push_back(rule_tile(1'b0));
+    tile_queue.push_back(rule_tile(1'b0));
+    wait_cycles(lead);
+    reg_write(address, 32'h0);
+    window_start = request_cycle;
+    window_end = cycle;
+    wait_drained(40000);
+    reg_read(ADDR_TILES_IN, data);
+    low = 0;
+    high = 0;
+    for (int t = serial; t < serial + 2; t++) begin
+      if (tile_accept_cycle[t] > window_end + 4)
+        low++;
+      if (tile_accept_cycle[t] >= window_start - 4)
+        high++;
+    end
+    if (int'(data) < low || int'(data) > high)
+      report_error($sformatf("TILES_IN cleared during traffic reads %0d, expected %0d..%0d", data, low, high));
+    model_tiles = int'(data);
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] old_values [REGISTER_COUNT];
+    int first;
+    int count;
+    int junk;
+    logic [11:0] unlisted [10] = '{12'h030, 12'h034, 12'h0FC, 12'h100, 12'h7FC, 12'h800, 12'hFFC, 12'h001, 12'h006, 12'h02F};
+
+    // values after reset
+    reg_expect(ADDR_ID, ID_VALUE, "ID");
+    reg_expect(ADDR_SHAPE, 32'h0, "SHAPE reset value");
+    reg_expect(ADDR_FRAME_BINS, 32'd256, "FRAME_BINS reset value");
+    reg_expect(ADDR_ORDER, 32'd8, "ORDER reset value");
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS reset value");
+    reg_expect(ADDR_BIST_CTRL, 32'h0, "BIST_CTRL reset value");
+    reg_expect(ADDR_BIST_RESULT, 32'h0, "BIST_RESULT reset value");
+    reg_expect(ADDR_ERRORS, 32'h0, "ERRORS reset value");
+    check_counters("reset values");
+
+    // field widths and read-only registers
+    reg_write(ADDR_SHAPE, 32'hFFFF_FFFE);
+    reg_expect(ADDR_SHAPE, 32'h0, "SHAPE written with bit 0 clear");
+    reg_write(ADDR_SHAPE, 32'hFFFF_FFFF);
+    reg_expect(ADDR_SHAPE, 32'h1, "SHAPE field width");
+    reg_write(ADDR_FRAME_BINS, 32'hFFFF_FFFF);
+    reg_expect(ADDR_FRAME_BINS, 32'h3FF, "FRAME_BINS field width");
+    reg_write(ADDR_FRAME_BINS, 32'hFFFF_FC00);
+    reg_expect(ADDR_FRAME_BINS, 32'h0, "FRAME_BINS written with 0");
+    reg_write(ADDR_ORDER, 32'hFFFF_FFFF);
+    reg_expect(ADDR_ORDER, 32'hF, "ORDER field width");
+    reg_write(ADDR_SHAPE, 32'h0);
+    reg_write(ADDR_FRAME_BINS, 32'd256);
+    reg_write(ADDR_ORDER, 32'd8);
+    read_all(old_values);
+    reg_write(ADDR_ID, 32'hFFFF_FFFF);
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_write(ADDR_BIST_RESULT, 32'hFFFF_FFFF);
+    reg_write(ADDR_ERRORS, 32'hFFFF_FFFF);
+    snapshot_compare(old_values, -1, "write to a read-only register");
+
+    // unlisted addresses
+    foreach (unlisted[i]) begin
+      reg_expect(unlisted[i], 32'h0, "unlisted address");
+      reg_write(unlisted[i], 32'hFFFF_FFFF);
+    end
+    snapshot_compare(old_values, -1, "writes to unlisted addresses");
+
+    // outcome counters
+    first = library_count;
+    load_lane_case("outcome", junk, count);
+    load_lane_case("clamp", junk, count);
+    count = library_count - first;
+    for (int t = 0; t < 3; t++)
+      tile_queue.push_back(mixed_tile(1'b0, first, count));
+    set_shape(1'b1);
+    tile_queue.push_back(mixed_tile(1'b1, first, count));
+    wait_drained(80000);
+    check_counters("after four tiles");
+    if (model_repaired == 0 || model_flagged == 0 || model_clamps == 0)
+      report_error("registers: tiles gave no repaired, flagged or clamped bin");
+    reg_write(ADDR_BINS_REPAIRED, 32'h1234_5678);
+    reg_expect(ADDR_BINS_FLAGGED, model_flagged, "BINS_FLAGGED after clearing BINS_REPAIRED");
+    check_counters("BINS_REPAIRED cleared");
+    reg_write(ADDR_BINS_FLAGGED, 32'h0);
+    reg_write(ADDR_CLAMPS, 32'hFFFF_FFFF);
+    check_counters("BINS_FLAGGED and CLAMPS cleared");
+    reg_write(ADDR_TILES_IN, 32'h1);
+    check_counters("TILES_IN cleared");
+
+    // tlast errors and W1C
+    set_shape(1'b0);
+    begin
+      tile_t tile;
+      tile = rule_tile(1'b0);
+      tile.framing = FRAMING_EARLY;
+      tile.early_beat = 9'd99;
+      tile_queue.push_back(tile);
+      wait_drained(20000);
+      reg_expect(ADDR_ERRORS, 32'h1, "ERRORS after an early tlast");
+      tile = rule_tile(1'b0);
+      tile.framing = FRAMING_MISSING;
+      tile_queue.push_back(tile);
+      wait_drained(20000);
+      reg_expect(ADDR_ERRORS, 32'h3, "ERRORS after a missing tlast");
+      tile = rule_tile(1'b0);
+      tile.framing = FRAMING_EARLY;
+      tile.early_beat = 9'd510;
+      tile_queue.push_back(tile);
+      wait_drained(20000);
+      reg_write(ADDR_ERRORS, 32'h0);
+      reg_expect(ADDR_ERRORS, 32'h3, "ERRORS after writing 0");
+      reg_write(ADDR_ERRORS, 32'h1);
+      reg_expect(ADDR_ERRORS, 32'h2, "ERRORS after clearing bit 0");
+      reg_write(ADDR_ERRORS, 32'hFFFF_FFFE);
+      reg_expect(ADDR_ERRORS, 32'h0, "ERRORS after clearing bit 1");
+      tile_queue.push_back(rule_tile(1'b0));
+      wait_drained(20000);
+      reg_expect(ADDR_ERRORS, 32'h0, "ERRORS after a good tile");
+    end
+    check_counters("after framing errors");
+
+    // status while filling and while the egress is held
+    source_pause_beat = 100;
+    tile_queue.push_back(rule_tile(1'b0));
+    while (!source_paused)
+      @(posedge clk);
+    wait_cycles(300);
+    reg_read(ADDR_STATUS, data);
+    if (!data[0])
+      report_error($sformatf("STATUS %h with a tile partly filled, expected bit 0", data));
+    sink_stop = 1'b1;
+    source_pause_beat = -1;
+    wait_source_idle();
+    wait_cycles(3000);
+    reg_read(ADDR_STATUS, data);
+    if (!data[6] || data[4:1] == 0)
+      report_error($sformatf("STATUS %h with the egress held, expected bit 6 and a busy lane", data));
+    sink_stop = 1'b0;
+    wait_drained(20000);
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after the tile left");
+
+    // counter cleared during traffic
+    for (int lead = 0; lead < 1100; lead += 157)
+      clear_sweep(ADDR_TILES_IN, lead);
+    check_counters("after clear sweep");
+  endtask
+
+  // RUN: MBIST
+
+  // STATUS is judged only when the next BIST_CTRL read shows that MBIST was still running after it.
+  task automatic wait_bist_end(output logic [31:0] result, output longint busy_cycles);
+    logic [31:0] data;
+    logic [31:0] status;
+    bit status_pending;
+    longint start;
+    longint last_busy;
+    logic [3:0] lanes_seen;
+    start = cycle;
+    last_busy = cycle;
+    lanes_seen = 4'b0;
+    status_pending = 1'b0;
+    status = '0;
+    forever begin
+      reg_read(ADDR_BIST_CTRL, data);
+      if (!data[0])
+        break;
+      last_busy = cycle;
+      if (status_pending) begin
+        if (!status[5])
+          report_error($sformatf("STATUS %h while BIST_CTRL reads 1, expected bit 5", status));
+        if ($countones(status[4:1]) > 1)
+          report_error($sformatf("STATUS %h: more than one lane busy during MBIST", status));
+        if (status[0])
+          report_error($sformatf("STATUS %h: ingress busy during MBIST", status));
+        lanes_seen = lanes_seen | status[4:1];
+      end
+      reg_read(ADDR_STATUS, status);
+      status_pending = 1'b1;
+      if (cycle - start > 200000) begin
+        report_error("MBIST still running after 200000 cycles");
+        break;
+      end
+    end
+    busy_cycles = last_busy - start;
+    if (busy_cycles > 5000 && lanes_seen != 4'hF)
+      report_error($sformatf("lanes seen busy during MBIST %b, expected all four one at a time", lanes_seen));
+    reg_read(ADDR_BIST_RESULT, result);
+  endtask
+
+  task automatic bist_idle_start(input string what);
+    logic [31:0] result;
+    longint busy_cycles;
+    ready_low_longest = 0;
+    reg_write(ADDR_BIST_CTRL, 32'h1);
+    wait_bist_end(result, busy_cycles);
+    if (result !== 32'h0001_0000)
+      report_error($sformatf("%s: BIST_RESULT %h, expected done with no failing SRAM", what, result));
+    reg_expect(ADDR_ERRORS, 32'h0, {what, ", ERRORS"});
+    reg_expect(ADDR_STATUS, 32'h0, {what, ", STATUS after MBIST"});
+    if (busy_cycles < MARCH_CYCLES - 2000 || ready_low_longest < MARCH_CYCLES)
+      report_error($sformatf("%s: MBIST ran about %0d cycles with tready low for %0d, at least %0d needed for 13 SRAMs",
+                             what, busy_cycles, ready_low_longest, MARCH_CYCLES));
+    else
+      note($sformatf("%s: tready low for %0d cycles", what, ready_low_longest));
+  endtask
+
+  task automatic expect_refused(input string what);
+    logic [31:0] data;
+    reg_read(ADDR_BIST_RESULT, data);
+    if (!data[17])
+      report_error($sformatf("%s: BIST_RESULT %h, expected the refused bit", what, data));
+    if (data[16])
+      report_error($sformatf("%s: BIST_RESULT %h, done still set after a refused start", what, data));
+    reg_read(ADDR_ERRORS, data);
+    if (!data[2])
+      report_error($sformatf("%s: ERRORS %h, expected bit 2", what, data));
+    reg_expect(ADDR_BIST_CTRL, 32'h0, {what, ", BIST_CTRL"});
+    reg_write(ADDR_ERRORS, 32'h4);
+    reg_expect(ADDR_ERRORS, 32'h0, {what, ", ERRORS after W1C"});
+  endtask
+
+  // Launches a start and releases one held beat a given number of cycles later. The relation is the first edge
+  // that sees the beat offered less the first edge that sees tready low: negative means the beat went in first.
+  task automatic start_against_beat(input int offset, output longint relation, output logic [31:0] result);
+    longint busy_cycles;
+    @(posedge reg_clk);
+    ready_watch_from = cycle;
+    ready_fall_cycle = -1;
+    source_release_cycle = cycle + offset;
+    source_pause_beat = -1;
+    reg_write(ADDR_BIST_CTRL, 32'h1);
+    while (source_paused || source_beat_cycle < ready_watch_from)
+      @(posedge clk);
+    relation = ready_fall_cycle < 0 ? -1000 : source_offer_cycle - ready_fall_cycle;
+    wait_bist_end(result, busy_cycles);
+  endtask
+
+  task automatic run_mbist();
+    logic [31:0] result;
+    longint relation;
+    int first;
+    int count;
+    int covered [int];
+
+    // accepted on an idle block
+    bist_idle_start("MBIST on an idle block");
+    tile_queue.push_back(rule_tile(1'b0));
+    tile_queue.push_back(rule_tile(1'b0));
+    wait_drained(30000);
+    check_counters("traffic after MBIST");
+
+    // refused with a tile partly filled
+    source_pause_beat = 100;
+    tile_queue.push_back(rule_tile(1'b0));
+    while (!source_paused)
+      @(posedge clk);
+    wait_cycles(20);
+    reg_write(ADDR_BIST_CTRL, 32'h1);
+    wait_cycles(40);
+    expect_refused("start with a tile partly filled");
+    source_pause_beat = -1;
+    wait_drained(30000);
+
+    // refused with busy lanes
+    load_lane_case("worst", first, count);
+    sink_stop = 1'b1;
+    tile_queue.push_back(mixed_tile(1'b0, first, count));
+    wait_source_idle();
+    wait_cycles(600);
+    reg_write(ADDR_BIST_CTRL, 32'h1);
+    wait_cycles(40);
+    expect_refused("start with busy lanes");
+    sink_stop = 1'b0;
+    wait_drained(30000);
+
+    // starts around the last beat of a tile: always refused, the tile still leaves
+    for (int offset = 0; offset < 22; offset++) begin
+      source_pause_beat = 511;
+      tile_queue.push_back(rule_tile(1'b0));
+      while (!source_paused)
+        @(posedge clk);
+      wait_cycles(20);
+      start_against_beat(offset, relation, result);
+      covered[int'(relation)] = 1;
+      if (result[17:16] !== 2'b10)
+        report_error($sformatf("start with beat 512 offered %0d cycles from the tready drop: BIST_RESULT %h, expected refused",
+                               relation, result));
+      reg_write(ADDR_ERRORS, 32'h4);
+      wait_drained(30000);
+    end
+    for (int d = -3; d <= 3; d++)
+      if (!covered.exists(d))
+        report_error($sformatf("beat 512 never offered %0d cycles from the tready drop", d));
+    check_counters("after starts around beat 512");
+
+    // starts around the first beat on an idle block: accepted before it, refused after it
+    covered.delete();
+    for (int offset = 0; offset < 30; offset++) begin
+      source_pause_beat = 0;
+      reg_write(ADDR_FRAME_BINS, 32'd256);
+      tile_queue.push_back(rule_tile(1'b0));
+      while (!source_paused)
+        @(posedge clk);
+      wait_cycles(20);
+      ready_low_longest = 0;
+      start_against_beat(offset, relation, result);
+      covered[int'(relation)] = 1;
+      if (relation == -1000)
+        report_error("start against the first beat: tready never fell");
+      if (relation < 0 && relation != -1000 && result[17:16] !== 2'b10)
+        report_error($sformatf("first beat offered %0d cycles before tready fell, BIST_RESULT %h: start not refused", -relation, result));
+      if (relation >= 0 && result !== 32'h0001_0000)
+        report_error($sformatf("beat held by the start on an idle block, BIST_RESULT %h: expected a passing MBIST", result));
+      if (relation >= 0 && ready_low_longest < MARCH_CYCLES)
+        report_error($sformatf("MBIST kept tready low only %0d cycles", ready_low_longest));
+      reg_write(ADDR_ERRORS, 32'h4);
+      wait_drained(30000);
+      if (relation >= 2)
+        break;
+    end
+    for (int d = -2; d <= 1; d++)
+      if (!covered.exists(d))
+        report_error($sformatf("first beat never offered %0d cycles from the tready drop", d));
+    check_counters("after starts around the first beat");
+  endtask
+
+  // RUN: RESETS IN TRAFFIC
+
+  int traffic_first;
+  int traffic_count;
+
+  task automatic traffic_reset(input bit core, input bit register, input string what);
+    logic [31:0] data;
+    bit acknowledged;
+    int first;
+    int count;
+    logic [9:0] frame_before;
+    first = traffic_first;
+    count = traffic_count;
+    for (int t = 0; t < 4; t++)
+      tile_queue.push_back(mixed_tile(1'b0, first, count));
+    wait_cycles(300 + random_below(STREAM_MAIN, 2500));
+    frame_before = model_frame_bins;
+
+    // a register access in flight as the reset starts
+    fork
+      begin
+        logic [31:0] read_data;
+        register_access(1'b0, ADDR_TILES_IN, '0, read_data, acknowledged);
+      end
+      begin
+        #(40.0 + random_below(STREAM_MAIN, 120) + 0.37);
+        note($sformatf("%s in mid-traffic, %0d bins outstanding", what, expected_queue.size()));
+        if (core)
+          tile_queue.push_front(mixed_tile(1'b0, first, count));
+        pulse_resets(core, register);
+      end
+    join
+
+    // access and beat in the first cycle after release
+    reg_read(ADDR_FRAME_BINS, data);
+    if (core && data !== 32'd256)
+      report_error($sformatf("%s: FRAME_BINS %h after the core reset, expected its reset value", what, data));
+    if (!core && data !== {22'b0, frame_before})
+      report_error($sformatf("%s: FRAME_BINS %h after a register reset alone, expected %h", what, data, frame_before));
+    wait_drained(80000);
+    check_counters(what);
+    reg_expect(ADDR_STATUS, 32'h0, {what, ", STATUS"});
+    if (core)
+      reg_write(ADDR_FRAME_BINS, 32'd40);
+  endtask
+
+  task automatic run_resets();
+    int first;
+    int count;
+    logic [31:0] data;
+    load_lane_case("random", traffic_first, traffic_count);
+    reg_write(ADDR_FRAME_BINS, 32'd40);
+    sink_ready_percent = 70;
+    source_gap_percent = 10;
+    for (int round = 0; round < 2; round++) begin
+      traffic_reset(1'b1, 1'b0, "rst_n alone");
+      traffic_reset(1'b0, 1'b1, "reg_rst_n alone");
+      traffic_reset(1'b1, 1'b1, "both resets");
+    end
+    reg_expect(ADDR_ID, ID_VALUE, "ID after resets");
+  endtask
+
+  // RUN: RESETS IN EVERY CYCLE OF A REGISTER ACCESS
+
+  int handshake_cycles;
+
+  task automatic measure_handshake();
+    logic [31:0] data;
+    longint start;
+    @(posedge clk);
+    start = cycle;
+    reg_read(ADDR_ID, data);
+    handshake_cycles = int'(cycle - start);
+    note($sformatf("a register access takes %0d core cycles from request to the end of acknowledge", handshake_cycles));
+  endtask
+
+  // reg_rst_n falls 0.2 ns ahead of a core edge, one trial for each core cycle of the access.
+  task automatic register_reset_sweep(input bit write);
+    logic [31:0] old_values [REGISTER_COUNT];
+    logic [31:0] new_values [REGISTER_COUNT];
+    logic [31:0] value;
+    logic [11:0] target;
+    int target_slot;
+    target = write ? ADDR_FRAME_BINS : ADDR_BINS_FLAGGED;
+    target_slot = int'(target) / 4;
+    for (int offset = 0; offset < handshake_cycles + 6; offset++) begin
+      bit acknowledged;
+      logic [31:0] read_data;
+      read_all(old_values);
+      value = {22'b0, 10'(old_values[target_slot][9:0] + 10'd37)};
+      fork
+        register_access(write, target, value, read_data, acknowledged);
+        begin
+          @(posedge reg_req);
+          repeat (offset)
+            @(posedge clk);
+          @(posedge clk);
+          #(clk_period - 0.2);
+          pulse_resets(1'b0, 1'b1);
+        end
+      join
+      read_all(new_values);
+      for (int i = 0; i < REGISTER_COUNT; i++) begin
+        if (i == target_slot && write) begin
+          if (new_values[i] !== old_values[i] && new_values[i] !== value)
+            report_error($sformatf("reg_rst_n %0d cycles into a write: FRAME_BINS %h, expected old %h or written %h",
+                                   offset, new_values[i], old_values[i], value));
+          if (acknowledged && new_values[i] !== value)
+            report_error($sformatf("reg_rst_n %0d cycles into a write: acknowledged write lost, FRAME_BINS %h", offset, new_values[i]));
+        end else if (new_values[i] !== old_values[i]) begin
+          report_error($sformatf("reg_rst_n %0d cycles into a %s of %h: register %h changed from %h to %h",
+                                 offset, write ? "write" : "read", target, 4 * i, old_values[i], new_values[i]));
+        end
+      end
+      if (!write && acknowledged && read_data !== old_values[target_slot])
+        report_error($sformatf("reg_rst_n %0d cycles into a read: acknowledged with %h, expected %h", offset, read_data, old_values[target_slot]));
+      model_frame_bins = new_values[ADDR_FRAME_BINS / 4][9:0];
+    end
+  endtask
+
+  // rst_n for the minimum length from each core cycle of the access; the request stays up until acknowledged.
+  task automatic core_reset_sweep(input bit write);
+    logic [31:0] data;
+    for (int offset = 0; offset < handshake_cycles + 6; offset++) begin
+      bit acknowledged;
+      logic [31:0] read_data;
+      realtime reset_time;
+      reg_write(ADDR_FRAME_BINS, 32'd77);
+      fork
+        register_access(write, ADDR_FRAME_BINS, 32'd333, read_data, acknowledged);
+        begin
+          @(posedge reg_req);
+          repeat (offset)
+            @(posedge clk);
+          @(posedge clk);
+          #(clk_period - 0.2);
+          reset_time = $realtime;
+          pulse_resets(1'b1, 1'b0);
+        end
+      join
+      if (!acknowledged)
+        report_error($sformatf("rst_n %0d cycles into a %s: request never acknowledged", offset, write ? "write" : "read"));
+      reg_read(ADDR_FRAME_BINS, data);
+      if (write) begin
+        if (acknowledged && acknowledge_time < reset_time && data !== 32'd256)
+          report_error($sformatf("rst_n %0d cycles into a write acknowledged before it: FRAME_BINS %h, expected the reset value (write repeated?)",
+                                 offset, data));
+        if (data !== 32'd256 && data !== 32'd333)
+          report_error($sformatf("rst_n %0d cycles into a write: FRAME_BINS %h", offset, data));
+      end else begin
+        if (acknowledged && acknowledge_time < reset_time && read_data !== 32'd77)
+          report_error($sformatf("rst_n %0d cycles into a read acknowledged before it: data %h, expected 077", offset, read_data));
+        if (read_data !== 32'd77 && read_data !== 32'd256)
+          report_error($sformatf("rst_n %0d cycles into a read: data %h, expected 077 or the reset value", offset, read_data));
+        if (data !== 32'd256)
+          report_error($sformatf("rst_n %0d cycles into a read: FRAME_BINS %h after the reset", offset, data));
+      end
+      model_frame_bins = data[9:0];
+    end
+  endtask
+
+  task automatic run_reset_sweep();
+    int first;
+    int count;
+    tile_t tile;
+
+    // counters and sticky bits away from their reset values
+    load_lane_case("outcome", first, count);
+    tile_queue.push_back(mixed_tile(1'b0, first, count));
+    tile = mixed_tile(1'b0, first, count);
+    tile.framing = FRAMING_EARLY;
+    tile.early_beat = 9'd200;
+    tile_queue.push_back(tile);
+    wait_drained(40000);
+    reg_write(ADDR_FRAME_BINS, 32'd90);
+    reg_write(ADDR_ORDER, 32'd6);
+    reg_write(ADDR_SHAPE, 32'd1);
+
+    measure_handshake();
+    register_reset_sweep(1'b1);
+    register_reset_sweep(1'b0);
+    core_reset_sweep(1'b1);
+    core_reset_sweep(1'b0);
+
+    reg_write(ADDR_FRAME_BINS, 32'd256);
+    tile_queue.push_back(rule_tile(1'b0));
+    wait_drained(20000);
+    check_counters("after the sweeps");
+  endtask
+
+  // MAIN
+
+  initial begin
+    string run;
+    errors = 0;
+    finished = 1'b0;
+    checks_on = 1'b0;
+    cycle = 0;
+    watchdog_cycles = 0;
+    library_count = 0;
+    script_count = 0;
+    tile_serial = 0;
+    bins_checked = 0;
+    beats_checked = 0;
+    beats_sent = 0;
+    register_accesses = 0;
+    compare_model_index = 1'b0;
+    source_gap_percent = 0;
+    source_pause_beat = -1;
+    source_release_cycle = 0;
+    source_beat_cycle = -1;
+    sink_ready_percent = 100;
+    sink_stop = 1'b0;
+    held_valid = 1'b0;
+    beat_in_bin = 0;
+    bin_first_user = '0;
+    bin_mismatches = 0;
+    bin_user_changes = 0;
+    ready_seen = 1'b0;
+    ready_fall_cycle = -1;
+    ready_watch_from = 0;
+    ready_low_start = -1;
+    ready_low_longest = 0;
+    handshake_cycles = 40;
+    model_reset();
+    for (int t = 0; t < TILE_LIMIT; t++) begin
+      tile_done_cycle[t] = -1;
+      tile_accept_cycle[t] = -1;
+    end
+
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    reg_req = 1'b0;
+    reg_wr = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+
+    if (!$value$plusargs("test=%s", run))
+      run = "workload";
+    test_name = run;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("cases=%s", cases_dir))
+      cases_dir = "tests/cases";
+    random_state[STREAM_MAIN] = 32'h1234_5678 ^ seed;
+    random_state[STREAM_SOURCE] = 32'h9E37_79B9 ^ (seed * 7);
+    random_state[STREAM_SINK] = 32'h85EB_CA6B ^ (seed * 13);
+    for (int s = 0; s < 3; s++)
+      void'(random32(s));
+
+    case (run)
+      "workload", "rate", "registers", "resets", "reset_sweep", "shapes", "stress", "one_lane": watchdog_cycles = 600000;
+      "mbist": watchdog_cycles = 900000;
+      default: watchdog_cycles = 100000;
+    endcase
+
+    // reset from whatever state the flops start in
+    #(clk_period * 0.3);
+    checks_on = 1'b1;
+    #(RESET_LENGTH - clk_period * 0.3);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+
+    case (run)
+      "workload": run_rate("workload");
+      "rate": run_rate("rate");
+      "idle": run_idle();
+      "one_lane": run_one_lane();
+      "shapes": run_shapes();
+      "stress": run_stress();
+      "registers": run_registers();
+      "mbist": run_mbist();
+      "resets": run_resets();
+      "reset_sweep": run_reset_sweep();
+      default: report_error($sformatf("unknown test %s", run));
+    endcase
+
+    wait_cycles(20);
+    if (expected_queue.size() != 0)
+      report_error($sformatf("%0d bin_count never left", expected_queue.size()));
+    finish_bench();
+  end
+
+endmodule
