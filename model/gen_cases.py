@@ -124,7 +124,9 @@ def two_gap_worst(size, first, second):
 # LANE CASES
 
 def lane_cases():
-    rng = random.Random(20261)
+    # Every case draws from its own generator, so that a change to one case
+    # leaves the vectors of the others as they are.
+    rng = None
     cases = []
 
     def tag():
@@ -132,6 +134,7 @@ def lane_cases():
 
     # outcome rules
     case = LaneCase("outcome")
+    rng = random.Random(f"lane {case.name}")
     case.add(radar_bin(rng, 128), [0] * 128, tag())
     case.add(radar_bin(rng, 256), [0] * 256, tag())
     case.add(*damaged(rng, 128, [(0, 31), (40, 71)]), tag())                   # 64 clean, repaired
@@ -148,6 +151,7 @@ def lane_cases():
 
     # lags without a clean pair
     case = LaneCase("lags")
+    rng = random.Random(f"lane {case.name}")
     case.add(radar_bin(rng, 128), [n % 2 for n in range(128)], tag())          # lag 1 empty, order 0
     case.add(radar_bin(rng, 256), [1 - n % 2 for n in range(256)], tag())
     case.add(radar_bin(rng, 128), [1 if n % 6 >= 3 else 0 for n in range(128)], tag())   # lag 3 empty
@@ -156,6 +160,12 @@ def lane_cases():
     case.add(radar_bin(rng, 128), [1 if n % 18 >= 9 else 0 for n in range(128)], tag())  # all lags used
     corrupt = [0 if n % 2 == 0 or n in (41, 97) else 1 for n in range(128)]               # four pairs at lag 1
     case.add(interference(rng, radar_bin(rng, 128, noise=800.0), corrupt), corrupt, tag())
+    corrupt = [0 if n % 14 < 7 or n in (10, 66) else 1 for n in range(128)]                # four pairs at lag 7
+    while True:
+        samples = interference(rng, radar_bin(rng, 128, noise=rng.uniform(400, 2000)), corrupt)
+        if lane_bin(samples, corrupt).output != lane_bin(samples, corrupt, 6).output:
+            break
+    case.add(samples, corrupt, tag())
     corrupt = [0 if n % 16 < 8 or n in (12, 60) else 1 for n in range(128)]                # four pairs at lag 8
     while True:
         samples = interference(rng, radar_bin(rng, 128, noise=rng.uniform(400, 2000)), corrupt)
@@ -166,6 +176,7 @@ def lane_cases():
 
     # signal levels from a few LSB to full scale, for the block-floating-point shifts
     case = LaneCase("levels")
+    rng = random.Random(f"lane {case.name}")
     for index, amplitude in enumerate([1, 2, 5, 12, 30, 80, 200, 500, 1300, 3000, 8000, 20000, 32000]):
         size = 256 if index % 4 == 3 else 128
         corrupt = random_gaps(rng, size, size // 5)
@@ -175,6 +186,7 @@ def lane_cases():
 
     # error power not positive
     case = LaneCase("zero")
+    rng = random.Random(f"lane {case.name}")
     corrupt = corrupt_ranges(128, [(20, 35), (90, 99)])
     case.add([(rng.randint(-900, 900), rng.randint(-900, 900)) if c else (0, 0) for c in corrupt], corrupt, tag())
     corrupt = corrupt_ranges(256, [(0, 7), (250, 255)])
@@ -183,6 +195,7 @@ def lane_cases():
 
     # reflection coefficient of magnitude one
     case = LaneCase("clamp")
+    rng = random.Random(f"lane {case.name}")
     corrupt = corrupt_ranges(128, [(60, 67)])
     found = 0
     for step in range(400):
@@ -201,6 +214,7 @@ def lane_cases():
 
     # gaps at both ends and with short neighbourhoods
     case = LaneCase("edges")
+    rng = random.Random(f"lane {case.name}")
     case.add(*damaged(rng, 128, [(0, 0)]), tag())
     case.add(*damaged(rng, 128, [(127, 127)]), tag())
     case.add(*damaged(rng, 128, [(0, 19), (110, 127)]), tag())
@@ -213,6 +227,7 @@ def lane_cases():
 
     # full-scale samples
     case = LaneCase("saturation")
+    rng = random.Random(f"lane {case.name}")
     stages_seen = set()
     for attempt in range(300):
         size = 128 if attempt % 3 else 256
@@ -231,6 +246,7 @@ def lane_cases():
 
     # saturated lags and coefficients, error power that falls to zero
     case = LaneCase("limits")
+    rng = random.Random(f"lane {case.name}")
     corrupt = [1 if n % 17 >= 9 else 0 for n in range(128)]
     samples = [(rng.randint(-20, 20), rng.randint(-20, 20)) for _ in range(128)]
     for n in range(128):
@@ -266,6 +282,7 @@ def lane_cases():
     # predictor order limit
     for limit in (0, 1, 3, 15):
         case = LaneCase(f"order{limit}", order_max=limit)
+        rng = random.Random(f"lane {case.name}")
         for index in range(4):
             size = 256 if index == 3 else 128
             corrupt = random_gaps(rng, size, size // 4)
@@ -275,6 +292,7 @@ def lane_cases():
 
     # radar-like bins of both lengths
     case = LaneCase("random")
+    rng = random.Random(f"lane {case.name}")
     for index in range(40):
         size = 256 if index % 5 == 4 else 128
         corrupted = rng.choice([0, 1, 4, 16, size // 8, size // 4, size // 2 - 8, size // 2 + 1])
@@ -284,6 +302,8 @@ def lane_cases():
     cases.append(case)
 
     case = LaneCase("long")
+
+    rng = random.Random(f"lane {case.name}")
     for index in range(8):
         corrupt = random_gaps(rng, 256, rng.choice([1, 32, 64, 100]))
         case.add(interference(rng, radar_bin(rng, 256), corrupt), corrupt, tag())
@@ -291,6 +311,7 @@ def lane_cases():
 
     # worst repairable bins
     case = LaneCase("worst")
+    rng = random.Random(f"lane {case.name}")
     for first, second in WORST_PLACEMENTS + [(0, 64), (32, 96), (0, 96)]:
         corrupt = two_gap_worst(128, first, second)
         while True:
