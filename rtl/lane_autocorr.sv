@@ -1,4 +1,4 @@
-// Masked autocorrelation to lag 8 over a window of the last eight chirps.
+// Masked autocorrelation to lag 8 over a window of the last eight clean chirps.
 module lane_autocorr
   import gre_lane_pkg::*;
 (

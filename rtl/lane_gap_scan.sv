@@ -94,23 +94,61 @@ module lane_gap_scan
   // RECIPROCAL
   // rec = floor(2^15 / (Lg + 1)) on a serial divider of its own, one
   // quotient bit a cycle, only for gaps that touch neither end. The
-  // dividend has a single one, so only the remainder is kept.
+  // dividend has a single one, so only the remainder is kept. The last
+  // two results are kept, so bins of many short gaps of equal length do
+  // not wait on the divider.
+  logic [5:0]  emit_divisor;
   logic [5:0]  divisor;
   logic [5:0]  remainder;
   logic [6:0]  trial;
   logic [3:0]  quotient_bit;
+  logic [14:0] quotient_next;
+  logic        division_last;
+  logic [5:0]  known_divisor [2];
+  logic [14:0] known_reciprocal [2];
+  logic [1:0]  known_valid;
+  logic        known_replace;
+  logic [1:0]  known_hit;
 
-  assign trial = {remainder, 1'b0} - {1'b0, divisor};
+  assign emit_divisor  = 6'(emit_last - emit_first) + 6'd2;
+  assign trial         = {remainder, 1'b0} - {1'b0, divisor};
+  assign quotient_next = {pending_reciprocal[13:0], !trial[6]};
+  assign division_last = pending_waiting && (quotient_bit == 4'd0);
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      known_hit[i] = known_valid[i] && (known_divisor[i] == emit_divisor);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (emit) begin
-      divisor      <= 6'(emit_last - emit_first) + 6'd2;
+      divisor      <= emit_divisor;
       remainder    <= 6'd1;
       quotient_bit <= 4'd14;
+      if (known_hit[1]) begin
+        pending_reciprocal <= known_reciprocal[1];
+      end else begin
+        pending_reciprocal <= known_reciprocal[0];
+      end
     end else if (pending_waiting) begin
       quotient_bit       <= quotient_bit - 4'd1;
       remainder          <= trial[6] ? {remainder[4:0], 1'b0} : trial[5:0];
-      pending_reciprocal <= {pending_reciprocal[13:0], !trial[6]};
+      pending_reciprocal <= quotient_next;
+    end
+    if (division_last) begin
+      known_divisor[known_replace]    <= divisor;
+      known_reciprocal[known_replace] <= quotient_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      known_valid   <= '0;
+      known_replace <= 1'b0;
+    end else if (division_last) begin
+      known_valid[known_replace] <= 1'b1;
+      known_replace              <= !known_replace;
     end
   end
 
@@ -127,9 +165,9 @@ module lane_gap_scan
         pending_waiting <= 1'b0;
       end else if (emit) begin
         pending_valid   <= 1'b1;
-        pending_waiting <= pending_interior_next;
+        pending_waiting <= pending_interior_next && (known_hit == 2'b00);
       end else begin
-        if (pending_waiting && quotient_bit == 4'd0) begin
+        if (division_last) begin
           pending_waiting <= 1'b0;
         end
         if (push) begin

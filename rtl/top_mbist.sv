@@ -32,7 +32,7 @@ module top_mbist (
 
   // Cycles from the hold until the idle check, longer than every path that
   // can still carry a beat or a chirp when the hold arrives.
-  localparam logic [3:0] SETTLE_CYCLES = 4'd12;
+  localparam logic [3:0] SETTLE_CYCLES = 4'd15;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -91,9 +91,10 @@ module top_mbist (
           end
         end
         SETTLE: begin
-          settle <= settle - 4'd1;
           if (settle == 4'd0) begin
             state <= CHECK;
+          end else begin
+            settle <= settle - 4'd1;
           end
         end
         CHECK: begin
@@ -124,8 +125,8 @@ module top_mbist (
         end
         LANE_RUN: begin
           if (lane_done[lane]) begin
-            state                <= LANE_END;
-            lane_start           <= '0;
+            state            <= LANE_END;
+            lane_start       <= '0;
             fail[5 + 2*lane] <= lane_fail[lane];
             fail[6 + 2*lane] <= lane_fail[lane];
           end
