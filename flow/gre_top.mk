@@ -1,0 +1,6 @@
+gre_top_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+gre_top_BLOCKS := gre_lane
+
+# Used while the level has no designs/gre_top.json
+gre_top_FILES = $(gre_lane_FILES) rtl/gre_top.sv $(wildcard rtl/top_*.sv) rtl/gre_sram_256x64.sv rtl/gre_sram_256x16.sv \
+                rtl/gre_sync2.sv rtl/gre_reset_sync.sv

@@ -1,0 +1,119 @@
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set unit [$block getDbUnitsPerMicron]
+set die_width [expr {[$die dx] / double($unit)}]
+set die_height [expr {[$die dy] / double($unit)}]
+
+# TOP GRID
+# Metal1 rails exist where rows do, in the spine. TopMetal1 straps run up
+# the die and stop at the lanes, whose own TopMetal1 stripes are their supply
+# pins. TopMetal2 straps cross the whole die, with one pair in each of the
+# north and south margins for the supply pins.
+set strap_width 6.0
+set strap_spacing 4.0
+set edge_offset 8.0
+set pairs [expr {round(($die_height - 2 * $edge_offset - 2 * $strap_width - $strap_spacing) / 75.6)}]
+set strap_pitch [expr {floor(100 * ($die_height - 2 * $edge_offset - 2 * $strap_width - $strap_spacing) / $pairs) / 100.0}]
+
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -spacing 2.0 -pitch 75.6 -offset 13.6 -extend_to_boundary
+add_pdn_stripe -grid top -layer TopMetal2 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+  -offset $edge_offset -extend_to_boundary
+# One wider pair runs up the channel between the lanes of each row
+set lanes [lsort [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] == "gre_lane" ? [$inst getName] : [continue]}}]]
+set channel_start [[[$block findInst [lindex $lanes 0]] getBBox] xMax]
+set channel_end [[[$block findInst [lindex $lanes 1]] getBBox] xMin]
+set channel_width [expr {($channel_end - $channel_start) / double($unit)}]
+add_pdn_stripe -grid top -layer TopMetal1 -width 6.0 -spacing 4.0 -pitch $die_width -number_of_straps 1 \
+  -offset [expr {$channel_start / double($unit) + ($channel_width - 16.0) / 2}] -extend_to_boundary
+add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
+
+# LANES
+# Only vias join the top's TopMetal2 straps to the lanes' TopMetal1 pins.
+define_pdn_grid -name lanes -macro -cells gre_lane
+add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
+
+# SPINE SRAMS
+define_pdn_grid -name spine_srams -macro -cells {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} -halo {1.0 1.0}
+add_pdn_stripe -grid spine_srams -layer Metal5 -width 1.6 -pitch 15.12 -offset 5.0
+add_pdn_connect -grid spine_srams -layers {Metal4 Metal5}
+add_pdn_connect -grid spine_srams -layers {Metal5 TopMetal1}
+
+pdngen
+
+# SUPPLY PINS
+# Five TopMetal2 pins a rail on each of the north and south edges. Each pin
+# caps a TopMetal1 strap where it leaves the die, joined to it by a copy of
+# the grid's own TopMetal1 to TopMetal2 via.
+set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
+set top_metal2 [[ord::get_db_tech] findLayer TopMetal2]
+set pin_depth [expr {round($strap_width * $unit)}]
+
+foreach name {VDD VSS} type {POWER GROUND} {
+  set net [$block findNet $name]
+  set bterm [$block findBTerm $name]
+  if {$bterm == "NULL"} {
+    set bterm [odb::dbBTerm_create $net $name]
+  }
+  $bterm setSigType $type
+  $bterm setIoType INOUT
+  $bterm setSpecial
+
+  # The rails' ends at the die edge are no supply pins of the block
+  foreach pin [$bterm getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+
+  set via "NULL"
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set block_via [$sbox getBlockVia]
+        if {$block_via != "NULL" && [[$block_via getBottomLayer] getName] == "TopMetal1" && [[$block_via getTopLayer] getName] == "TopMetal2"} {
+          set via $block_via
+        }
+      } elseif {[$sbox getTechLayer] == $top_metal1} {
+        lappend straps $sbox
+      }
+    }
+  }
+  if {$via == "NULL"} {
+    utl::error FLW 30 "no TopMetal1 to TopMetal2 via on $name"
+  }
+
+  foreach edge {north south} {
+    set candidates {}
+    foreach sbox $straps {
+      if {($edge == "north" && [$sbox yMax] == [$die yMax]) || ($edge == "south" && [$sbox yMin] == [$die yMin])} {
+        lappend candidates [list [$sbox xMin] $sbox]
+      }
+    }
+    set candidates [lsort -integer -index 0 $candidates]
+    set count [llength $candidates]
+    if {$count < 5} {
+      utl::error FLW 31 "$name has only $count straps reaching the $edge edge"
+    }
+    for {set index 0} {$index < 5} {incr index} {
+      set sbox [lindex $candidates [expr {round(($index + 0.5) * $count / 5.0 - 0.5)}] 1]
+      set x1 [$sbox xMin]
+      set x2 [$sbox xMax]
+      if {$edge == "north"} {
+        set y2 [$die yMax]
+        set y1 [expr {$y2 - $pin_depth}]
+      } else {
+        set y1 [$die yMin]
+        set y2 [expr {$y1 + $pin_depth}]
+      }
+      set pin_wire [odb::dbSWire_create $net ROUTED]
+      odb::dbSBox_create $pin_wire $top_metal2 $x1 $y1 $x2 $y2 STRIPE
+      odb::dbSBox_create $pin_wire $via [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] STRIPE
+      set pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $pin $top_metal2 $x1 $y1 $x2 $y2
+      $pin setPlacementStatus FIRM
+    }
+  }
+  utl::report "$name: [llength [$bterm getBPins]] supply pins on TopMetal2"
+}

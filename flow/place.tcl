@@ -1,0 +1,30 @@
+source flow/open.tcl
+open_stage 4_global_place
+read_constraints
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal Metal2-Metal5
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# PLACEMENT REPAIR
+# Ports get their own buffers first, so that no port drives a whole net.
+buffer_ports
+estimate_parasitics -placement
+repair_design
+global_connect
+
+# DETAILED PLACEMENT
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_supply_pins
+check_power_grid -net VDD -error_file $::env(OUT_DIR)/reports/place_vdd.rpt
+check_power_grid -net VSS -error_file $::env(OUT_DIR)/reports/place_vss.rpt
+
+# TIMING
+check_constraints
+estimate_parasitics -placement
+report_stage_timing 5_place
+report_design_area
+report_design_area > $::env(OUT_DIR)/reports/5_place.area.rpt
+save_stage 5_place
