@@ -1,0 +1,153 @@
+include flow/config.mk flow/gre_lane.mk flow/gre_top.mk
+
+LEVELS   := gre_lane gre_top
+BUILD    := build
+SDC_MODE := func
+
+.PHONY: all place FORCE
+all: place-gre_top
+place: place-gre_lane place-gre_top
+FORCE:
+
+# Each stage has a stamp holding the hashes of its inputs. The stamp is
+# rewritten only when a hash changes, so a stage reruns on a change of content
+# and never on a date alone.
+STAMP = $(PYTHON) flow/stamp.py
+
+define LEVEL_RULES
+$(1)_DIR   := $(BUILD)/$(1)
+$(1)_RTL    = $$(shell $(PYTHON) flow/rtl_files.py $(1) rtl $$($(1)_FILES))
+$(1)_SDC   ?= constraints/$(1).$(SDC_MODE).sdc
+$(1)_MACRO_LEFS = $$(foreach macro,$$($(1)_MACROS),$(SRAM_DIR)/lef/$$(macro).lef) \
+                  $$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/views/$$(block).lef)
+$(1)_SRAM_LIBS  = $$(foreach macro,$$($(1)_MACROS),$(SRAM_DIR)/lib/$$(macro)_$(CORNER).lib)
+# Synthesis reads the hardened blocks' SRAMs too, as their RTL is elaborated
+$(1)_SYNTH_LIBS = $$(sort $$($(1)_SRAM_LIBS) $$(foreach block,$$($(1)_BLOCKS),$$($$(block)_SRAM_LIBS)))
+$(1)_MACRO_LIBS = $$($(1)_SRAM_LIBS) \
+                  $$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/views/$$(block)_$(CORNER).lib)
+$(1)_ENV    = DESIGN=$(1) OUT_DIR=$$($(1)_DIR) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(CORNER) PLACE_DENSITY=$(PLACE_DENSITY) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) CELL_LIB=$(CELL_LIB) \
+              MACRO_LEFS="$$($(1)_MACRO_LEFS)" MACRO_LIBS="$$($(1)_MACRO_LIBS)" SDC_FILE=$$($(1)_SDC) \
+              THREADS=$(THREADS)
+
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) global_place-$(1) place-$(1) clean-$(1)
+synth-$(1): $$($(1)_DIR)/1_synth.v
+floorplan-$(1): $$($(1)_DIR)/2_floorplan.odb
+pdn-$(1): $$($(1)_DIR)/3_pdn.odb
+global_place-$(1): $$($(1)_DIR)/4_global_place.odb
+place-$(1): $$($(1)_DIR)/5_place.odb $$($(1)_DIR)/placed.png
+
+# SYNTHESIS
+$$($(1)_DIR)/1_synth.stamp: FORCE
+	@$(STAMP) $$@ --files $$($(1)_RTL) flow/yosys/synth.tcl flow/cell_count.py $(CELL_LIB) $(ABC_SCRIPT) $(ADDER_MAP) \
+	  $$($(1)_SYNTH_LIBS) --values "blackboxes=$$($(1)_BLOCKS)" "period=$(CLOCK_PERIOD_PS)" "gate=$(GATE_MIN_FLOPS)"
+$$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/1_synth.stamp
+	mkdir -p $$($(1)_DIR)/logs
+	$$($(1)_ENV) MACRO_LIBS="$$($(1)_SYNTH_LIBS)" RTL_FILES="$$($(1)_RTL)" BLACKBOXES="$$($(1)_BLOCKS)" CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
+	  ABC_SCRIPT=$(ABC_SCRIPT) ADDER_MAP=$(ADDER_MAP) GATE_MIN_FLOPS=$(GATE_MIN_FLOPS) TMPDIR=/tmp \
+	  $(YOSYS) -q -l $$($(1)_DIR)/logs/1_synth.log -c flow/yosys/synth.tcl
+	$(PYTHON) flow/cell_count.py $$($(1)_DIR)/synth_stat.json $(CELL_LIB) > $$($(1)_DIR)/synth_cells.txt
+	cat $$($(1)_DIR)/synth_cells.txt
+
+# FLOORPLAN
+$$($(1)_DIR)/2_floorplan.stamp: $$($(1)_DIR)/1_synth.v FORCE
+	@$(STAMP) $$@ --files $$($(1)_DIR)/1_synth.v flow/floorplan_$(1).py flow/floorplan.py flow/open.tcl \
+	  $$($(1)_MACRO_LEFS)
+$$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/2_floorplan.stamp $$($(1)_DIR)/1_synth.v
+	$$($(1)_ENV) $(OPENROAD) -exit -no_splash -threads $(THREADS) -python -log $$($(1)_DIR)/logs/2_floorplan.log \
+	  flow/floorplan_$(1).py
+
+# POWER GRID
+$$($(1)_DIR)/3_pdn.stamp: $$($(1)_DIR)/2_floorplan.odb FORCE
+	@$(STAMP) $$@ --files $$($(1)_DIR)/2_floorplan.odb flow/pdn.tcl flow/pdn_$(1).tcl flow/open.tcl
+$$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/3_pdn.stamp $$($(1)_DIR)/2_floorplan.odb
+	$$($(1)_ENV) $(OPENROAD) -exit -no_splash -threads $(THREADS) -log $$($(1)_DIR)/logs/3_pdn.log flow/pdn.tcl
+
+# GLOBAL PLACEMENT AND SCAN
+$$($(1)_DIR)/4_global_place.stamp: $$($(1)_DIR)/3_pdn.odb FORCE
+	@$(STAMP) $$@ --files $$($(1)_DIR)/3_pdn.odb $$($(1)_SDC) flow/global_place.tcl flow/scan_stitch.tcl flow/open.tcl \
+	  $$($(1)_MACRO_LIBS) --values "density=$(PLACE_DENSITY)"
+$$($(1)_DIR)/4_global_place.odb: $$($(1)_DIR)/4_global_place.stamp $$($(1)_DIR)/3_pdn.odb
+	$$($(1)_ENV) $(OPENROAD) -exit -no_splash -threads $(THREADS) -log $$($(1)_DIR)/logs/4_global_place.log \
+	  flow/global_place.tcl
+
+# PLACEMENT REPAIR AND DETAILED PLACEMENT
+$$($(1)_DIR)/5_place.stamp: $$($(1)_DIR)/4_global_place.odb FORCE
+	@$(STAMP) $$@ --files $$($(1)_DIR)/4_global_place.odb $$($(1)_SDC) flow/place.tcl flow/open.tcl \
+	  $$($(1)_MACRO_LIBS)
+$$($(1)_DIR)/5_place.odb: $$($(1)_DIR)/5_place.stamp $$($(1)_DIR)/4_global_place.odb
+	$$($(1)_ENV) $(OPENROAD) -exit -no_splash -threads $(THREADS) -log $$($(1)_DIR)/logs/5_place.log flow/place.tcl
+
+$$($(1)_DIR)/placed.png: $$($(1)_DIR)/5_place.odb flow/picture.py
+	$$($(1)_ENV) $(OPENROAD) -exit -no_splash -python -log $$($(1)_DIR)/logs/picture_def.log flow/write_def.py \
+	  $$($(1)_DIR)/5_place.odb $$($(1)_DIR)/5_place.def
+	$(KLAYOUT) -zz -r flow/picture.py -rd source=$$($(1)_DIR)/5_place.def -rd out=$$@ \
+	  -rd lefs="$$(abspath $(TECH_LEF) $(CELL_LEF) $$($(1)_MACRO_LEFS))"
+
+clean-$(1):
+	rm -rf $$($(1)_DIR)
+endef
+$(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))
+
+# LANE VIEWS FOR THE TOP
+# One session a corner, so that each view keeps its own corner's arcs.
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+.PHONY: abstract-gre_lane
+abstract-gre_lane: $(foreach corner,$(VIEW_CORNERS),$(gre_lane_DIR)/views/gre_lane_$(corner).lib) $(gre_lane_DIR)/views/gre_lane.lef
+
+$(gre_lane_DIR)/views.stamp: $(gre_lane_DIR)/5_place.odb FORCE
+	@$(STAMP) $@ --files $(gre_lane_DIR)/5_place.odb $(gre_lane_SDC) flow/abstract.tcl flow/timing_model.tcl flow/open.tcl
+
+$(gre_lane_DIR)/views/gre_lane.lef: $(gre_lane_DIR)/views.stamp
+	mkdir -p $(dir $@)
+	$(gre_lane_ENV) $(OPENROAD) -exit -no_splash -log $(gre_lane_DIR)/logs/abstract.log flow/abstract.tcl
+
+$(gre_lane_DIR)/views/gre_lane_%.lib: $(gre_lane_DIR)/views.stamp
+	mkdir -p $(dir $@)
+	$(gre_lane_ENV) VIEW_CORNER=$* $(OPENROAD) -exit -no_splash -log $(gre_lane_DIR)/logs/timing_model_$*.log \
+	  flow/timing_model.tcl
+
+$(gre_top_DIR)/2_floorplan.stamp: abstract-gre_lane
+
+# LANE SIZE AGAINST CMACS
+# Synthesised from a scratch copy of rtl/ with the package's localparam changed.
+CMACS_VALUES := 1 2 3
+.PHONY: cells-gre_lane
+cells-gre_lane: $(foreach count,$(CMACS_VALUES),$(gre_lane_DIR)/cmacs$(count)/synth_cells.txt)
+	@for count in $(CMACS_VALUES); do echo "CMACS = $$count"; cat $(gre_lane_DIR)/cmacs$$count/synth_cells.txt; done \
+	  | tee $(gre_lane_DIR)/cmacs_cells.txt
+
+$(gre_lane_DIR)/cmacs%/synth_cells.txt: FORCE
+	mkdir -p $(gre_lane_DIR)/cmacs$*/rtl $(gre_lane_DIR)/cmacs$*/logs
+	rsync -a --delete rtl/ $(gre_lane_DIR)/cmacs$*/rtl/
+	sed -i -E 's/(localparam[[:space:]]+int[[:space:]]+CMACS[[:space:]]*=[[:space:]]*)[0-9]+/\1$*/' \
+	  $(gre_lane_DIR)/cmacs$*/rtl/gre_lane_pkg.sv
+	grep -Eq 'localparam[[:space:]]+int[[:space:]]+CMACS[[:space:]]*=[[:space:]]*$*;' $(gre_lane_DIR)/cmacs$*/rtl/gre_lane_pkg.sv
+	$(STAMP) $(gre_lane_DIR)/cmacs$*/synth.stamp --files $$($(PYTHON) flow/rtl_files.py gre_lane $(gre_lane_DIR)/cmacs$*/rtl/ $(gre_lane_FILES)) \
+	  flow/yosys/synth.tcl flow/cell_count.py $(CELL_LIB) $(ABC_SCRIPT) $(ADDER_MAP) --values "period=$(CLOCK_PERIOD_PS)" "gate=$(GATE_MIN_FLOPS)"
+	if [ ! -f $@ ] || [ $(gre_lane_DIR)/cmacs$*/synth.stamp -nt $@ ]; then \
+	  DESIGN=gre_lane OUT_DIR=$(gre_lane_DIR)/cmacs$* CELL_LIB=$(CELL_LIB) MACRO_LIBS="$(gre_lane_MACRO_LIBS)" BLACKBOXES= \
+	  RTL_FILES="$$($(PYTHON) flow/rtl_files.py gre_lane $(gre_lane_DIR)/cmacs$*/rtl/ $(gre_lane_FILES))" \
+	  CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) ABC_SCRIPT=$(ABC_SCRIPT) ADDER_MAP=$(ADDER_MAP) GATE_MIN_FLOPS=$(GATE_MIN_FLOPS) TMPDIR=/tmp \
+	  $(YOSYS) -q -l $(gre_lane_DIR)/cmacs$*/logs/1_synth.log -c flow/yosys/synth.tcl && \
+	  $(PYTHON) flow/cell_count.py $(gre_lane_DIR)/cmacs$*/synth_stat.json $(CELL_LIB) > $@; fi
+
+# CI
+# Function checks of both levels, the lane through global placement, the early constraint checks and the floorplan
+# check. The floorplan check must also reject a copy of the placed lane with one SRAM turned away from the logic.
+CI_DIR := $(BUILD)/signoff_ci
+.PHONY: ci
+ci:
+	signoff run signoff/gre_lane.toml --only lock,design,bench,mutants -j 4 --out $(CI_DIR)/gre_lane
+	signoff run signoff/gre_top.toml --only lock,design,bench -j 4 --out $(CI_DIR)/gre_top
+	$(MAKE) global_place-gre_lane synth-gre_top
+	signoff run signoff/gre_lane.toml --early $(gre_lane_DIR)/4_global_place.odb -j 4 --out $(CI_DIR)/gre_lane.early
+	signoff run signoff/gre_top.toml --early $(gre_top_DIR)/1_synth.v -j 4 --out $(CI_DIR)/gre_top.early
+	$(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py gre_lane $(gre_lane_DIR)/4_global_place.odb
+	mkdir -p $(CI_DIR)/turned_sram
+	printf '%s\n' 'read_db $(gre_lane_DIR)/4_global_place.odb' \
+	  'foreach inst [[ord::get_db_block] getInsts] { if {[[$$inst getMaster] isBlock]} { $$inst setPlacementStatus PLACED ; $$inst setOrient MX ; $$inst setPlacementStatus FIRM ; break } }' \
+	  'write_db $(CI_DIR)/turned_sram/4_global_place.odb' > $(CI_DIR)/turned_sram/turn.tcl
+	$(OPENROAD) -no_init -no_splash -exit $(CI_DIR)/turned_sram/turn.tcl
+	! $(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py gre_lane $(CI_DIR)/turned_sram/4_global_place.odb \
+	  > $(CI_DIR)/turned_sram/check.log 2>&1
+	grep '^FAIL .* is R0 with its pins facing into the lane (MX)' $(CI_DIR)/turned_sram/check.log
