@@ -46,19 +46,21 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/top"
+      "tests/cases/top",
+      "tests/cases/lane"
     ],
-    "seconds": 30,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=rate",
       "+test=idle",
       "+test=one_lane",
       "+test=shapes",
-      "+test=stress",
+      "+test=stress +seed=1",
+      "+test=stress +seed=2",
       "+test=registers",
       "+test=mbist",
-      "+test=resets",
+      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_sweep"
     ]
   },

@@ -127,9 +127,9 @@ module gre_top_tb;
   string  test_name;
   string  cases_dir;
   int     seed;
-  int     errors;
-  bit     finished;
-  bit     checks_on;
+  int     errors = 0;
+  bit     finished = 1'b0;
+  bit     checks_on = 1'b0;   // set in the declaration so that a random start cannot raise it
   longint cycle;
   longint watchdog_cycles;
   logic [31:0] random_state [3];
@@ -506,8 +506,6 @@ module gre_top_tb;
   bit     source_paused;
   longint source_release_cycle;
   bit     source_active;
-  longint source_beat_cycle;      // edge at which the last beat was taken
-  longint source_offer_cycle;     // first edge that sees the last beat offered
   longint beats_sent;
   longint tile_accept_cycle [TILE_LIMIT];
 
@@ -556,7 +554,6 @@ module gre_top_tb;
       end
 
       s_axis_tvalid <= #(DRIVE_SKEW) 1'b1;
-      source_offer_cycle = cycle + 1;
       s_axis_tdata <= #(DRIVE_SKEW) {library_input[high][chirp], library_input[low][chirp]};
       s_axis_tuser <= #(DRIVE_SKEW) {library_mask[high][chirp], library_mask[low][chirp]};
       s_axis_tlast <= #(DRIVE_SKEW) last;
@@ -568,7 +565,6 @@ module gre_top_tb;
         end
       end while (!s_axis_tready);
 
-      source_beat_cycle = cycle;
       beats_sent++;
       if (beat == 0)
         tile_started(tile);
@@ -718,6 +714,8 @@ module gre_top_tb;
   logic   ready_seen;
   longint ready_fall_cycle;      // first edge with tready low after ready_watch_from
   longint ready_watch_from;
+  longint offer_seen_cycle;      // first edge with tvalid high after ready_watch_from
+  longint accept_seen_cycle;     // first edge with a transfer after ready_watch_from
   longint ready_low_start;
   longint ready_low_longest;
 
@@ -725,6 +723,10 @@ module gre_top_tb;
     if (checks_on && rst_n) begin
       if (!s_axis_tready && ready_seen && cycle >= ready_watch_from && ready_fall_cycle < 0)
         ready_fall_cycle <= cycle;
+      if (s_axis_tvalid && cycle >= ready_watch_from && offer_seen_cycle < 0)
+        offer_seen_cycle <= cycle;
+      if (s_axis_tvalid && s_axis_tready && cycle >= ready_watch_from && accept_seen_cycle < 0)
+        accept_seen_cycle <= cycle;
       if (!s_axis_tready && ready_seen && ready_low_start < 0)
         ready_low_start <= cycle;
       if (s_axis_tready && ready_low_start >= 0) begin
@@ -1033,8 +1035,12 @@ module gre_top_tb;
     reg_write(ADDR_SHAPE, {31'b0, shape});
   endtask
 
-  // Replays a top case as the model ran it, register writes included.
+  // Replays a top case as the model ran it from reset, register writes included.
   task automatic replay(input int first, input int count);
+    wait_source_idle();
+    reg_write(ADDR_FRAME_BINS, 32'd256);
+    if (model_shape != 1'b0)
+      reg_write(ADDR_SHAPE, 32'd0);
     for (int t = first; t < first + count; t++) begin
       logic [15:0] record;
       record = script_record[t];
@@ -1489,13 +1495,17 @@ module gre_top_tb;
     @(posedge reg_clk);
     ready_watch_from = cycle;
     ready_fall_cycle = -1;
+    offer_seen_cycle = -1;
+    accept_seen_cycle = -1;
     source_release_cycle = cycle + offset;
     source_pause_beat = -1;
     reg_write(ADDR_BIST_CTRL, 32'h1);
-    while (source_paused || source_beat_cycle < ready_watch_from)
+    while (source_paused || accept_seen_cycle < 0)
       @(posedge clk);
-    relation = ready_fall_cycle < 0 ? -1000 : source_offer_cycle - ready_fall_cycle;
+    relation = ready_fall_cycle < 0 ? -1000 : offer_seen_cycle - ready_fall_cycle;
     wait_bist_end(result, busy_cycles);
+    note($sformatf("start launched at cycle %0d: tready low from %0d, beat offered from %0d and taken at %0d, BIST_RESULT %h",
+                   ready_watch_from, ready_fall_cycle, offer_seen_cycle, accept_seen_cycle, result));
   endtask
 
   task automatic run_mbist();
@@ -1504,6 +1514,7 @@ module gre_top_tb;
     int first;
     int count;
     int covered [int];
+    int latency;
 
     // accepted on an idle block
     bist_idle_start("MBIST on an idle block");
@@ -1537,13 +1548,20 @@ module gre_top_tb;
     wait_drained(30000);
 
     // starts around the last beat of a tile: always refused, the tile still leaves
-    for (int offset = 0; offset < 22; offset++) begin
+    latency = 11;
+    for (int trial = 0; trial < 40; trial++) begin
+      int target;
+      target = -3 + trial % 7;
+      if (covered.exists(target) && trial >= 7)
+        continue;
       source_pause_beat = 511;
       tile_queue.push_back(rule_tile(1'b0));
       while (!source_paused)
         @(posedge clk);
       wait_cycles(20);
-      start_against_beat(offset, relation, result);
+      start_against_beat(target - 1 + latency, relation, result);
+      if (ready_fall_cycle >= 0)
+        latency = int'(ready_fall_cycle - ready_watch_from);
       covered[int'(relation)] = 1;
       if (result[17:16] !== 2'b10)
         report_error($sformatf("start with beat 512 offered %0d cycles from the tready drop: BIST_RESULT %h, expected refused",
@@ -1556,9 +1574,13 @@ module gre_top_tb;
         report_error($sformatf("beat 512 never offered %0d cycles from the tready drop", d));
     check_counters("after starts around beat 512");
 
-    // starts around the first beat on an idle block: accepted before it, refused after it
+    // starts around the first beat on an idle block: refused once the beat is in, else accepted
     covered.delete();
-    for (int offset = 0; offset < 30; offset++) begin
+    for (int trial = 0; trial < 16; trial++) begin
+      int target;
+      target = -2 + trial % 4;
+      if (covered.exists(target))
+        continue;
       source_pause_beat = 0;
       reg_write(ADDR_FRAME_BINS, 32'd256);
       tile_queue.push_back(rule_tile(1'b0));
@@ -1566,7 +1588,9 @@ module gre_top_tb;
         @(posedge clk);
       wait_cycles(20);
       ready_low_longest = 0;
-      start_against_beat(offset, relation, result);
+      start_against_beat(target - 1 + latency, relation, result);
+      if (ready_fall_cycle >= 0)
+        latency = int'(ready_fall_cycle - ready_watch_from);
       covered[int'(relation)] = 1;
       if (relation == -1000)
         report_error("start against the first beat: tready never fell");
@@ -1578,8 +1602,6 @@ module gre_top_tb;
         report_error($sformatf("MBIST kept tready low only %0d cycles", ready_low_longest));
       reg_write(ADDR_ERRORS, 32'h4);
       wait_drained(30000);
-      if (relation >= 2)
-        break;
     end
     for (int d = -2; d <= 1; d++)
       if (!covered.exists(d))
@@ -1797,7 +1819,6 @@ module gre_top_tb;
     source_gap_percent = 0;
     source_pause_beat = -1;
     source_release_cycle = 0;
-    source_beat_cycle = -1;
     sink_ready_percent = 100;
     sink_stop = 1'b0;
     held_valid = 1'b0;
@@ -1808,6 +1829,8 @@ module gre_top_tb;
     ready_seen = 1'b0;
     ready_fall_cycle = -1;
     ready_watch_from = 0;
+    offer_seen_cycle = -1;
+    accept_seen_cycle = -1;
     ready_low_start = -1;
     ready_low_longest = 0;
     handshake_cycles = 40;
@@ -1824,8 +1847,8 @@ module gre_top_tb;
     reg_wr = 1'b0;
     reg_addr = '0;
     reg_wdata = '0;
-    rst_n = 1'b0;
-    reg_rst_n = 1'b0;
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
 
     if (!$value$plusargs("test=%s", run))
       run = "workload";
@@ -1846,7 +1869,10 @@ module gre_top_tb;
       default: watchdog_cycles = 100000;
     endcase
 
-    // reset from whatever state the flops start in
+    // Both resets fall just after time 0, so that the asynchronous resets act on whatever state the flops start in.
+    #0.1;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
     #(clk_period * 0.3);
     checks_on = 1'b1;
     #(RESET_LENGTH - clk_period * 0.3);
