@@ -52,7 +52,7 @@ covers the finding. Checks marked *planned* are not built yet.
      - high
      - The spine centre holds no macro. Buffer 0 stands west of it with the mask SRAM at the west end, buffer 1
        east of it.
-     - floorplan check in CI (keep-out, pin sides) *planned*, and the ``signoff`` routing check of ``gre_top``
+     - floorplan check (``scripts/check_floorplan.py gre_top``: keep-out, pin sides, lane places; run on the placed top, not yet in CI), and the ``signoff`` routing check of ``gre_top`` *planned*
    * - R6
      - Frame size 512 at 8x128, then 4x256 from tile 64: the first bin of the new frame gets index 256 and no
        frame-start flag. A 96-bin frame shifts every index.
@@ -79,7 +79,7 @@ covers the finding. Checks marked *planned* are not built yet.
      - medium
      - Lanes of 1,492.32 x 563.22 um on the track and row grids, die 3,094.64 x 1,546.44 um, derived again after
        synthesis.
-     - floorplan check in CI (die ratio, channel width, lane utilization) *planned*
+     - floorplan check (``scripts/check_floorplan.py``: lane utilization in CI; die ratio and channel width on the placed top)
    * - R10
      - The workload run passes at about 369 samples per 1,000 cycles even when the worst bin takes 1,678 cycles, so
        the throughput figure cannot fail.

@@ -1,0 +1,69 @@
+# Zittau-GRE
+
+Zittau-GRE is the slow-time gap reconstruction engine of a corner-radar SoC. It sits between the range FFT and the
+Doppler FFT, takes tiles of 1,024 complex samples with a corruption mask, deals them one range bin at a time to four
+identical lanes, and fills every corrupted chirp from an order-8 linear predictor run forward and backward. The block
+is implemented on IHP SG13G2 at 140 MHz: four hardened lanes (`gre_lane`, two 256x32 SRAMs each) and a top
+(`gre_top`, four 256x64 and one 256x16 SRAM), from hand-written SystemVerilog through our own OpenROAD Tcl stages
+under make.
+
+![Placed top, run place-2](runs/gre_top_placed.png)
+
+The design is **not signed off**. Both levels are placed at full size; timing at placement is far from met, and the
+lane is about three times its planned size. See "Open" below.
+
+## Targets and results
+
+Figures from runs place-1 and place-2 (commit 07c338c) and from the benches at commit e35806d, unless stated.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| lane cycles, worst repairable 128-chirp bin | at most 1,536 | 1,437 (`FIGURE bin128_cycles`) | `gre_lane_tb +test=worst` |
+| mean cycles per tile, full load | at most 3,072 | 2,422 (`FIGURE tile_cycles`) | `gre_top_tb +test=workload` |
+| mean cycles per tile, worst repairable bins | at most 3,072 | 2,811 | `gre_top_tb +test=rate` |
+| lane cells | about 18,000 | about 54,600 at `CMACS` = 2 (synthesis, without ABC buffers) | place-2 |
+| top cells | about 12,000 | 7,897 | place-2 |
+| lane utilization | 56% | 56.0% at floorplan, 58% after placement repair | place-2 |
+| channel between lanes | at most 30 um | 29.76 um | place-2 |
+| die | 2:1 | 4,218.48 x 2,109.24 um (planned about 3,094.6 x 1,546.4) | place-2 |
+| setup at placement, slow corner | WNS no worse than about -0.36 ns | lane -12.20 ns, top -4.99 ns | place-2 |
+| flops behind clock gates | at least 92% | lane 99.9% (5,906 of 5,911), top 96.4% (3,006 of 3,117) | place-2 |
+| static IR drop, idle and one-lane power, hold, DRC, LVS | see the specification | not run yet | |
+
+## Closed and open
+
+Closed:
+- Specification (doc/plan.rst), ports and registers (doc/interface.rst), review table (doc/design_review.rst),
+  integration notes (doc/integration.rst).
+- Bit-exact model (model/gre_model.py) and its generated vectors (tests/cases/, written by model/gen_cases.py).
+- Full RTL of both levels; the lane matches the model bit for bit at `CMACS` = 1, 2 and 3.
+- `signoff run --only lock,design,bench` at both levels, lane mutants, `signoff run --early` on both levels, the
+  lane flow through global placement and the floorplan check, all in CI.
+
+Open:
+- Lane size: about 54,600 cells against the estimated 18,000 (and above 1.5 times the locked planned 36,000, so the
+  sign-off size check will fail). `CMACS` = 2 is kept because `CMACS` = 1 gives 2,262 cycles for the worst bin,
+  over the 1,536-cycle goal. Cell counts by `CMACS` are in runs/place-1-2.rst and doc/plan.rst.
+- Placed timing: the lane's CMAC operand selects are combinational across units (-12.2 ns). The top's worst path
+  goes through the lane's view.
+- Two bench runs are listed misses in signoff/pending (an SRAM wrapper assertion after a reset in mid-MBIST, and
+  the MBIST start sweep at the top).
+- The scan stitch at the top joins four synchroniser first stages to flops other than their second stage
+  (floorplan check on the placed top).
+- Not built yet: timing repair, clock trees, routing, GDS, hand-off views beyond the lane's placed views, power and
+  IR analysis, the own sign-off scripts (flat timing, scan shift simulation, four-state simulation, power),
+  coverage in CI, top mutants.
+
+## Use
+
+Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD, Yosys with
+read_slang, Verilator, KLayout and Python 3 with the IHP SG13G2 kit in `$PDK_ROOT`.
+
+- Test command (what CI runs): `make ci`
+- Place both levels: `make place-gre_top` (lane first, then its views, then the top); per stage `make synth-gre_lane`,
+  `floorplan-`, `pdn-`, `global_place-`, `place-`.
+- Cell counts by `CMACS`: `make cells-gre_lane`.
+- Regenerate the vectors: `python3 model/gen_cases.py`.
+
+Results go to build/, which is not committed. runs/ holds the runs table (runs/runs.csv), a record of each run that
+decided something, and the layout pictures.
