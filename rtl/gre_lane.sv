@@ -71,10 +71,22 @@ module gre_lane
   // WAKE LOGIC
   // A few ungated flops decide whether the lane clock runs at all.
   logic bist_request;
+  logic reset_settle;
   logic core_active;
   logic core_enable;
   logic core_clk;
   logic loading;
+
+  // The gate stays open through reset and one cycle after it. A reset in
+  // the middle of MBIST drops A_BIST_EN, and the SRAMs must see clock edges
+  // with it low before the first functional access.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_settle <= 1'b1;
+    end else if (reset_settle) begin
+      reset_settle <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -86,7 +98,7 @@ module gre_lane
     end
   end
 
-  assign core_enable = chirp_valid || bin_waiting || bist_request || core_active;
+  assign core_enable = chirp_valid || bin_waiting || bist_request || core_active || reset_settle;
 
   gre_clock_gate u_root_gate (
     .clk     (clk),
@@ -134,8 +146,17 @@ module gre_lane
   logic       outcome_pass;
   logic       outcome_flag;
 
-  assign bin_size    = bin_long ? 9'd256 : 9'd128;
-  assign order_limit = (cfg_order_max > 4'd8) ? 4'd8 : cfg_order_max;
+  assign bin_size = bin_long ? 9'd256 : 9'd128;
+
+  // The order limit is static while the lane is busy, so its register may
+  // lag a change by a cycle.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order_limit <= 4'd8;
+    end else if (order_limit != ((cfg_order_max > 4'd8) ? 4'd8 : cfg_order_max)) begin
+      order_limit <= (cfg_order_max > 4'd8) ? 4'd8 : cfg_order_max;
+    end
+  end
 
   always_comb begin
     lag_limit_next = 4'd8;
@@ -450,17 +471,18 @@ module gre_lane
   // MASK LOOKUPS
   logic [7:0] autocorr_mask_index;
   logic [7:0] drain_mask_index;
-  logic [7:0] shared_mask_index;
   logic [7:0] forward_mask_index;
   logic [7:0] backward_mask_index;
-  logic       shared_clean;
+  logic       autocorr_clean;
+  logic       drain_clean;
   logic       forward_clean;
   logic       backward_clean;
 
-  assign shared_mask_index = (proc_state == PROC_AUTOCORR) ? autocorr_mask_index : drain_mask_index;
-  assign shared_clean      = proc_mask[shared_mask_index];
-  assign forward_clean     = proc_mask[forward_mask_index];
-  assign backward_clean    = proc_mask[backward_mask_index];
+  // Each walker has its own lookup, which keeps the processing state out of the bank request
+  assign autocorr_clean = proc_mask[autocorr_mask_index];
+  assign drain_clean    = proc_mask[drain_mask_index];
+  assign forward_clean  = proc_mask[forward_mask_index];
+  assign backward_clean = proc_mask[backward_mask_index];
 
   // AUTOCORRELATION
   logic signed [ACC_BITS-1:0] r_re [ORDER_MAX+1];
@@ -473,7 +495,7 @@ module gre_lane
     .bin_long     (proc_long),
     .lag_limit    (lag_limit),
     .mask_index   (autocorr_mask_index),
-    .mask_clean   (shared_clean),
+    .mask_clean   (autocorr_clean),
     .bank_request (autocorr_request),
     .bank_grant   (autocorr_grant),
     .bank_data    (proc_data),
@@ -708,7 +730,7 @@ module gre_lane
     .forward_front  (forward_front),
     .backward_front (backward_front),
     .mask_index     (drain_mask_index),
-    .mask_clean     (shared_clean),
+    .mask_clean     (drain_clean),
     .bank_request   (drain_request),
     .bank_grant     (drain_grant),
     .bank_data      (proc_data),

@@ -139,7 +139,6 @@ module lane_autocorr
   // Candidate 0 is lag 0; candidate j + 1 is window entry j. They are
   // handed out lowest first, one per CMAC. A CMAC left over in the last
   // cycle of a chirp takes the lag-0 product of the next chirp.
-  logic [7:0] distance [ORDER_MAX];
   logic [8:0] candidates;
   logic [8:0] remaining;
   logic [8:0] remaining_reg;
@@ -155,11 +154,50 @@ module lane_autocorr
 
   assign next_sample = fifo[fifo_head + 2'd1][31:0];
 
+  // LAG CANDIDATES
+  // Distances and in-range flags of the window are registered for the chirp
+  // that heads the queue in the next cycle, so the pick starts from flops.
+  logic [7:0] next_position;
+  logic [7:0] popped_position;
+  logic [7:0] hold_distance [ORDER_MAX];
+  logic [7:0] popped_distance [ORDER_MAX];
+  logic [7:0] window_near;
+  logic [3:0] window_distance [ORDER_MAX];
+
+  assign next_position   = (fifo_count != 3'd0) ? head_position : line_position[1];
+  assign popped_position = (fifo_count > 3'd1) ? fifo[fifo_head + 2'd1][39:32] : line_position[1];
+
+  always_comb begin
+    for (int j = 0; j < ORDER_MAX; j++) begin
+      hold_distance[j] = next_position - window_position[j];
+      if (j == 0) begin
+        popped_distance[j] = popped_position - head_position;
+      end else begin
+        popped_distance[j] = popped_position - window_position[j-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      window_near <= '0;
+    end else if (active) begin
+      for (int j = 0; j < ORDER_MAX; j++) begin
+        if (pop) begin
+          window_near[j]     <= ((j == 0) ? 1'b1 : window_valid[j-1]) && (popped_distance[j] <= 8'(lag_limit));
+          window_distance[j] <= popped_distance[j][3:0];
+        end else begin
+          window_near[j]     <= window_valid[j] && (hold_distance[j] <= 8'(lag_limit));
+          window_distance[j] <= hold_distance[j][3:0];
+        end
+      end
+    end
+  end
+
   always_comb begin
     candidates[0] = !self_done;
     for (int j = 0; j < ORDER_MAX; j++) begin
-      distance[j]     = head_position - window_position[j];
-      candidates[j+1] = window_valid[j] && (distance[j] <= 8'(lag_limit));
+      candidates[j+1] = window_near[j];
     end
     remaining = started ? remaining_reg : candidates;
     left      = remaining;
@@ -223,38 +261,47 @@ module lane_autocorr
     logic [31:0] partner;
     logic [2:0]  entry;
     logic [3:0]  lag;
+    cmac_issue_t issue_next;
 
     assign entry   = 3'(pick[j] - 4'd1);
     assign partner = (pick[j] == 4'd0) ? head_sample : window[entry];
-    assign lag     = (pick[j] == 4'd0) ? 4'd0 : distance[entry][3:0];
+    assign lag     = (pick[j] == 4'd0) ? 4'd0 : window_distance[entry];
 
     always_comb begin
-      cmac_issue[j] = '0;
+      issue_next = '0;
       if (spare_used[j]) begin
-        cmac_issue[j].valid  = 1'b1;
-        cmac_issue[j].first  = 1'b1;
-        cmac_issue[j].sub_im = 1'b1;
-        cmac_issue[j].x[0]   = next_sample[15:0];
-        cmac_issue[j].x[1]   = next_sample[31:16];
-        cmac_issue[j].x[2]   = next_sample[31:16];
-        cmac_issue[j].x[3]   = next_sample[15:0];
-        cmac_issue[j].y[0]   = next_sample[15:0];
-        cmac_issue[j].y[1]   = next_sample[31:16];
-        cmac_issue[j].y[2]   = next_sample[15:0];
-        cmac_issue[j].y[3]   = next_sample[31:16];
+        issue_next.valid  = 1'b1;
+        issue_next.first  = 1'b1;
+        issue_next.sub_im = 1'b1;
+        issue_next.x[0]   = next_sample[15:0];
+        issue_next.x[1]   = next_sample[31:16];
+        issue_next.x[2]   = next_sample[31:16];
+        issue_next.x[3]   = next_sample[15:0];
+        issue_next.y[0]   = next_sample[15:0];
+        issue_next.y[1]   = next_sample[31:16];
+        issue_next.y[2]   = next_sample[15:0];
+        issue_next.y[3]   = next_sample[31:16];
       end else if (head_valid && pick_valid[j]) begin
-        cmac_issue[j].valid  = 1'b1;
-        cmac_issue[j].first  = 1'b1;
-        cmac_issue[j].sub_im = 1'b1;
-        cmac_issue[j].tag    = lag;
-        cmac_issue[j].x[0]   = head_sample[15:0];
-        cmac_issue[j].x[1]   = head_sample[31:16];
-        cmac_issue[j].x[2]   = head_sample[31:16];
-        cmac_issue[j].x[3]   = head_sample[15:0];
-        cmac_issue[j].y[0]   = partner[15:0];
-        cmac_issue[j].y[1]   = partner[31:16];
-        cmac_issue[j].y[2]   = partner[15:0];
-        cmac_issue[j].y[3]   = partner[31:16];
+        issue_next.valid  = 1'b1;
+        issue_next.first  = 1'b1;
+        issue_next.sub_im = 1'b1;
+        issue_next.tag    = lag;
+        issue_next.x[0]   = head_sample[15:0];
+        issue_next.x[1]   = head_sample[31:16];
+        issue_next.x[2]   = head_sample[31:16];
+        issue_next.x[3]   = head_sample[15:0];
+        issue_next.y[0]   = partner[15:0];
+        issue_next.y[1]   = partner[31:16];
+        issue_next.y[2]   = partner[15:0];
+        issue_next.y[3]   = partner[31:16];
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cmac_issue[j] <= '0;
+      end else if (issue_next.valid || cmac_issue[j].valid) begin
+        cmac_issue[j] <= issue_next;
       end
     end
   end
@@ -271,18 +318,22 @@ module lane_autocorr
     end else if (active || start) begin
       if (start || issuing) begin
         idle_age <= '0;
-      end else if (idle_age != 3'd5) begin
+      end else if (idle_age != 3'd6) begin
         idle_age <= idle_age + 3'd1;
       end
     end
   end
 
-  assign done = active && !fetching && (line_valid == '0) && !head_valid && (idle_age == 3'd5) && !start;
+  assign done = active && !fetching && (line_valid == '0) && !head_valid && (idle_age == 3'd6) && !start;
 
+  // Each lag takes its products one cycle after they leave the CMACs
   for (genvar k = 0; k <= ORDER_MAX; k++) begin : g_lag
-    logic                       hit;
-    logic signed [32:0]         add_re;
-    logic signed [32:0]         add_im;
+    logic               hit;
+    logic signed [32:0] add_re;
+    logic signed [32:0] add_im;
+    logic               term_valid;
+    logic signed [32:0] term_re;
+    logic signed [32:0] term_im;
 
     always_comb begin
       hit    = 1'b0;
@@ -299,11 +350,23 @@ module lane_autocorr
 
     always_ff @(posedge clk) begin
       if (start) begin
+        term_valid <= 1'b0;
+      end else if (active && (hit || term_valid)) begin
+        term_valid <= hit;
+      end
+      if (hit && active) begin
+        term_re <= add_re;
+        term_im <= add_im;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (start) begin
         r_re[k] <= '0;
         r_im[k] <= '0;
-      end else if (hit && active) begin
-        r_re[k] <= r_re[k] + ACC_BITS'(add_re);
-        r_im[k] <= r_im[k] + ACC_BITS'(add_im);
+      end else if (term_valid && active) begin
+        r_re[k] <= r_re[k] + ACC_BITS'(term_re);
+        r_im[k] <= r_im[k] + ACC_BITS'(term_im);
       end
     end
   end

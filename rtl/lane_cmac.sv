@@ -55,7 +55,10 @@ module lane_cmac
   end
 
   // PRODUCT REGISTERS
-  logic signed [31:0] product [4];
+  // Each multiplier keeps two partial products over the upper and lower
+  // byte of y, and the sum stage adds them.
+  logic signed [23:0] product_high [4];
+  logic signed [24:0] product_low [4];
   logic [3:0]         product_tag;
   logic               product_first;
   logic               product_sub_re;
@@ -64,7 +67,8 @@ module lane_cmac
   always_ff @(posedge clk) begin
     if (operand_valid) begin
       for (int i = 0; i < 4; i++) begin
-        product[i] <= x[i] * y[i];
+        product_high[i] <= x[i] * $signed(y[i][15:8]);
+        product_low[i]  <= x[i] * $signed({1'b0, y[i][7:0]});
       end
       product_tag    <= operand_tag;
       product_first  <= operand_first;
@@ -79,7 +83,7 @@ module lane_cmac
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      product_ext[i] = 33'(product[i]);
+      product_ext[i] = (33'(product_high[i]) <<< 8) + 33'(product_low[i]);
     end
   end
 

@@ -16,19 +16,31 @@ module lane_divider
   logic [DEN_BITS:0]   remainder [2];
   logic [DEN_BITS:0]   denominator;
   logic [3:0]          bit_index;
+  logic                loading;
+  div_args_t           held;
 
   // CONTROL
+  // Operands are held for one cycle before the first step, which keeps the
+  // requesting units' muxes out of the starting shift.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy <= 1'b0;
-      done <= 1'b0;
+      busy    <= 1'b0;
+      done    <= 1'b0;
+      loading <= 1'b0;
     end else if (start || busy || done) begin
-      done <= busy && (bit_index == 4'd0);
+      done    <= busy && !loading && (bit_index == 4'd0);
+      loading <= start;
       if (start) begin
         busy <= 1'b1;
-      end else if (bit_index == 4'd0) begin
+      end else if (!loading && bit_index == 4'd0) begin
         busy <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      held <= args;
     end
   end
 
@@ -40,21 +52,21 @@ module lane_divider
   logic [DEN_BITS+1:0] trial [2];
   logic [DEN_BITS:0]   shifted [2];
 
-  assign args_num[0] = args.num0;
-  assign args_num[1] = args.num1;
+  assign args_num[0] = held.num0;
+  assign args_num[1] = held.num1;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      numerator_start[i] = args_num[i] >> args.bits;
+      numerator_start[i] = args_num[i] >> held.bits;
       shifted[i]         = {remainder[i][DEN_BITS-1:0], numerator[i][bit_index]};
       trial[i]           = {1'b0, shifted[i]} - {1'b0, denominator};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      bit_index   <= args.bits - 4'd1;
-      denominator <= {1'b0, args.den};
+    if (loading) begin
+      bit_index   <= held.bits - 4'd1;
+      denominator <= {1'b0, held.den};
       for (int i = 0; i < 2; i++) begin
         numerator[i] <= args_num[i][QUO_BITS-1:0];
         remainder[i] <= numerator_start[i][DEN_BITS:0];

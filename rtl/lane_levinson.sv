@@ -45,6 +45,7 @@ module lane_levinson
     CHECK,
     SUM_ISSUE,
     SUM_WAIT,
+    MAGNITUDE,
     RANGE,
     DIVIDE_ASK,
     DIVIDE_WAIT,
@@ -66,14 +67,14 @@ module lane_levinson
   logic signed [ACC_BITS-1:0] residual_im;
   logic [ACC_BITS-1:0]        magnitude_re;
   logic [ACC_BITS-1:0]        magnitude_im;
+  logic signed [15:0]         lag_re;          // a[m]
+  logic signed [15:0]         lag_im;
   logic signed [15:0]         kappa_re;
   logic signed [15:0]         kappa_im;
   logic signed [29:0]         error_high;
   logic signed [ACC_BITS-1:0] error_low;
   logic                       clamp;
 
-  assign magnitude_re = residual_re[ACC_BITS-1] ? -residual_re : residual_re;
-  assign magnitude_im = residual_im[ACC_BITS-1] ? -residual_im : residual_im;
 
   // ISSUE ORDER
   // Update products go out in pairs (i, m-i), so each coefficient is read
@@ -96,55 +97,111 @@ module lane_levinson
   assign residual_low_re  = {2'b00, residual_re[13:0]};
   assign residual_low_im  = {2'b00, residual_im[13:0]};
 
+  // Indices are registered first, then the operands are read
+  typedef enum logic [2:0] {
+    ISSUE_NONE,
+    ISSUE_SUM,
+    ISSUE_SQUARE,
+    ISSUE_UPDATE,
+    ISSUE_ERROR_HIGH,
+    ISSUE_ERROR_LOW
+  } issue_kind_t;
+
+  issue_kind_t issue_kind;
+  issue_kind_t select_kind;
+  logic        select_first;
+  logic [3:0]  select_tag;
+  logic [3:0]  select_coefficient;
+  logic [3:0]  select_lag;
+
   always_comb begin
-    cmac_issue = '0;
-    case (state)
-      SUM_ISSUE: begin
-        cmac_issue.valid  = 1'b1;
-        cmac_issue.first  = (step == 4'd0);
-        cmac_issue.sub_re = 1'b1;
-        cmac_issue.tag    = {1'b0, (sum_index == m - 4'd1) ? TAG_LAST : TAG_TAP};
-        cmac_issue.x[0]   = h_re[sum_index];
-        cmac_issue.x[1]   = h_im[sum_index];
-        cmac_issue.x[2]   = h_re[sum_index];
-        cmac_issue.x[3]   = h_im[sum_index];
-        cmac_issue.y[0]   = a_re[m - sum_index];
-        cmac_issue.y[1]   = a_im[m - sum_index];
-        cmac_issue.y[2]   = a_im[m - sum_index];
-        cmac_issue.y[3]   = a_re[m - sum_index];
+    issue_kind = ISSUE_NONE;
+    if (state == SUM_ISSUE) begin
+      issue_kind = ISSUE_SUM;
+    end else if (state == SQUARE_ISSUE) begin
+      issue_kind = ISSUE_SQUARE;
+    end else if (state == UPDATE_ISSUE) begin
+      if (step < m - 4'd1) begin
+        issue_kind = ISSUE_UPDATE;
+      end else if (step == m - 4'd1) begin
+        issue_kind = ISSUE_ERROR_HIGH;
+      end else begin
+        issue_kind = ISSUE_ERROR_LOW;
       end
-      SQUARE_ISSUE: begin
-        cmac_issue.valid  = 1'b1;
-        cmac_issue.first  = 1'b1;
-        cmac_issue.sub_im = 1'b1;
-        cmac_issue.tag    = TAG_SQUARE;
-        cmac_issue.x[0]   = kappa_re;
-        cmac_issue.x[1]   = kappa_im;
-        cmac_issue.y[0]   = kappa_re;
-        cmac_issue.y[1]   = kappa_im;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_kind <= ISSUE_NONE;
+    end else if (issue_kind != ISSUE_NONE || select_kind != ISSUE_NONE) begin
+      select_kind <= issue_kind;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_kind != ISSUE_NONE) begin
+      select_first       <= (step == 4'd0);
+      select_tag         <= update_index;
+      select_coefficient <= sum_index;
+      select_lag         <= (state == SUM_ISSUE) ? m - sum_index : m - update_index;
+      if (state == SUM_ISSUE) begin
+        select_tag <= {1'b0, (sum_index == m - 4'd1) ? TAG_LAST : TAG_TAP};
       end
-      UPDATE_ISSUE: begin
-        cmac_issue.valid  = 1'b1;
-        cmac_issue.first  = 1'b1;
-        cmac_issue.sub_im = 1'b1;
-        cmac_issue.x[0]   = kappa_re;
-        cmac_issue.x[1]   = kappa_im;
-        cmac_issue.x[2]   = kappa_im;
-        cmac_issue.x[3]   = kappa_re;
-        if (step < m - 4'd1) begin
-          cmac_issue.tag  = update_index;
-          cmac_issue.y[0] = h_re[m - update_index];
-          cmac_issue.y[1] = h_im[m - update_index];
-          cmac_issue.y[2] = h_re[m - update_index];
-          cmac_issue.y[3] = h_im[m - update_index];
-        end else if (step == m - 4'd1) begin
-          cmac_issue.tag  = TAG_ERROR_HIGH;
-          cmac_issue.y[0] = residual_high_re;
-          cmac_issue.y[1] = residual_high_im;
+    end
+  end
+
+  cmac_issue_t issue_next;
+
+  always_comb begin
+    issue_next = '0;
+    case (select_kind)
+      ISSUE_SUM: begin
+        issue_next.valid  = 1'b1;
+        issue_next.first  = select_first;
+        issue_next.sub_re = 1'b1;
+        issue_next.tag    = select_tag;
+        issue_next.x[0]   = h_re[select_coefficient];
+        issue_next.x[1]   = h_im[select_coefficient];
+        issue_next.x[2]   = h_re[select_coefficient];
+        issue_next.x[3]   = h_im[select_coefficient];
+        issue_next.y[0]   = a_re[select_lag];
+        issue_next.y[1]   = a_im[select_lag];
+        issue_next.y[2]   = a_im[select_lag];
+        issue_next.y[3]   = a_re[select_lag];
+      end
+      ISSUE_SQUARE: begin
+        issue_next.valid  = 1'b1;
+        issue_next.first  = 1'b1;
+        issue_next.sub_im = 1'b1;
+        issue_next.tag    = TAG_SQUARE;
+        issue_next.x[0]   = kappa_re;
+        issue_next.x[1]   = kappa_im;
+        issue_next.y[0]   = kappa_re;
+        issue_next.y[1]   = kappa_im;
+      end
+      ISSUE_UPDATE, ISSUE_ERROR_HIGH, ISSUE_ERROR_LOW: begin
+        issue_next.valid  = 1'b1;
+        issue_next.first  = 1'b1;
+        issue_next.sub_im = 1'b1;
+        issue_next.x[0]   = kappa_re;
+        issue_next.x[1]   = kappa_im;
+        issue_next.x[2]   = kappa_im;
+        issue_next.x[3]   = kappa_re;
+        if (select_kind == ISSUE_UPDATE) begin
+          issue_next.tag  = select_tag;
+          issue_next.y[0] = h_re[select_lag];
+          issue_next.y[1] = h_im[select_lag];
+          issue_next.y[2] = h_re[select_lag];
+          issue_next.y[3] = h_im[select_lag];
+        end else if (select_kind == ISSUE_ERROR_HIGH) begin
+          issue_next.tag  = TAG_ERROR_HIGH;
+          issue_next.y[0] = residual_high_re;
+          issue_next.y[1] = residual_high_im;
         end else begin
-          cmac_issue.tag  = TAG_ERROR_LOW;
-          cmac_issue.y[0] = residual_low_re;
-          cmac_issue.y[1] = residual_low_im;
+          issue_next.tag  = TAG_ERROR_LOW;
+          issue_next.y[0] = residual_low_re;
+          issue_next.y[1] = residual_low_im;
         end
       end
       default: begin
@@ -152,15 +209,36 @@ module lane_levinson
     endcase
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmac_issue <= '0;
+    end else if (issue_next.valid || cmac_issue.valid) begin
+      cmac_issue <= issue_next;
+    end
+  end
+
   // DIVISIONS
   // Clamp divisor D = max(|re|, |im|) + ((min + 1) >> 1)
   logic [ACC_BITS-1:0] larger;
   logic [ACC_BITS-1:0] smaller;
   logic [DEN_BITS-1:0] clamp_divisor;
+  logic [NUM_BITS-1:0] clamp_numerator_re;
+  logic [NUM_BITS-1:0] clamp_numerator_im;
 
-  assign larger        = (magnitude_re > magnitude_im) ? magnitude_re : magnitude_im;
-  assign smaller       = (magnitude_re > magnitude_im) ? magnitude_im : magnitude_re;
   assign clamp_divisor = DEN_BITS'(larger + ((smaller + 40'd1) >> 1));
+
+  always_ff @(posedge clk) begin
+    if (state == MAGNITUDE) begin
+      magnitude_re <= residual_re[ACC_BITS-1] ? -residual_re : residual_re;
+      magnitude_im <= residual_im[ACC_BITS-1] ? -residual_im : residual_im;
+    end
+    if (state == RANGE) begin
+      larger             <= (magnitude_re > magnitude_im) ? magnitude_re : magnitude_im;
+      smaller            <= (magnitude_re > magnitude_im) ? magnitude_im : magnitude_re;
+      clamp_numerator_re <= (NUM_BITS'(magnitude_re) << 14) - (NUM_BITS'(magnitude_re) << 4);
+      clamp_numerator_im <= (NUM_BITS'(magnitude_im) << 14) - (NUM_BITS'(magnitude_im) << 4);
+    end
+  end
 
   assign div_request = (state == DIVIDE_ASK) || (state == CLAMP_ASK);
 
@@ -168,8 +246,8 @@ module lane_levinson
     div_args      = '0;
     div_args.bits = 4'd14;
     if (state == CLAMP_ASK) begin
-      div_args.num0 = (NUM_BITS'(magnitude_re) << 14) - (NUM_BITS'(magnitude_re) << 4);
-      div_args.num1 = (NUM_BITS'(magnitude_im) << 14) - (NUM_BITS'(magnitude_im) << 4);
+      div_args.num0 = clamp_numerator_re;
+      div_args.num1 = clamp_numerator_im;
       div_args.den  = clamp_divisor;
     end else begin
       div_args.num0 = NUM_BITS'(magnitude_re) << 14;
@@ -228,7 +306,7 @@ module lane_levinson
             state <= IDLE;
             done  <= 1'b1;
           end else if (m == 4'd1) begin
-            state <= RANGE;
+            state <= MAGNITUDE;
           end else begin
             state <= SUM_ISSUE;
           end
@@ -241,8 +319,11 @@ module lane_levinson
         end
         SUM_WAIT: begin
           if (acc_valid && acc_tag[2:0] == TAG_LAST) begin
-            state <= RANGE;
+            state <= MAGNITUDE;
           end
+        end
+        MAGNITUDE: begin
+          state <= RANGE;
         end
         RANGE: begin
           state <= overflow ? CLAMP_ASK : DIVIDE_ASK;
@@ -312,6 +393,53 @@ module lane_levinson
   end
 
   // DATAPATH
+  // Coefficient corrections are subtracted and then saturated and written,
+  // one stage each after they return
+  logic                       correction_valid;
+  logic                       correction_next;
+  logic [3:0]                 correction_tag;
+  logic signed [26:0]         correction_re;
+  logic signed [26:0]         correction_im;
+  logic                       difference_valid;
+  logic [3:0]                 difference_tag;
+  logic signed [27:0]         difference_re;
+  logic signed [27:0]         difference_im;
+
+  assign correction_next = (state == UPDATE_ISSUE || state == UPDATE_WAIT) && update_result && !square_too_large &&
+                           acc_tag != TAG_ERROR_HIGH && acc_tag != TAG_ERROR_LOW;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      correction_valid <= 1'b0;
+    end else if (correction_next || correction_valid) begin
+      correction_valid <= correction_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (correction_next) begin
+      correction_tag <= acc_tag;
+      correction_re  <= 27'(acc_re >>> 14);
+      correction_im  <= 27'(acc_im >>> 14);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      difference_valid <= 1'b0;
+    end else if (correction_valid || difference_valid) begin
+      difference_valid <= correction_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (correction_valid) begin
+      difference_tag <= correction_tag;
+      difference_re  <= 28'(h_re[correction_tag]) - 28'(correction_re);
+      difference_im  <= 28'(h_im[correction_tag]) - 28'(correction_im);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state == IDLE && start) begin
       error <= 30'(a_re[0]) <<< 12;
@@ -325,9 +453,13 @@ module lane_levinson
       residual_re <= ACC_BITS'(a_re[1]) <<< 12;
       residual_im <= ACC_BITS'(a_im[1]) <<< 12;
     end
+    if (state == CHECK) begin
+      lag_re <= a_re[m];
+      lag_im <= a_im[m];
+    end
     if (state == SUM_WAIT && acc_valid) begin
-      residual_re <= (ACC_BITS'(a_re[m]) <<< 12) - acc_re;
-      residual_im <= (ACC_BITS'(a_im[m]) <<< 12) - acc_im;
+      residual_re <= (ACC_BITS'(lag_re) <<< 12) - acc_re;
+      residual_im <= (ACC_BITS'(lag_im) <<< 12) - acc_im;
     end
 
     if ((state == DIVIDE_WAIT || state == CLAMP_WAIT) && div_done) begin
@@ -350,10 +482,12 @@ module lane_levinson
         error_high <= 30'(acc_re);
       end else if (acc_tag == TAG_ERROR_LOW) begin
         error_low <= acc_re;
-      end else begin
-        h_re[acc_tag] <= saturate(ACC_BITS'(h_re[acc_tag]) - (acc_re >>> 14));
-        h_im[acc_tag] <= saturate(ACC_BITS'(h_im[acc_tag]) - (acc_im >>> 14));
       end
+    end
+
+    if (difference_valid) begin
+      h_re[difference_tag] <= saturate(ACC_BITS'(difference_re));
+      h_im[difference_tag] <= saturate(ACC_BITS'(difference_im));
     end
 
     if (state == NEXT) begin

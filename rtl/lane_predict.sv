@@ -39,15 +39,21 @@ module lane_predict
   localparam logic [1:0] KIND_FIRST  = 2'd1;
   localparam logic [1:0] KIND_SECOND = 2'd2;
 
+  // The limits are compared on the unrounded value, so the rounding adder
+  // only spans the bits that reach the result.
   function automatic logic [15:0] round_saturate(input logic signed [ACC_BITS-1:0] value, input int shift);
-    logic signed [ACC_BITS-1:0] rounded;
-    rounded = (value + (ACC_BITS'(1) <<< (shift - 1))) >>> shift;
-    if (rounded > 40'sd32767) begin
+    logic [ACC_BITS-1:0]        rounded;
+    logic signed [ACC_BITS-1:0] upper;
+    logic signed [ACC_BITS-1:0] lower;
+    rounded = ACC_BITS'(value) + (ACC_BITS'(1) << (shift - 1));
+    upper   = $signed((ACC_BITS'(32768) << shift) - (ACC_BITS'(1) << (shift - 1)));
+    lower   = $signed(-(ACC_BITS'(32768) << shift) - (ACC_BITS'(1) << (shift - 1)));
+    if (value >= upper) begin
       round_saturate = 16'h7fff;
-    end else if (rounded < -40'sd32768) begin
+    end else if (value < lower) begin
       round_saturate = 16'h8000;
     end else begin
-      round_saturate = rounded[15:0];
+      round_saturate = rounded[shift +: 16];
     end
   endfunction
 

@@ -134,49 +134,122 @@ module lane_scale
     SCALE_WAIT_REST
   } scale_state_t;
 
-  scale_state_t             scale_state;
-  logic [3:0]               issue_lag;
-  logic [5:0]               shift_r;
-  logic [5:0]               shift_w;
+  scale_state_t               scale_state;
+  logic [3:0]                 issue_lag;
+  logic [5:0]                 shift_r;
+  logic [5:0]                 shift_w;
   logic signed [ACC_BITS-1:0] first_w;
-  logic signed [15:0]       u_re;
-  logic signed [15:0]       u_im;
-  logic signed [ACC_BITS-1:0] w_re;
-  logic signed [ACC_BITS-1:0] w_im;
-  logic [5:0]               r0_length;
-  logic [5:0]               w0_length;
+  logic [5:0]                 r0_length;
+  logic [5:0]                 w0_length;
 
   assign r0_length = bit_length(r_re[0]);
-  assign u_re      = 16'(r_re[issue_lag] >>> shift_r);
-  assign u_im      = 16'(r_im[issue_lag] >>> shift_r);
-  assign w_re      = acc_re >>> log2_pairs[acc_tag];
-  assign w_im      = acc_im >>> log2_pairs[acc_tag];
-  assign w0_length = bit_length(w_re);
+
+  // Lag selection and shift by s take one stage each ahead of the CMAC
+  logic                       select_valid;
+  logic [3:0]                 select_lag;
+  logic signed [ACC_BITS-1:0] select_re;
+  logic signed [ACC_BITS-1:0] select_im;
+  logic [14:0]                select_reciprocal;
+  logic                       select_next;
+
+  assign select_next = (scale_state == SCALE_FIRST || scale_state == SCALE_REST);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_valid <= 1'b0;
+    end else if (select_next || select_valid) begin
+      select_valid <= select_next;
+    end
+  end
+
+  // A one-hot copy of the issue lag drives the lag multiplexers
+  logic [ORDER_MAX:0]         issue_one_hot;
+  logic signed [ACC_BITS-1:0] chosen_re;
+  logic signed [ACC_BITS-1:0] chosen_im;
+  logic [14:0]                chosen_reciprocal;
 
   always_comb begin
-    cmac_issue = '0;
-    if (scale_state == SCALE_FIRST || scale_state == SCALE_REST) begin
-      cmac_issue.valid = 1'b1;
-      cmac_issue.first = 1'b1;
-      cmac_issue.tag   = issue_lag;
-      cmac_issue.x[0]  = u_re;
-      cmac_issue.x[2]  = u_im;
-      cmac_issue.y[0]  = {1'b0, reciprocal[issue_lag]};
-      cmac_issue.y[2]  = {1'b0, reciprocal[issue_lag]};
+    chosen_re         = '0;
+    chosen_im         = '0;
+    chosen_reciprocal = '0;
+    for (int k = 0; k <= ORDER_MAX; k++) begin
+      if (issue_one_hot[k]) begin
+        chosen_re         = chosen_re | r_re[k];
+        chosen_im         = chosen_im | r_im[k];
+        chosen_reciprocal = chosen_reciprocal | reciprocal[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (select_next) begin
+      select_lag        <= issue_lag;
+      select_re         <= chosen_re;
+      select_im         <= chosen_im;
+      select_reciprocal <= chosen_reciprocal;
+    end
+  end
+
+  cmac_issue_t issue_next;
+
+  always_comb begin
+    issue_next = '0;
+    if (select_valid) begin
+      issue_next.valid = 1'b1;
+      issue_next.first = 1'b1;
+      issue_next.tag   = select_lag;
+      issue_next.x[0]  = 16'(select_re >>> shift_r);
+      issue_next.x[2]  = 16'(select_im >>> shift_r);
+      issue_next.y[0]  = {1'b0, select_reciprocal};
+      issue_next.y[2]  = {1'b0, select_reciprocal};
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      scale_state <= SCALE_IDLE;
-      issue_lag   <= '0;
-      done        <= 1'b0;
+      cmac_issue <= '0;
+    end else if (issue_next.valid || cmac_issue.valid) begin
+      cmac_issue <= issue_next;
+    end
+  end
+
+  // Products are shifted by t in their own stage before e is applied
+  logic                       w_valid;
+  logic [3:0]                 w_tag;
+  logic signed [ACC_BITS-1:0] w_re;
+  logic signed [ACC_BITS-1:0] w_im;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      w_valid <= 1'b0;
+    end else if (acc_valid || w_valid) begin
+      w_valid <= acc_valid && (scale_state != SCALE_IDLE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (acc_valid && scale_state != SCALE_IDLE) begin
+      w_tag <= acc_tag;
+      w_re  <= acc_re >>> log2_pairs[acc_tag];
+      w_im  <= acc_im >>> log2_pairs[acc_tag];
+    end
+  end
+
+  assign w0_length = bit_length(w_re);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_state   <= SCALE_IDLE;
+      issue_lag     <= '0;
+      issue_one_hot <= '0;
+      done          <= 1'b0;
     end else begin
       case (scale_state)
         SCALE_IDLE: begin
           if (start_scale) begin
-            scale_state <= SCALE_FIRST;
-            issue_lag   <= '0;
+            scale_state   <= SCALE_FIRST;
+            issue_lag     <= '0;
+            issue_one_hot <= (ORDER_MAX+1)'(1);
             done        <= 1'b0;
           end
         end
@@ -184,7 +257,7 @@ module lane_scale
           scale_state <= SCALE_WAIT_FIRST;
         end
         SCALE_WAIT_FIRST: begin
-          if (acc_valid) begin
+          if (w_valid) begin
             scale_state <= SCALE_EXPONENT;
           end
         end
@@ -193,19 +266,21 @@ module lane_scale
             scale_state <= SCALE_IDLE;
             done        <= 1'b1;
           end else begin
-            scale_state <= SCALE_REST;
-            issue_lag   <= 4'd1;
+            scale_state   <= SCALE_REST;
+            issue_lag     <= 4'd1;
+            issue_one_hot <= (ORDER_MAX+1)'(2);
           end
         end
         SCALE_REST: begin
           if (issue_lag == lag_limit) begin
             scale_state <= SCALE_WAIT_REST;
           end else begin
-            issue_lag <= issue_lag + 4'd1;
+            issue_lag     <= issue_lag + 4'd1;
+            issue_one_hot <= issue_one_hot << 1;
           end
         end
         SCALE_WAIT_REST: begin
-          if (acc_valid && acc_tag == lag_limit) begin
+          if (w_valid && w_tag == lag_limit) begin
             scale_state <= SCALE_IDLE;
             done        <= 1'b1;
           end
@@ -222,7 +297,7 @@ module lane_scale
     if (start_scale) begin
       shift_r <= (r0_length > 6'd15) ? r0_length - 6'd15 : 6'd0;
     end
-    if (scale_state == SCALE_WAIT_FIRST && acc_valid) begin
+    if (scale_state == SCALE_WAIT_FIRST && w_valid) begin
       first_w <= w_re;
       shift_w <= (w0_length > 6'd14) ? w0_length - 6'd14 : 6'd0;
     end
@@ -234,9 +309,9 @@ module lane_scale
       a_re[0] <= saturate(first_w >>> shift_w);
       a_im[0] <= '0;
     end
-    if ((scale_state == SCALE_REST || scale_state == SCALE_WAIT_REST) && acc_valid) begin
-      a_re[acc_tag] <= saturate(w_re >>> shift_w);
-      a_im[acc_tag] <= saturate(w_im >>> shift_w);
+    if ((scale_state == SCALE_REST || scale_state == SCALE_WAIT_REST) && w_valid) begin
+      a_re[w_tag] <= saturate(w_re >>> shift_w);
+      a_im[w_tag] <= saturate(w_im >>> shift_w);
     end
   end
 
