@@ -105,10 +105,12 @@ covers the finding. Checks marked *planned* are not built yet.
        write lands half done.
      - high
      - ``reg_rst_n`` passes two flops as data in ``clk`` and is only a synchronous clear there.
-     - ``gre_top_tb +test=reset_sweep`` and the ``signoff`` crossings check
+     - ``gre_top_tb +test=reset_sweep`` (``reg_rst_n`` falling 0.2 ns before a ``clk`` edge in every core cycle
+       of a write), and the ``signoff`` crossings check *planned*
    * - S4
      - An early drain sends the first beats of a bin before the recursion has decided between REPAIR and FLAG, so
        those beats carry wrong flags.
      - high
      - The drain starts only once the bin's outcome is known.
-     - ``gre_lane_tb +test=corners`` and ``gre_lane_tb +test=worst``, flags checked on every beat
+     - ``gre_top_tb +test=shapes`` and ``+test=stress`` (bins with chirps 0 to 99 clean and zero, 100 to 107
+       corrupted, flagged on every beat), and flags checked on every beat of every bin in both benches

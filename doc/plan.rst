@@ -622,6 +622,34 @@ The estimate is 18,000 cells per lane and 12,000 for the top, about 84,000 place
 count moves the lane size most. Two is planned, and 1 to 3 is accepted, with the bin time roughly inverse to the
 count.
 
+The first synthesis (run place-1, Yosys with the area script of the flow, cells without ABC's buffers) gave these
+lane sizes. The worst repairable bin time is from the lane bench's worst-case run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CMACS
+     - cells
+     - flops
+     - worst bin (cycles)
+   * - 1
+     - 43,573
+     - 5,176
+     - 2,262
+   * - 2
+     - 53,504
+     - 5,601
+     - 1,437
+   * - 3
+     - 63,279
+     - 5,876
+     - 1,360
+
+We keep ``CMACS`` = 2. One CMAC comes nearest the 18,000-cell estimate but misses the 1,536-cycle goal, which is
+the specification's limit. No value comes near the estimate: each CMAC is about 10,000 cells, and the rest of the
+lane about 33,000, most of it in the autocorrelation, Levinson-Durbin and scaling units. The lane is therefore about
+three times its planned size, and the outline and die grow with it. The top synthesised to 7,897 cells.
+
 Verification
 ============
 
