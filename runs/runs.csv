@@ -2,3 +2,5 @@ run,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_p
 place-1,gre_lane,5_place,ce8903b,-11.51,-12165.7,,,,986324,58,first lane placement; operand selects into the CMAC inputs are combinational
 place-2,gre_lane,5_place,07c338c,-12.20,-13082.0,,,,1012827,58,lane RTL complete; same operand-select paths
 place-2,gre_top,5_place,07c338c,-4.99,-1884.4,,,,7624117,86,lanes as placed-lane views; worst path is the lane's internal reset arc
+place-3,gre_lane,5_place,2611a93,-6.31,-5294.8,,,,1162576,58,operand selects and divider operands registered; CMAC accumulate and autocorrelation pick chain remain
+place-3,gre_top,5_place,2611a93,-5.62,-2044.9,,,,8695230,86,top-only paths met; worst paths through the lane views
