@@ -506,19 +506,19 @@ and the channel on the site grid:
      -
    * - margin m_x (in k)
      - 40 um
-     - to be measured
+     - 39.84 um west, 40.56 um east (run place-3)
    * - channel c
      - 62 sites, 29.76 um
      -
    * - lane W x H
      - 1,492.32 x 563.22 um (estimate)
-     - to be measured
+     - 2,190.24 x 914.76 um (run place-3)
    * - lane utilization
      - 56%, within 2 points
-     - to be measured
+     - 55.99% at floorplan (run place-3)
    * - die W_die x H_die
      - about 3,094.6 x 1,546.4 um (estimate)
-     - to be measured
+     - 4,490.64 x 2,245.32 um (run place-3)
 
 Placement
 ---------
