@@ -10,6 +10,11 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 buffer_ports
 estimate_parasitics -placement
 repair_design
+
+# TIMING REPAIR
+# Setup only: hold is repaired once the clock tree is built.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
 global_connect
 
 # DETAILED PLACEMENT

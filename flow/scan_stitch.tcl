@@ -168,17 +168,74 @@ proc drive_iterm {iterm net} {
   $iterm connect $net
 }
 
-set scan_enable [port_net scan_en]
-set chain_report {}
+# SECOND STAGES
+# A first stage whose output feeds only one flop of its domain sits in the
+# chain right before that flop, so its output reaches nothing but its own
+# second stage.
+proc second_stage {inst} {
+  set net [[$inst findITerm Q] getNet]
+  if {$net == "NULL" || [llength [$net getBTerms]] > 0} {
+    return ""
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  set load [lindex $loads 0]
+  set next [$load getInst]
+  if {[[$load getMTerm] getName] != "D" || ![info exists ::flop_domain($next)] ||
+      $::flop_domain($next) != $::flop_domain($inst)} {
+    return ""
+  }
+  return $next
+}
+
+# CHAIN ORDER
+set orders {}
 dict for {domain chains} $plan {
   set members [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} \
     [dict get $flops $domain]]
   set count [llength $chains]
   set size [expr {([llength $members] + $count - 1) / $count}]
+  set lists {}
+  for {set index 0} {$index < $count} {incr index} {
+    set band [lrange $members [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+    lappend lists [serpentine $band $column]
+  }
+
+  foreach inst $members {
+    if {![first_stage $inst]} {
+      continue
+    }
+    set next [second_stage $inst]
+    if {$next == "" || [first_stage $next]} {
+      continue
+    }
+    set lists [lmap list $lists {lsearch -all -inline -not -exact $list $inst}]
+    for {set index 0} {$index < $count} {incr index} {
+      set position [lsearch -exact [lindex $lists $index] $next]
+      if {$position >= 0} {
+        lset lists $index [linsert [lindex $lists $index] $position $inst]
+        break
+      }
+    }
+  }
+  dict set orders $domain $lists
+}
+
+# CONNECTIONS
+set scan_enable [port_net scan_en]
+set chain_report {}
+dict for {domain chains} $plan {
+  set count [llength $chains]
   for {set index 0} {$index < $count} {incr index} {
     lassign [lindex $chains $index] scan_in scan_out through
-    set band [lrange $members [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
-    set ordered [serpentine $band $column]
+    set ordered [lindex [dict get $orders $domain] $index]
 
     while {[llength $ordered] > 1 && [first_stage [lindex $ordered end]]} {
       set last [llength $ordered]
@@ -190,8 +247,12 @@ dict for {domain chains} $plan {
       if {$position < 0} {
         utl::error FLW 22 "chain $scan_out has only synchroniser first stages"
       }
-      set moved [lindex $ordered $position]
-      set ordered [concat [lreplace $ordered $position $position] [list $moved]]
+      set start $position
+      if {$position > 0 && [second_stage [lindex $ordered [expr {$position - 1}]]] == [lindex $ordered $position]} {
+        incr start -1
+      }
+      set moved [lrange $ordered $start $position]
+      set ordered [concat [lreplace $ordered $start $position] $moved]
     }
 
     set previous [port_net $scan_in]

@@ -43,7 +43,17 @@ module gre_sram_256x32 (
   // DATASHEET RULE
   // The functional port must stay idle while A_BIST_EN is high and in the
   // cycle on either side of each change of A_BIST_EN.
-  functional_idle_near_bist : assert property (@(posedge clk) !((en_read || en_write) && (bist_en || $past(bist_en))));
-  functional_idle_before    : assert property (@(posedge clk) !($past(en_read || en_write) && bist_en));
+  // The wrapper has no reset, so the checks start after the first edge,
+  // which resets the flops that drive both ports.
+  logic armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    armed <= 1'b1;
+  end
+
+  functional_idle_near_bist : assert property (@(posedge clk) disable iff (!armed)
+    !((en_read || en_write) && (bist_en || $past(bist_en))));
+  functional_idle_before    : assert property (@(posedge clk) disable iff (!armed)
+    !($past(en_read || en_write) && bist_en));
 
 endmodule

@@ -146,14 +146,43 @@ module gre_top (
   logic [1:0][9:0] tile_base;
   logic [1:0][9:0] tile_frame;
 
+  // INGRESS PORT SLICE
+  // The stream's valid arrives late in the cycle, so it meets only this
+  // slice's enables before the framing logic.
+  logic        ingress_valid;
+  logic        ingress_ready;
+  logic [63:0] ingress_data;
+  logic [1:0]  ingress_user;
+  logic        ingress_last;
+
+  top_skid #(
+    .WIDTH (67)
+  ) u_ingress_slice (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .stop      (bist_hold),
+    .in_valid  (s_axis_tvalid),
+    .in_ready  (s_axis_tready),
+    .in_data   ({s_axis_tlast, s_axis_tuser, s_axis_tdata}),
+    .out_valid (ingress_valid),
+    .out_ready (ingress_ready),
+    .out_data  ({ingress_last, ingress_user, ingress_data})
+  );
+
+  // A beat held in the slice counts as ingress traffic for STATUS and for
+  // the MBIST start check.
+  logic framing_busy;
+
+  assign ingress_busy = framing_busy || ingress_valid;
+
   top_ingress u_ingress (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .s_axis_tvalid   (s_axis_tvalid),
-    .s_axis_tready   (s_axis_tready),
-    .s_axis_tdata    (s_axis_tdata),
-    .s_axis_tuser    (s_axis_tuser),
-    .s_axis_tlast    (s_axis_tlast),
+    .s_axis_tvalid   (ingress_valid),
+    .s_axis_tready   (ingress_ready),
+    .s_axis_tdata    (ingress_data),
+    .s_axis_tuser    (ingress_user),
+    .s_axis_tlast    (ingress_last),
     .cfg_shape       (cfg_shape),
     .cfg_frame_bins  (cfg_frame_bins),
     .cfg_restart     (cfg_restart),
@@ -175,7 +204,7 @@ module gre_top (
     .tile_long       (tile_long),
     .tile_base       (tile_base),
     .tile_frame      (tile_frame),
-    .busy            (ingress_busy),
+    .busy            (framing_busy),
     .tile_accepted   (tile_accepted),
     .error_early     (error_early),
     .error_missing   (error_missing)
