@@ -141,8 +141,10 @@ Ingress
 A tile is 512 beats in chirp order. For a tile of B bins (8 by 128 chirps or 4 by 256) beat k holds chirp
 k / (B/2) of bins 2j and 2j+1 with j = k mod (B/2). The shape is the value of SHAPE at the tile's first beat.
 
-- ``s_axis_tready`` is high while a tile buffer can take the beat. It is low while ``rst_n`` or its synchronised
-  release holds the core in reset, while a BIST start is judged or MBIST runs, and while both buffers hold tiles.
+- ``s_axis_tready`` comes from the ingress slice, which holds up to two beats ahead of the tile buffers. It is low
+  while ``rst_n`` or its synchronised release holds the core in reset, from the cycle after a BIST start is taken
+  until the start is refused or MBIST ends, and while the slice is full, which follows within two beats once both
+  buffers hold tiles.
 - The source keeps ``s_axis_tvalid`` and the beat stable until the beat is taken, as in AXI4-Stream.
 - Framing counts beats. A ``tlast`` on a beat other than the 512th sets ERRORS[0], a 512th beat without ``tlast``
   sets ERRORS[1], and the tile is taken as 512 beats either way.

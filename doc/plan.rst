@@ -39,6 +39,10 @@ FRAME_BINS) are sampled at the tile's first beat and travel with the tile.
 Ingress framing counts beats. A ``tlast`` on any beat but the 512th, or a 512th beat without it, sets a sticky
 error bit and changes nothing else.
 
+The ingress port is a two-entry register slice, so the stream's valid meets only the slice's enables. A beat reaches
+the framing logic one cycle after the port takes it, or later while framing holds its ready low. Wherever this
+document samples something at a tile's first beat, it is the cycle in which framing takes that beat.
+
 Lane function
 =============
 
