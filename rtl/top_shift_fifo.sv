@@ -17,12 +17,10 @@ module top_shift_fifo #(
 
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] count_next;
-  logic [COUNT_BITS-1:0] write_slot;
   logic [WIDTH-1:0]      entry [DEPTH];
 
   assign popped     = out_valid && out_ready;
   assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(popped);
-  assign write_slot = popped ? count - COUNT_BITS'(1) : count;
   assign out_data   = entry[0];
 
   // OCCUPANCY
@@ -38,33 +36,31 @@ module top_shift_fifo #(
 
   // ENTRIES
   // On a pop every entry takes its successor, and a push lands behind the
-  // last valid entry.
+  // last valid entry. Both outcomes are formed from the registered count, and
+  // the late ready only picks one of them.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic write_in;
+    logic             load_held;
+    logic             load_popped;
+    logic [WIDTH-1:0] data_popped;
 
-    assign write_in = push && (write_slot == COUNT_BITS'(i));
+    assign load_held = push && (count == COUNT_BITS'(i));
 
     if (i < DEPTH - 1) begin : g_inner
       logic shift_in;
 
-      assign shift_in = popped && (COUNT_BITS'(i + 1) < count);
-
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          entry[i] <= '0;
-        end else if (write_in) begin
-          entry[i] <= push_data;
-        end else if (shift_in) begin
-          entry[i] <= entry[i+1];
-        end
-      end
+      assign shift_in    = COUNT_BITS'(i + 1) < count;
+      assign load_popped = (push && (count == COUNT_BITS'(i + 1))) || shift_in;
+      assign data_popped = (push && (count == COUNT_BITS'(i + 1))) ? push_data : entry[i+1];
     end else begin : g_tail
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          entry[i] <= '0;
-        end else if (write_in) begin
-          entry[i] <= push_data;
-        end
+      assign load_popped = push && (count == COUNT_BITS'(i + 1));
+      assign data_popped = push_data;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry[i] <= '0;
+      end else if (popped ? load_popped : load_held) begin
+        entry[i] <= popped ? data_popped : push_data;
       end
     end
   end
