@@ -11,9 +11,9 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # GLOBAL PLACEMENT
-# Not timing driven: the scan pins are still open, and the chains are
-# ordered from this placement.
-global_placement -density $::env(PLACE_DENSITY)
+# Timing driven, with the scan inputs still tied: the chains are ordered from
+# this placement, and shift paths are repaired after the clock tree.
+global_placement -density $::env(PLACE_DENSITY) -timing_driven
 
 # SCAN CHAINS
 source flow/scan_stitch.tcl

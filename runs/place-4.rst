@@ -1,0 +1,60 @@
+=======================================================
+Run place-4: setup repair and timing-driven placement
+=======================================================
+
+Both levels were placed again with ``make place-gre_top`` at 4 threads, with three flow changes and two top RTL
+changes against place-3. The lane RTL is that of place-3, and both benches pass (the top with its listed miss).
+
+Flow changes:
+
+- placement runs ``repair_timing -setup`` after ``repair_design``; before, only slew, capacitance and fanout were
+  repaired, and the fanout trees were strings of ``sg13g2_buf_1`` with slews up to 1.6 ns;
+- global placement is timing driven;
+- the scan stitch puts each synchroniser's first stage right before its second stage.
+
+Top RTL changes:
+
+- a two-entry register slice between the ``s_axis`` port and the framing logic, so that ``s_axis_tvalid`` (3.2 ns
+  into the cycle by the port budget) meets only the slice's enables;
+- the egress FIFO forms both next states from its registered count, and ``m_axis_tready`` only selects one.
+
+Steps on the lane, all on the same netlist::
+
+    place-3 flow (no setup repair)                    WNS -6.31 ns   TNS -5,295 ns
+    + repair_timing -setup (2 threads)                WNS -2.00 ns   TNS -1,605 ns
+    + timing-driven global placement (4 threads)      WNS -0.62 ns   TNS     -5.1 ns
+
+With setup repair alone, the top's worst paths were ``s_axis_tvalid -> s_axis_tready`` at -1.8 to -3.1 ns, with
+``repair_timing`` stringing up to 17 ``rebuffer`` cells on one of them; the slice removed that family (top WNS
+-0.07 ns before timing-driven placement).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - WNS place-3 (ns)
+     - WNS place-4 (ns)
+     - TNS place-3 (ns)
+     - TNS place-4 (ns)
+     - utilization
+   * - gre_lane
+     - -6.31
+     - -0.62
+     - -5,295
+     - -5.1
+     - 58%
+   * - gre_top
+     - -5.62
+     - -0.61
+     - -2,045
+     - -1.6
+     - 86% (of the core, lanes included)
+
+Remaining paths::
+
+    gre_lane  -0.62  u_levinson.smaller -> u_divider.held (divisor select into the divider's operand register)
+    gre_lane  -0.19  u_backward_scan.fifo_head -> u_backward.record_weight
+    gre_top   -0.61  u_egress.returned_bin -> u_regfile.bins_flagged (the counter's 32-bit add behind its increment)
+
+Both are within a few tenths of the target of about -0.36 ns but not inside it. Hold, the clock tree and routing are
+not run in this record.
