@@ -2,7 +2,7 @@
 Run place-4: setup repair and timing-driven placement
 =======================================================
 
-Both levels were placed again with ``make place-gre_top`` at 4 threads, with three flow changes and two top RTL
+Both levels were placed again with ``make place-gre_top`` at 4 threads (commit 670d90f), with three flow changes and two top RTL
 changes against place-3. The lane RTL is that of place-3, and both benches pass (the top with its listed miss).
 
 Flow changes:

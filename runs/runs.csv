@@ -4,5 +4,5 @@ place-2,gre_lane,5_place,07c338c,-12.20,-13082.0,,,,1012827,58,lane RTL complete
 place-2,gre_top,5_place,07c338c,-4.99,-1884.4,,,,7624117,86,lanes as placed-lane views; worst path is the lane's internal reset arc
 place-3,gre_lane,5_place,2611a93,-6.31,-5294.8,,,,1162576,58,operand selects and divider operands registered; CMAC accumulate and autocorrelation pick chain remain
 place-3,gre_top,5_place,2611a93,-5.62,-2044.9,,,,8695230,86,top-only paths met; worst paths through the lane views
-place-4,gre_lane,5_place,COMMIT,-0.62,-5.1,,,,1170416,58,setup repair and timing-driven global placement; Levinson divisor select into the divider remains
-place-4,gre_top,5_place,COMMIT,-0.61,-1.6,,,,8697082,86,ingress slice and FIFO select; bins_flagged counter add remains
+place-4,gre_lane,5_place,670d90f,-0.62,-5.1,,,,1170416,58,setup repair and timing-driven global placement; Levinson divisor select into the divider remains
+place-4,gre_top,5_place,670d90f,-0.61,-1.6,,,,8697082,86,ingress slice and FIFO select; bins_flagged counter add remains
