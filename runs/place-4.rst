@@ -58,3 +58,10 @@ Remaining paths::
 
 Both are within a few tenths of the target of about -0.36 ns but not inside it. Hold, the clock tree and routing are
 not run in this record.
+
+Run place-5 (top only)
+======================
+
+The event counters of the register file now step their upper 29 bits ahead from the count, and the low sum's carry
+only selects them (commit fc6c6a5). The top was placed again on the lane views of place-4: setup is met at
+placement (WNS 0.00 ns, worst path +0.13 ns on ``m_axis_tready``).

@@ -6,3 +6,4 @@ place-3,gre_lane,5_place,2611a93,-6.31,-5294.8,,,,1162576,58,operand selects and
 place-3,gre_top,5_place,2611a93,-5.62,-2044.9,,,,8695230,86,top-only paths met; worst paths through the lane views
 place-4,gre_lane,5_place,670d90f,-0.62,-5.1,,,,1170416,58,setup repair and timing-driven global placement; Levinson divisor select into the divider remains
 place-4,gre_top,5_place,670d90f,-0.61,-1.6,,,,8697082,86,ingress slice and FIFO select; bins_flagged counter add remains
+place-5,gre_top,5_place,fc6c6a5,0.00,0.0,,,,8695455,86,counters step by carry select; setup met at placement (worst +0.13 ns on m_axis_tready)
