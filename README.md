@@ -7,26 +7,28 @@ is implemented on IHP SG13G2 at 140 MHz: four hardened lanes (`gre_lane`, two 25
 (`gre_top`, four 256x64 and one 256x16 SRAM), from hand-written SystemVerilog through our own OpenROAD Tcl stages
 under make.
 
-![Placed top, run place-3](runs/gre_top_placed.png)
+![Placed top, run place-5](runs/gre_top_placed.png)
 
-The design is **not signed off**. Both levels are placed at full size; timing at placement is far from met, and the
-lane is about three times its planned size. See "Open" below.
+The design is **not signed off**. Both levels are placed at full size. The top meets setup at placement and the lane
+misses by 0.62 ns; the lane is about three times its planned size. Clock trees, routing and sign-off are not run
+yet. See "Open" below.
 
 ## Targets and results
 
-Figures from run place-3 (commit 2611a93), whose RTL the benches also ran, unless stated.
+Figures from runs place-4 (commit 670d90f) and place-5 (top, commit fc6c6a5), whose RTL the benches also ran, unless
+stated.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | lane cycles, worst repairable 128-chirp bin | at most 1,536 | 1,490 (`FIGURE bin128_cycles`) | `gre_lane_tb +test=worst` |
 | mean cycles per tile, full load | at most 3,072 | 2,528 (`FIGURE tile_cycles`) | `gre_top_tb +test=workload` |
 | mean cycles per tile, worst repairable bins | at most 3,072 | 2,811 (at commit e35806d) | `gre_top_tb +test=rate` |
-| lane cells | about 18,000 | 58,870 at `CMACS` = 2 (synthesis, without ABC buffers) | place-3 |
-| top cells | about 12,000 | 7,897 | place-3 |
-| lane utilization | 56% | 56.0% at floorplan, 58% after placement repair | place-3 |
+| lane cells | about 18,000 | 59,422 at `CMACS` = 2 (synthesis, without ABC buffers) | place-4 |
+| top cells | about 12,000 | 8,464 | place-5 |
+| lane utilization | 56% | 56.0% at floorplan, 58% after placement repair | place-4 |
 | channel between lanes | at most 30 um | 29.76 um | place-3 |
 | die | 2:1 | 4,490.64 x 2,245.32 um (planned about 3,094.6 x 1,546.4) | place-3 |
-| setup at placement, slow corner | WNS no worse than about -0.36 ns | lane -6.31 ns (TNS -5,295), top -5.62 ns (TNS -2,045) | place-3 |
+| setup at placement, slow corner | WNS no worse than about -0.36 ns | lane -0.62 ns (TNS -5.1), top 0.00 ns (worst path +0.13 ns) | place-4, place-5 |
 | flops behind clock gates | at least 92% | lane 99.9% (7,749 of 7,755), top 96.4% (3,006 of 3,117) | place-3 |
 | static IR drop, idle and one-lane power, hold, DRC, LVS | see the specification | not run yet | |
 
@@ -44,15 +46,12 @@ Open:
 - Lane size: 58,870 cells against the estimated 18,000 (and above 1.5 times the locked planned 36,000, so the
   sign-off size check will fail). `CMACS` = 2 is kept because `CMACS` = 1 gives 2,262 cycles for the worst bin,
   over the 1,536-cycle goal. Cell counts by `CMACS` are in runs/place-1-2.rst and doc/plan.rst.
-- Placed timing: the lane misses by 6.3 ns (CMAC accumulate, autocorrelation pick chain, bank requests into the
-  SRAMs), and the flow has no timing repair yet. The top's own paths meet; its worst paths go through the lane's
-  view. See runs/place-3.rst.
-- One bench run is a listed miss in signoff/pending: from a random start state, the SRAM wrapper's datasheet
-  assertion fires at the first clock edge, before reset has acted, because the wrapper has no reset. The top bench's
+- Placed timing of the lane: -0.62 ns, on the Levinson-Durbin divisor select into the divider's operand register.
+  See runs/place-4.rst.
+- One bench run is a listed miss in signoff/pending: from a random start state with `rst_n` low from time zero,
+  `s_axis_tready` is sampled at the first clock edge before any reset edge has occurred. The top bench's
   eleven runs take about 86 s under `signoff`, over the 40 s that the bench rules ask for.
-- The scan stitch at the top joins four synchroniser first stages to flops other than their second stage
-  (floorplan check on the placed top).
-- Not built yet: timing repair, clock trees, routing, GDS, hand-off views beyond the lane's placed views, power and
+- Not built yet: clock trees, routing, GDS, hand-off views beyond the lane's placed views, power and
   IR analysis, the own sign-off scripts (flat timing, scan shift simulation, four-state simulation, power),
   coverage in CI, top mutants.
 
