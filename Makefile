@@ -87,6 +87,7 @@ clean-$(1):
 	rm -rf $$($(1)_DIR)
 endef
 $(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))
+include flow/scripts.mk
 
 # LANE VIEWS FOR THE TOP
 # One session a corner, so that each view keeps its own corner's arcs.

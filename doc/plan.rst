@@ -694,7 +694,40 @@ cycle after the reset ends.
    * - ``gre_top_tb +test=reset_sweep``
      - each reset alone at its minimum length in every core cycle of a register write and read
 
-Our own scripts cover what the sign-off command does not measure: a scan shift simulation through all nine chains,
-a short four-state simulation in which no control output is unknown after reset, flat timing across the hierarchy,
-the floorplan check, the share of gated flops, and the power ratios of the ``idle``, ``one_lane`` and ``mbist`` runs
-to the ``workload`` run.
+Own sign-off scripts
+--------------------
+
+The sign-off command does not trace scan chains, judge unknown values after reset, count gated flops or watch SRAM
+enables, so short scripts under ``scripts/`` do, beside flat timing across the hierarchy, the power ratios of the
+``idle``, ``one_lane`` and ``mbist`` runs to the ``workload`` run, and the floorplan check. Each prints one PASS or
+FAIL line with its figure, and fails when a tool, a file or a report line is missing. ``make signoff-scripts-gre_lane``
+and ``make signoff-scripts-gre_top`` run the first four, and ``make signoff-scripts-faults`` shows each of them
+failing on a planted fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 56 26
+
+   * - script
+     - passes when
+     - planted fault
+   * - ``scan_shift.py``
+     - In Verilator on the netlist, with ``test_mode`` and ``scan_en`` at 1 and both clocks at 40 ns, a random
+       pattern comes out of every chain after exactly its length from the flow's chain report. A top chain's length
+       is its own segment plus the lane chain that the netlist connects behind it.
+     - one scan input of the lane tied low
+   * - ``reset_state.py``
+     - In Icarus on the netlist, with flops and data inputs at X and both resets held for 200 ns, no control output
+       is X or Z at any clock edge in the 64 cycles of the slower clock after the release. The lane's are
+       ``in_ready``, ``out_valid``, ``sts_busy``, ``sts_clamped``, ``bist_done`` and ``bist_fail``, and the top's are
+       ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack``. The kit's flop models get a 50 ps clock-to-output delay
+       in a build copy, so that a flop behind a deeper clock tree never samples its neighbour's new value.
+     - every flop's reset tied off
+   * - ``clock_gating.py``
+     - At least 92% of the flops of the hierarchy (four lanes and the top) are behind a clock gate, and in the lane a
+       gate fed from ``clk`` carries most of its flops.
+     - every lane clock gate made a buffer
+   * - ``sram_enables.py``
+     - In the top bench's ``workload`` and ``mbist`` runs on the RTL, each of the 13 SRAMs has ``A_MEN`` or
+       ``A_BIST_MEN`` high at a clock edge only when that port is selected and reads or writes.
+     - a tile buffer enable held high

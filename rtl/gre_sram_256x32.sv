@@ -18,7 +18,7 @@ module gre_sram_256x32 (
   logic bist_access;
 
   assign access      = (en_read | en_write) & ~bist_en;
-  assign bist_access = bist_men & (bist_wen | bist_ren);
+  assign bist_access = bist_en & bist_men & (bist_wen | bist_ren);
 
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
