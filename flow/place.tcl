@@ -15,6 +15,36 @@ repair_design
 # Setup only: hold is repaired once the clock tree is built.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+
+# REBUFFER CHAINS
+# Setup repair can string dozens of small buffers in series on a short net and
+# then fail on that path. Every rebuffer that drives or is driven by another
+# goes, and the second pass may only size, swap and clone.
+set chained {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match rebuffer* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || !([$iterm isInputSignal] || [$iterm isOutputSignal])} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour != $inst && [string match rebuffer* [$neighbour getName]]} {
+        lappend chained [$inst getName]
+      }
+    }
+  }
+}
+set chained [lsort -unique $chained]
+utl::report "rebuffer cells in chains: [llength $chained]"
+if {[llength $chained] > 0} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
+}
 global_connect
 
 # DETAILED PLACEMENT

@@ -63,6 +63,8 @@ module lane_cmac
   logic               product_first;
   logic               product_sub_re;
   logic               product_sub_im;
+  logic               product_add_re;  // inverted twin of product_sub_re
+  logic               product_add_im;
 
   always_ff @(posedge clk) begin
     if (operand_valid) begin
@@ -74,33 +76,70 @@ module lane_cmac
       product_first  <= operand_first;
       product_sub_re <= operand_sub_re;
       product_sub_im <= operand_sub_im;
+      product_add_re <= !operand_sub_re;
+      product_add_im <= !operand_sub_im;
     end
   end
 
   // SUM REGISTERS
-  logic signed [32:0] product_ext [4];
-  logic               sum_first;
+  // The four partial products are reduced carry-save to two words, so the
+  // stage has a single carry chain. A subtracted pair enters inverted and
+  // its two +1 corrections fill the free low bits of the carry words. The
+  // subtract flag is held twice, inverted in one copy so that synthesis
+  // keeps both, and each copy drives one of the two inverted words.
+  logic        subtract [2];
+  logic        subtract_low [2];
+  logic [32:0] sum_part [2][4];
+  logic [32:0] first_save [2];
+  logic [32:0] first_carry [2];
+  logic [32:0] sum_save [2];
+  logic [32:0] sum_carry [2];
+  logic        sum_first;
+
+  assign subtract[0]     = product_sub_re;
+  assign subtract[1]     = product_sub_im;
+  assign subtract_low[0] = !product_add_re;
+  assign subtract_low[1] = !product_add_im;
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      product_ext[i] = (33'(product_high[i]) <<< 8) + 33'(product_low[i]);
+    for (int i = 0; i < 2; i++) begin
+      sum_part[i][0] = 33'(product_high[2*i]) << 8;
+      sum_part[i][1] = 33'(product_low[2*i]);
+      sum_part[i][2] = (33'(product_high[2*i+1]) << 8) ^ {33{subtract[i]}};
+      sum_part[i][3] = 33'(product_low[2*i+1]) ^ {33{subtract_low[i]}};
+
+      first_save[i]  = sum_part[i][0] ^ sum_part[i][1] ^ sum_part[i][2];
+      first_carry[i] = {(sum_part[i][0][31:0] & sum_part[i][1][31:0]) |
+                        (sum_part[i][0][31:0] & sum_part[i][2][31:0]) |
+                        (sum_part[i][1][31:0] & sum_part[i][2][31:0]), subtract[i]};
+      sum_save[i]    = first_save[i] ^ first_carry[i] ^ sum_part[i][3];
+      sum_carry[i]   = {(first_save[i][31:0] & first_carry[i][31:0]) |
+                        (first_save[i][31:0] & sum_part[i][3][31:0]) |
+                        (first_carry[i][31:0] & sum_part[i][3][31:0]), subtract_low[i]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (product_valid) begin
-      sum_re    <= product_sub_re ? product_ext[0] - product_ext[1] : product_ext[0] + product_ext[1];
-      sum_im    <= product_sub_im ? product_ext[2] - product_ext[3] : product_ext[2] + product_ext[3];
+      sum_re    <= sum_save[0] + sum_carry[0];
+      sum_im    <= sum_save[1] + sum_carry[1];
       sum_tag   <= product_tag;
       sum_first <= product_first;
     end
   end
 
   // ACCUMULATORS
+  // The first-term select sits behind the adders, off their carry chains.
+  logic signed [ACC_BITS-1:0] acc_sum_re;
+  logic signed [ACC_BITS-1:0] acc_sum_im;
+
+  assign acc_sum_re = acc_re + ACC_BITS'(sum_re);
+  assign acc_sum_im = acc_im + ACC_BITS'(sum_im);
+
   always_ff @(posedge clk) begin
     if (sum_valid) begin
-      acc_re  <= (sum_first ? ACC_BITS'(0) : acc_re) + ACC_BITS'(sum_re);
-      acc_im  <= (sum_first ? ACC_BITS'(0) : acc_im) + ACC_BITS'(sum_im);
+      acc_re  <= sum_first ? ACC_BITS'(sum_re) : acc_sum_re;
+      acc_im  <= sum_first ? ACC_BITS'(sum_im) : acc_sum_im;
       acc_tag <= sum_tag;
     end
   end

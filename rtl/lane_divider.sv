@@ -46,7 +46,9 @@ module lane_divider
 
   // DATAPATH
   // The remainder starts as num >> bits, which is below the denominator
-  // whenever the quotient fits in the requested number of bits.
+  // whenever the quotient fits in the requested number of bits. The low
+  // numerator bits are left-aligned at load and leave from the top, so no
+  // bit select sits in front of the trial subtraction.
   logic [NUM_BITS-1:0] numerator_start [2];
   logic [NUM_BITS-1:0] args_num [2];
   logic [DEN_BITS+1:0] trial [2];
@@ -58,7 +60,7 @@ module lane_divider
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       numerator_start[i] = args_num[i] >> held.bits;
-      shifted[i]         = {remainder[i][DEN_BITS-1:0], numerator[i][bit_index]};
+      shifted[i]         = {remainder[i][DEN_BITS-1:0], numerator[i][QUO_BITS-1]};
       trial[i]           = {1'b0, shifted[i]} - {1'b0, denominator};
     end
   end
@@ -68,7 +70,7 @@ module lane_divider
       bit_index   <= held.bits - 4'd1;
       denominator <= {1'b0, held.den};
       for (int i = 0; i < 2; i++) begin
-        numerator[i] <= args_num[i][QUO_BITS-1:0];
+        numerator[i] <= args_num[i][QUO_BITS-1:0] << (5'(QUO_BITS) - 5'(held.bits));
         remainder[i] <= numerator_start[i][DEN_BITS:0];
       end
       quotient0 <= '0;
@@ -76,6 +78,7 @@ module lane_divider
     end else if (busy) begin
       bit_index <= bit_index - 4'd1;
       for (int i = 0; i < 2; i++) begin
+        numerator[i] <= numerator[i] << 1;
         remainder[i] <= trial[i][DEN_BITS+1] ? shifted[i] : trial[i][DEN_BITS:0];
       end
       quotient0 <= {quotient0[QUO_BITS-2:0], !trial[0][DEN_BITS+1]};

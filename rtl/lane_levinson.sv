@@ -50,6 +50,8 @@ module lane_levinson
     DIVIDE_ASK,
     DIVIDE_WAIT,
     SQUARE_ISSUE,
+    CLAMP_LOW,
+    CLAMP_HIGH,
     CLAMP_ASK,
     CLAMP_WAIT,
     UPDATE_ISSUE,
@@ -59,10 +61,13 @@ module lane_levinson
 
   state_t                     state;
   logic [3:0]                 m;
+  logic [ORDER_MAX:0]         m_one_hot;
   logic [3:0]                 step;
   logic [3:0]                 received;
   logic [3:0]                 update_count;
   logic signed [29:0]         error;
+  logic signed [ACC_BITS-1:0] captured_re;     // CMAC sum of the order
+  logic signed [ACC_BITS-1:0] captured_im;
   logic signed [ACC_BITS-1:0] residual_re;     // acc of the recursion
   logic signed [ACC_BITS-1:0] residual_im;
   logic [ACC_BITS-1:0]        magnitude_re;
@@ -111,8 +116,8 @@ module lane_levinson
   issue_kind_t select_kind;
   logic        select_first;
   logic [3:0]  select_tag;
-  logic [3:0]  select_coefficient;
-  logic [3:0]  select_lag;
+  logic [ORDER_MAX:0] select_coefficient;  // one-hot
+  logic [ORDER_MAX:0] select_lag;          // one-hot
 
   always_comb begin
     issue_kind = ISSUE_NONE;
@@ -143,11 +148,36 @@ module lane_levinson
     if (issue_kind != ISSUE_NONE) begin
       select_first       <= (step == 4'd0);
       select_tag         <= update_index;
-      select_coefficient <= sum_index;
-      select_lag         <= (state == SUM_ISSUE) ? m - sum_index : m - update_index;
+      select_coefficient <= (ORDER_MAX+1)'(1) << sum_index;
+      select_lag         <= (ORDER_MAX+1)'(1) << ((state == SUM_ISSUE) ? m - sum_index : m - update_index);
       if (state == SUM_ISSUE) begin
         select_tag <= {1'b0, (sum_index == m - 4'd1) ? TAG_LAST : TAG_TAP};
       end
+    end
+  end
+
+  // Operand multiplexers
+  logic signed [15:0] coefficient_re;
+  logic signed [15:0] coefficient_im;
+  logic signed [15:0] lag_a_re;
+  logic signed [15:0] lag_a_im;
+  logic signed [15:0] lag_h_re;
+  logic signed [15:0] lag_h_im;
+
+  always_comb begin
+    coefficient_re = '0;
+    coefficient_im = '0;
+    lag_a_re       = '0;
+    lag_a_im       = '0;
+    lag_h_re       = '0;
+    lag_h_im       = '0;
+    for (int k = 0; k <= ORDER_MAX; k++) begin
+      coefficient_re = coefficient_re | (h_re[k] & {16{select_coefficient[k]}});
+      coefficient_im = coefficient_im | (h_im[k] & {16{select_coefficient[k]}});
+      lag_a_re       = lag_a_re | (a_re[k] & {16{select_lag[k]}});
+      lag_a_im       = lag_a_im | (a_im[k] & {16{select_lag[k]}});
+      lag_h_re       = lag_h_re | (h_re[k] & {16{select_lag[k]}});
+      lag_h_im       = lag_h_im | (h_im[k] & {16{select_lag[k]}});
     end
   end
 
@@ -161,14 +191,14 @@ module lane_levinson
         issue_next.first  = select_first;
         issue_next.sub_re = 1'b1;
         issue_next.tag    = select_tag;
-        issue_next.x[0]   = h_re[select_coefficient];
-        issue_next.x[1]   = h_im[select_coefficient];
-        issue_next.x[2]   = h_re[select_coefficient];
-        issue_next.x[3]   = h_im[select_coefficient];
-        issue_next.y[0]   = a_re[select_lag];
-        issue_next.y[1]   = a_im[select_lag];
-        issue_next.y[2]   = a_im[select_lag];
-        issue_next.y[3]   = a_re[select_lag];
+        issue_next.x[0]   = coefficient_re;
+        issue_next.x[1]   = coefficient_im;
+        issue_next.x[2]   = coefficient_re;
+        issue_next.x[3]   = coefficient_im;
+        issue_next.y[0]   = lag_a_re;
+        issue_next.y[1]   = lag_a_im;
+        issue_next.y[2]   = lag_a_im;
+        issue_next.y[3]   = lag_a_re;
       end
       ISSUE_SQUARE: begin
         issue_next.valid  = 1'b1;
@@ -190,10 +220,10 @@ module lane_levinson
         issue_next.x[3]   = kappa_re;
         if (select_kind == ISSUE_UPDATE) begin
           issue_next.tag  = select_tag;
-          issue_next.y[0] = h_re[select_lag];
-          issue_next.y[1] = h_im[select_lag];
-          issue_next.y[2] = h_re[select_lag];
-          issue_next.y[3] = h_im[select_lag];
+          issue_next.y[0] = lag_h_re;
+          issue_next.y[1] = lag_h_im;
+          issue_next.y[2] = lag_h_re;
+          issue_next.y[3] = lag_h_im;
         end else if (select_kind == ISSUE_ERROR_HIGH) begin
           issue_next.tag  = TAG_ERROR_HIGH;
           issue_next.y[0] = residual_high_re;
@@ -218,25 +248,68 @@ module lane_levinson
   end
 
   // DIVISIONS
-  // Clamp divisor D = max(|re|, |im|) + ((min + 1) >> 1)
-  logic [ACC_BITS-1:0] larger;
-  logic [ACC_BITS-1:0] smaller;
-  logic [DEN_BITS-1:0] clamp_divisor;
-  logic [NUM_BITS-1:0] clamp_numerator_re;
-  logic [NUM_BITS-1:0] clamp_numerator_im;
+  // The residual and its negation are formed side by side from the captured
+  // sum, so the magnitude is a select and the stage has one carry chain.
+  logic signed [ACC_BITS-1:0] lag_shifted_re;
+  logic signed [ACC_BITS-1:0] lag_shifted_im;
+  logic signed [ACC_BITS-1:0] positive_re;
+  logic signed [ACC_BITS-1:0] positive_im;
+  logic signed [ACC_BITS-1:0] negative_re;
+  logic signed [ACC_BITS-1:0] negative_im;
 
-  assign clamp_divisor = DEN_BITS'(larger + ((smaller + 40'd1) >> 1));
+  assign lag_shifted_re = ACC_BITS'(lag_re) <<< 12;
+  assign lag_shifted_im = ACC_BITS'(lag_im) <<< 12;
+  assign positive_re    = lag_shifted_re - captured_re;
+  assign positive_im    = lag_shifted_im - captured_im;
+  assign negative_re    = captured_re - lag_shifted_re;
+  assign negative_im    = captured_im - lag_shifted_im;
 
   always_ff @(posedge clk) begin
     if (state == MAGNITUDE) begin
-      magnitude_re <= residual_re[ACC_BITS-1] ? -residual_re : residual_re;
-      magnitude_im <= residual_im[ACC_BITS-1] ? -residual_im : residual_im;
+      residual_re  <= positive_re;
+      residual_im  <= positive_im;
+      magnitude_re <= positive_re[ACC_BITS-1] ? negative_re : positive_re;
+      magnitude_im <= positive_im[ACC_BITS-1] ? negative_im : positive_im;
     end
+  end
+
+  // Clamp divisor D = max(|re|, |im|) + ((min + 1) >> 1)
+  // The clamp operands take two cycles ahead of the request, the low halves
+  // first, to keep the wide carry chains short.
+  localparam int SPLIT = 26;
+
+  logic                re_larger;
+  logic [ACC_BITS-1:0] smaller_half;
+  logic [DEN_BITS-1:0] clamp_divisor;
+  logic [NUM_BITS-1:0] clamp_numerator_re;
+  logic [NUM_BITS-1:0] clamp_numerator_im;
+  logic [NUM_BITS-1:0] scaled_high_re;
+  logic [NUM_BITS-1:0] scaled_high_im;
+  logic [NUM_BITS-1:0] scaled_low_re;
+  logic [NUM_BITS-1:0] scaled_low_im;
+  logic                borrow_re;
+  logic                borrow_im;
+
+  assign scaled_high_re = NUM_BITS'(magnitude_re) << 14;
+  assign scaled_high_im = NUM_BITS'(magnitude_im) << 14;
+  assign scaled_low_re  = NUM_BITS'(magnitude_re) << 4;
+  assign scaled_low_im  = NUM_BITS'(magnitude_im) << 4;
+
+  always_ff @(posedge clk) begin
     if (state == RANGE) begin
-      larger             <= (magnitude_re > magnitude_im) ? magnitude_re : magnitude_im;
-      smaller            <= (magnitude_re > magnitude_im) ? magnitude_im : magnitude_re;
-      clamp_numerator_re <= (NUM_BITS'(magnitude_re) << 14) - (NUM_BITS'(magnitude_re) << 4);
-      clamp_numerator_im <= (NUM_BITS'(magnitude_im) << 14) - (NUM_BITS'(magnitude_im) << 4);
+      re_larger <= (magnitude_re > magnitude_im);
+    end
+    if (state == CLAMP_LOW) begin
+      smaller_half <= ((re_larger ? magnitude_im : magnitude_re) + 40'd1) >> 1;
+      {borrow_re, clamp_numerator_re[SPLIT-1:0]} <= {1'b0, scaled_high_re[SPLIT-1:0]} - {1'b0, scaled_low_re[SPLIT-1:0]};
+      {borrow_im, clamp_numerator_im[SPLIT-1:0]} <= {1'b0, scaled_high_im[SPLIT-1:0]} - {1'b0, scaled_low_im[SPLIT-1:0]};
+    end
+    if (state == CLAMP_HIGH) begin
+      clamp_divisor                       <= DEN_BITS'((re_larger ? magnitude_re : magnitude_im) + smaller_half);
+      clamp_numerator_re[NUM_BITS-1:SPLIT] <= scaled_high_re[NUM_BITS-1:SPLIT] - scaled_low_re[NUM_BITS-1:SPLIT] -
+                                             (NUM_BITS-SPLIT)'(borrow_re);
+      clamp_numerator_im[NUM_BITS-1:SPLIT] <= scaled_high_im[NUM_BITS-1:SPLIT] - scaled_low_im[NUM_BITS-1:SPLIT] -
+                                             (NUM_BITS-SPLIT)'(borrow_im);
     end
   end
 
@@ -282,6 +355,7 @@ module lane_levinson
       order   <= '0;
       clamped <= 1'b0;
       m       <= '0;
+      m_one_hot <= '0;
       step    <= '0;
       clamp   <= 1'b0;
     end else begin
@@ -291,7 +365,8 @@ module lane_levinson
           if (start) begin
             order   <= '0;
             clamped <= 1'b0;
-            m       <= 4'd1;
+            m         <= 4'd1;
+            m_one_hot <= (ORDER_MAX+1)'(2);
             if (a_re[0] == 16'sd0 || lag_limit == 4'd0) begin
               done <= 1'b1;
             end else begin
@@ -326,7 +401,7 @@ module lane_levinson
           state <= RANGE;
         end
         RANGE: begin
-          state <= overflow ? CLAMP_ASK : DIVIDE_ASK;
+          state <= overflow ? CLAMP_LOW : DIVIDE_ASK;
         end
         DIVIDE_ASK: begin
           if (div_grant) begin
@@ -344,6 +419,13 @@ module lane_levinson
           step  <= '0;
           state <= UPDATE_ISSUE;
         end
+        CLAMP_LOW: begin
+          clamp <= 1'b1;
+          state <= CLAMP_HIGH;
+        end
+        CLAMP_HIGH: begin
+          state <= CLAMP_ASK;
+        end
         CLAMP_ASK: begin
           clamp <= 1'b1;
           if (div_grant) begin
@@ -359,14 +441,14 @@ module lane_levinson
         UPDATE_ISSUE: begin
           step <= step + 4'd1;
           if (square_too_large) begin
-            state <= CLAMP_ASK;
+            state <= CLAMP_LOW;
           end else if (step + 4'd1 == update_count) begin
             state <= UPDATE_WAIT;
           end
         end
         UPDATE_WAIT: begin
           if (square_too_large) begin
-            state <= CLAMP_ASK;
+            state <= CLAMP_LOW;
           end else if (received == update_count) begin
             state <= NEXT;
           end
@@ -381,8 +463,9 @@ module lane_levinson
             state <= IDLE;
             done  <= 1'b1;
           end else begin
-            m     <= m + 4'd1;
-            state <= CHECK;
+            m         <= m + 4'd1;
+            m_one_hot <= m_one_hot << 1;
+            state     <= CHECK;
           end
         end
         default: begin
@@ -393,6 +476,16 @@ module lane_levinson
   end
 
   // DATAPATH
+  logic clear_coefficients;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_coefficients <= 1'b0;
+    end else if (start || clear_coefficients) begin
+      clear_coefficients <= (state == IDLE) && start;
+    end
+  end
+
   // Coefficient corrections are subtracted and then saturated and written,
   // one stage each after they return
   logic                       correction_valid;
@@ -400,6 +493,8 @@ module lane_levinson
   logic [3:0]                 correction_tag;
   logic signed [26:0]         correction_re;
   logic signed [26:0]         correction_im;
+  logic signed [15:0]         correction_h_re;   // coefficient read with the result
+  logic signed [15:0]         correction_h_im;
   logic                       difference_valid;
   logic [3:0]                 difference_tag;
   logic signed [27:0]         difference_re;
@@ -418,9 +513,11 @@ module lane_levinson
 
   always_ff @(posedge clk) begin
     if (correction_next) begin
-      correction_tag <= acc_tag;
-      correction_re  <= 27'(acc_re >>> 14);
-      correction_im  <= 27'(acc_im >>> 14);
+      correction_tag  <= acc_tag;
+      correction_re   <= 27'(acc_re >>> 14);
+      correction_im   <= 27'(acc_im >>> 14);
+      correction_h_re <= h_re[acc_tag];
+      correction_h_im <= h_im[acc_tag];
     end
   end
 
@@ -435,14 +532,19 @@ module lane_levinson
   always_ff @(posedge clk) begin
     if (correction_valid) begin
       difference_tag <= correction_tag;
-      difference_re  <= 28'(h_re[correction_tag]) - 28'(correction_re);
-      difference_im  <= 28'(h_im[correction_tag]) - 28'(correction_im);
+      difference_re  <= 28'(correction_h_re) - 28'(correction_re);
+      difference_im  <= 28'(correction_h_im) - 28'(correction_im);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state == IDLE && start) begin
+    // The error is loaded in every idle cycle and read only after a start.
+    // The coefficients are cleared one cycle after the start, from a
+    // register, to keep the start decode off their wide clear.
+    if (state == IDLE) begin
       error <= 30'(a_re[0]) <<< 12;
+    end
+    if (clear_coefficients) begin
       for (int i = 0; i <= ORDER_MAX; i++) begin
         h_re[i] <= '0;
         h_im[i] <= '0;
@@ -450,16 +552,16 @@ module lane_levinson
     end
 
     if (state == CHECK && m == 4'd1) begin
-      residual_re <= ACC_BITS'(a_re[1]) <<< 12;
-      residual_im <= ACC_BITS'(a_im[1]) <<< 12;
+      captured_re <= '0;
+      captured_im <= '0;
     end
     if (state == CHECK) begin
       lag_re <= a_re[m];
       lag_im <= a_im[m];
     end
     if (state == SUM_WAIT && acc_valid) begin
-      residual_re <= (ACC_BITS'(lag_re) <<< 12) - acc_re;
-      residual_im <= (ACC_BITS'(lag_im) <<< 12) - acc_im;
+      captured_re <= acc_re;
+      captured_im <= acc_im;
     end
 
     if ((state == DIVIDE_WAIT || state == CLAMP_WAIT) && div_done) begin
@@ -491,8 +593,12 @@ module lane_levinson
     end
 
     if (state == NEXT) begin
-      h_re[m] <= kappa_re >>> 2;
-      h_im[m] <= kappa_im >>> 2;
+      for (int k = 0; k <= ORDER_MAX; k++) begin
+        if (m_one_hot[k]) begin
+          h_re[k] <= kappa_re >>> 2;
+          h_im[k] <= kappa_im >>> 2;
+        end
+      end
       if (!clamp) begin
         error <= error - error_high - 30'(error_low >>> 14);
       end

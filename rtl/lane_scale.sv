@@ -35,13 +35,18 @@ module lane_scale
     end
   endfunction
 
-  function automatic logic signed [15:0] saturate(input logic signed [ACC_BITS-1:0] value);
-    if (value > 40'sd32767) begin
-      saturate = 16'sh7fff;
-    end else if (value < -40'sd32768) begin
-      saturate = -16'sh8000;
+  // Saturated value >>> shift. The shifted value leaves the 16-bit range
+  // exactly when a bit of the value at or above 15 + shift differs from its
+  // sign, so that test runs beside the shifter on a precomputed mask.
+  function automatic logic signed [15:0] scale_lag(input logic signed [ACC_BITS-1:0] value,
+                                                   input logic [5:0]                 shift,
+                                                   input logic [ACC_BITS-1:0]        mask);
+    logic signed [15:0] shifted;
+    shifted = 16'(value >>> shift);
+    if (|((value ^ {ACC_BITS{value[ACC_BITS-1]}}) & mask)) begin
+      scale_lag = value[ACC_BITS-1] ? -16'sh8000 : 16'sh7fff;
     end else begin
-      saturate = value[15:0];
+      scale_lag = shifted;
     end
   endfunction
 
@@ -60,7 +65,14 @@ module lane_scale
   logic [8:0]        pair_count;
   logic [3:0]        pair_log2;
 
-  assign pair_count = pairs[reciprocal_lag];
+  // The pair count of the next lag is registered as the lag advances
+  always_ff @(posedge clk) begin
+    if (reciprocal_state == RECIPROCAL_IDLE && start_reciprocal) begin
+      pair_count <= pairs[0];
+    end else if (reciprocal_state == RECIPROCAL_WAIT && div_done && reciprocal_lag != lag_limit) begin
+      pair_count <= pairs[reciprocal_lag + 4'd1];
+    end
+  end
 
   always_comb begin
     pair_log2 = '0;
@@ -138,6 +150,8 @@ module lane_scale
   logic [3:0]                 issue_lag;
   logic [5:0]                 shift_r;
   logic [5:0]                 shift_w;
+  logic [5:0]                 shift_rest;      // copy of shift_w for lags 1 and up
+  logic [ACC_BITS-1:0]        saturate_mask;
   logic signed [ACC_BITS-1:0] first_w;
   logic [5:0]                 r0_length;
   logic [5:0]                 w0_length;
@@ -280,7 +294,7 @@ module lane_scale
           end
         end
         SCALE_WAIT_REST: begin
-          if (w_valid && w_tag == lag_limit) begin
+          if (scaled_valid && scaled_last) begin
             scale_state <= SCALE_IDLE;
             done        <= 1'b1;
           end
@@ -303,15 +317,52 @@ module lane_scale
     end
   end
 
-  // Scaled lags
+  // Lags 1 and up return at least five cycles after the exponent stage,
+  // so they take the shift and the saturation mask from registers loaded there.
   always_ff @(posedge clk) begin
     if (scale_state == SCALE_EXPONENT) begin
-      a_re[0] <= saturate(first_w >>> shift_w);
+      shift_rest    <= shift_w;
+      saturate_mask <= {ACC_BITS{1'b1}} << (6'd15 + shift_w);
+    end
+  end
+
+  // Lags 1 and up are shifted and saturated in a stage of their own
+  logic                     scaled_valid;
+  logic [ORDER_MAX:0]       scaled_lag;        // one-hot
+  logic                     scaled_last;
+  logic signed [15:0]       scaled_re;
+  logic signed [15:0]       scaled_im;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scaled_valid <= 1'b0;
+    end else if (w_valid || scaled_valid) begin
+      scaled_valid <= w_valid && (scale_state == SCALE_REST || scale_state == SCALE_WAIT_REST);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (w_valid) begin
+      scaled_lag  <= (ORDER_MAX+1)'(1) << w_tag;
+      scaled_last <= (w_tag == lag_limit);
+      scaled_re   <= scale_lag(w_re, shift_rest, saturate_mask);
+      scaled_im   <= scale_lag(w_im, shift_rest, saturate_mask);
+    end
+  end
+
+  // Scaled lags
+  // Lag 0 needs no saturation: shift_w brings first_w below 2^14 in
+  // magnitude, and a negative first_w is shifted by 26.
+  always_ff @(posedge clk) begin
+    if (scale_state == SCALE_EXPONENT) begin
+      a_re[0] <= 16'(first_w >>> shift_w);
       a_im[0] <= '0;
     end
-    if ((scale_state == SCALE_REST || scale_state == SCALE_WAIT_REST) && w_valid) begin
-      a_re[w_tag] <= saturate(w_re >>> shift_w);
-      a_im[w_tag] <= saturate(w_im >>> shift_w);
+    for (int k = 1; k <= ORDER_MAX; k++) begin
+      if (scaled_valid && scaled_lag[k]) begin
+        a_re[k] <= scaled_re;
+        a_im[k] <= scaled_im;
+      end
     end
   end
 

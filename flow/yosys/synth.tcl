@@ -26,7 +26,9 @@ synth -flatten -top $top -run :fine -extra-map $::env(ADDER_MAP)
 opt -purge
 
 # FINE SYNTHESIS
-synth -top $top -run fine:check -extra-map $::env(ADDER_MAP)
+# Without -noabc this step's own quick ABC pass turns the parallel-prefix
+# adders back into ripple chains before the mapping below.
+synth -top $top -run fine:check -extra-map $::env(ADDER_MAP) -noabc
 renames -wire
 opt -purge
 
