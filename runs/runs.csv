@@ -7,3 +7,5 @@ place-3,gre_top,5_place,2611a93,-5.62,-2044.9,,,,8695230,86,top-only paths met; 
 place-4,gre_lane,5_place,670d90f,-0.62,-5.1,,,,1170416,58,setup repair and timing-driven global placement; Levinson divisor select into the divider remains
 place-4,gre_top,5_place,670d90f,-0.61,-1.6,,,,8697082,86,ingress slice and FIFO select; bins_flagged counter add remains
 place-5,gre_top,5_place,fc6c6a5,0.00,0.0,,,,8695455,86,counters step by carry select; setup met at placement (worst +0.13 ns on m_axis_tready)
+place-6,gre_lane,5_place,42d3258,-0.06,-0.09,,,,1183709,58,datapath pipeline; synthesis without the quick ABC pass; rebuffer chains removed
+place-6,gre_top,5_place,42d3258,0.00,0.0,,,,8846313,87,worst path +0.53 ns (m_axis_tready)

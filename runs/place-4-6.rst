@@ -65,3 +65,37 @@ Run place-5 (top only)
 The event counters of the register file now step their upper 29 bits ahead from the count, and the low sum's carry
 only selects them (commit fc6c6a5). The top was placed again on the lane views of place-4: setup is met at
 placement (WNS 0.00 ns, worst path +0.13 ns on ``m_axis_tready``).
+
+Run place-6: lane datapath pipeline and synthesis without the quick ABC pass
+============================================================================
+
+Both levels were placed with ``make place-gre_top`` at 4 threads (commit 42d3258). The lane's datapath units were
+pipelined against the place-4 paths (divider, CMAC sum and accumulate, Levinson-Durbin, scaling, autocorrelation);
+synthesis now runs its fine step without the quick ABC pass, which had turned the Kogge-Stone adders into ripple
+chains; and placement removes chains of ``rebuffer`` cells after setup repair. Runs of the same RTL between these
+changes had shown chains of 40 to 50 ``sg13g2_buf_1`` cells on nets a few microns long, with the worst path moving
+between -1.2 and -5.2 ns from run to run; this run found no chain to remove.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - WNS place-4/5 (ns)
+     - WNS place-6 (ns)
+     - TNS place-6 (ns)
+     - cells without buffers
+   * - gre_lane
+     - -0.62
+     - -0.06
+     - -0.09
+     - 60,399 (7,993 flops)
+   * - gre_top
+     - 0.00
+     - 0.00 (worst +0.53)
+     - 0.0
+     - 8,744
+
+The lane bench passes its 12 runs with ``bin128_cycles`` at 1,491; the top bench passes as before with
+``tile_cycles`` at 2,531. The lane's three worst paths (-0.06 to -0.01 ns) are the clamp divisor build and the
+backward gap scan's reciprocal fetch. The lane's utilization after placement repair is 58.1%, against 56.0% at the
+floorplan.

@@ -7,29 +7,28 @@ is implemented on IHP SG13G2 at 140 MHz: four hardened lanes (`gre_lane`, two 25
 (`gre_top`, four 256x64 and one 256x16 SRAM), from hand-written SystemVerilog through our own OpenROAD Tcl stages
 under make.
 
-![Placed top, run place-5](runs/gre_top_placed.png)
+![Placed top, run place-6](runs/gre_top_placed.png)
 
-The design is **not signed off**. Both levels are placed at full size. The top meets setup at placement and the lane
-misses by 0.62 ns; the lane is about three times its planned size. Clock trees, routing and sign-off are not run
+The design is **not signed off**. Both levels are placed at full size and meet setup at placement within the target
+(lane -0.06 ns, top met); the lane is about three times its planned size. Clock trees, routing and sign-off are not run
 yet. See "Open" below.
 
 ## Targets and results
 
-Figures from runs place-4 (commit 670d90f) and place-5 (top, commit fc6c6a5), whose RTL the benches also ran, unless
-stated.
+Figures from run place-6 (commit 42d3258), whose RTL the benches also ran, unless stated.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lane cycles, worst repairable 128-chirp bin | at most 1,536 | 1,490 (`FIGURE bin128_cycles`) | `gre_lane_tb +test=worst` |
-| mean cycles per tile, full load | at most 3,072 | 2,528 (`FIGURE tile_cycles`) | `gre_top_tb +test=workload` |
+| lane cycles, worst repairable 128-chirp bin | at most 1,536 | 1,491 (`FIGURE bin128_cycles`) | `gre_lane_tb +test=worst` |
+| mean cycles per tile, full load | at most 3,072 | 2,531 (`FIGURE tile_cycles`) | `gre_top_tb +test=workload` |
 | mean cycles per tile, worst repairable bins | at most 3,072 | 2,811 (at commit e35806d) | `gre_top_tb +test=rate` |
-| lane cells | about 18,000 | 59,422 at `CMACS` = 2 (synthesis, without ABC buffers) | place-4 |
-| top cells | about 12,000 | 8,464 | place-5 |
-| lane utilization | 56% | 56.0% at floorplan, 58% after placement repair | place-4 |
-| channel between lanes | at most 30 um | 29.76 um | place-3 |
-| die | 2:1 | 4,490.64 x 2,245.32 um (planned about 3,094.6 x 1,546.4) | place-3 |
-| setup at placement, slow corner | WNS no worse than about -0.36 ns | lane -0.62 ns (TNS -5.1), top 0.00 ns (worst path +0.13 ns) | place-4, place-5 |
-| flops behind clock gates | at least 92% | lane 99.9% (7,749 of 7,755), top 96.4% (3,006 of 3,117) | place-3 |
+| lane cells | about 18,000 | 60,399 at `CMACS` = 2 (synthesis, without ABC buffers) | place-6 |
+| top cells | about 12,000 | 8,744 | place-6 |
+| lane utilization | 56% | 56.0% at floorplan, 58.1% after placement repair | place-6 |
+| channel between lanes | at most 30 um | 29.76 um | place-6 |
+| die | 2:1 | 4,520.9 x 2,260.4 um (planned about 3,094.6 x 1,546.4) | place-6 |
+| setup at placement, slow corner | WNS no worse than about -0.36 ns | lane -0.06 ns (TNS -0.09), top 0.00 ns (worst path +0.53 ns) | place-6 |
+| flops behind clock gates | at least 92% | whole hierarchy 99.6% of 35,230; lane root gate feeds 7,941 flops; top 96.4% (3,140 of 3,258) | place-6, `make clock-gating-gre_top` |
 | static IR drop, idle and one-lane power, hold, DRC, LVS | see the specification | not run yet | |
 
 ## Closed and open
@@ -43,11 +42,9 @@ Closed:
   lane flow through global placement and the floorplan check, all in CI.
 
 Open:
-- Lane size: 58,870 cells against the estimated 18,000 (and above 1.5 times the locked planned 36,000, so the
+- Lane size: 60,399 cells against the estimated 18,000 (and above 1.5 times the locked planned 36,000, so the
   sign-off size check will fail). `CMACS` = 2 is kept because `CMACS` = 1 gives 2,262 cycles for the worst bin,
   over the 1,536-cycle goal. Cell counts by `CMACS` are in runs/place-1-2.rst and doc/plan.rst.
-- Placed timing of the lane: -0.62 ns, on the Levinson-Durbin divisor select into the divider's operand register.
-  See runs/place-4.rst.
 - One bench run is a listed miss in signoff/pending: from a random start state with `rst_n` low from time zero,
   `s_axis_tready` is sampled at the first clock edge before any reset edge has occurred. The top bench's
   eleven runs take about 86 s under `signoff`, over the 40 s that the bench rules ask for.
