@@ -133,16 +133,24 @@ $(gre_lane_DIR)/cmacs%/synth_cells.txt: FORCE
 	  $(PYTHON) flow/cell_count.py $(gre_lane_DIR)/cmacs$*/synth_stat.json $(CELL_LIB) > $@; fi
 
 # CI
-# Function checks of both levels, the lane through global placement, the early constraint checks and the floorplan
-# check. The floorplan check must also reject a copy of the placed lane with one SRAM turned away from the logic.
+# Function checks of both levels, the lane through global placement, the early constraint checks, the floorplan
+# check and the lane's clock-gate share. The floorplan check must also reject a copy of the placed lane with one SRAM
+# turned away from the logic. The three parts are independent, so `make -j3 ci` runs them side by side.
 CI_DIR := $(BUILD)/signoff_ci
-.PHONY: ci
-ci:
-	signoff run signoff/gre_lane.toml --only lock,design,bench,mutants -j 4 --out $(CI_DIR)/gre_lane
-	signoff run signoff/gre_top.toml --only lock,design,bench -j 4 --out $(CI_DIR)/gre_top
+.PHONY: ci ci-function-gre_lane ci-function-gre_top ci-flow
+ci: ci-function-gre_lane ci-function-gre_top ci-flow
+
+ci-function-gre_lane:
+	signoff run signoff/gre_lane.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI_DIR)/gre_lane
+
+ci-function-gre_top:
+	signoff run signoff/gre_top.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI_DIR)/gre_top
+
+ci-flow:
 	$(MAKE) global_place-gre_lane synth-gre_top
 	signoff run signoff/gre_lane.toml --early $(gre_lane_DIR)/4_global_place.odb -j 4 --out $(CI_DIR)/gre_lane.early
 	signoff run signoff/gre_top.toml --early $(gre_top_DIR)/1_synth.v -j 4 --out $(CI_DIR)/gre_top.early
+	$(MAKE) clock-gating-gre_lane CHECK_STAGE=4_global_place
 	$(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py gre_lane $(gre_lane_DIR)/4_global_place.odb
 	mkdir -p $(CI_DIR)/turned_sram
 	printf '%s\n' 'read_db $(gre_lane_DIR)/4_global_place.odb' \

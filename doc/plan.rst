@@ -683,14 +683,16 @@ cycle after the reset ends.
    * - ``gre_top_tb +test=idle``, ``+test=one_lane``
      - activity for the power targets
    * - ``gre_top_tb +test=shapes``, ``+test=stress``
-     - shape, frame-size and order changes between tiles, ``tuser`` on every bin, framing errors, back-pressure
+     - shape, frame-size and order changes between tiles, ``tuser`` on every bin, framing errors, back-pressure;
+       ``stress`` also fills each lane's input FIFO in the cycle before the lane takes a bin
    * - ``gre_top_tb +test=registers``
      - reset values, unlisted addresses, read-back, counter clears and W1C against traffic
    * - ``gre_top_tb +test=mbist``
      - MBIST from idle, refusals with a partial tile and busy lanes, starts in every cycle around the first and the
        512th beat
    * - ``gre_top_tb +test=resets``
-     - each reset alone and both together in mid-traffic, with an access in flight
+     - each reset alone and both together in mid-traffic, with an access in flight, and the reset bypass in
+       ``test_mode`` (``s_axis_tready`` rises two cycles sooner)
    * - ``gre_top_tb +test=reset_sweep``
      - each reset alone at its minimum length in every core cycle of a register write and read
 

@@ -55,3 +55,50 @@ reason = "the lane holds no reset synchroniser or test bypass, so test_mode has 
 # The lane bench has no workload run, so its random run of mixed bins stands in for full load.
 [power]
 workload = "test=random,seed=1"
+
+# COVERAGE
+# Default arms of state machines whose codes are not all used, and waits that the processing order never makes.
+[[coverage.exclude]]
+module = "gre_lane"
+text = ["default: begin"]
+reason = "the processing sequence has six states in three bits, and no input leads to an unused code"
+
+[[coverage.exclude]]
+module = "gre_march_engine"
+text = ["default: begin"]
+reason = "the March engine has six states in three bits, and no input leads to an unused code"
+
+[[coverage.exclude]]
+module = "gre_march_engine"
+text = ["captured[i] != {DATA_BITS{expect_value}}"]
+reason = "a fail needs an SRAM that returns wrong data; the SRAM models never do, and a bench may not reach inside the design to force one"
+
+[[coverage.exclude]]
+module = "lane_levinson"
+text = ["default: begin"]
+reason = "the recursion uses all sixteen codes of its four state bits, so no state leads to the default arm"
+
+[[coverage.exclude]]
+module = "lane_levinson"
+text = ["if (div_grant) begin"]
+reason = "the divider is idle whenever the recursion asks: the lag scaling has taken its last quotient before the recursion starts, and the recursion waits for each quotient before it asks again"
+
+[[coverage.exclude]]
+module = "lane_predict"
+text = ["default: begin"]
+reason = "the write-back sequence has six states in three bits, and no input leads to an unused code"
+
+[[coverage.exclude]]
+module = "lane_scale"
+text = ["default: begin"]
+reason = "the reciprocal sequence has three states in two bits and the scaling six in three, and no input leads to an unused code"
+
+[[coverage.exclude]]
+module = "lane_scale"
+text = ["if (div_grant) begin"]
+reason = "the divider is idle whenever the reciprocals ask: the previous bin's recursion has ended before this bin's processing starts, and each reciprocal waits for the one before it"
+
+[[coverage.exclude]]
+module = "lane_scale"
+text = ["if (lag_limit == 4'd0) begin"]
+reason = "a bin whose lag limit is 0 is flagged when it is classified and never reaches the scaling"

@@ -114,22 +114,51 @@ module gre_lane_tb;
   int beat_bin [MAX_BEATS];
   int clamps_before [MAX_BINS+1];            // expected pulses of bins 0..b-1
 
+  // A gap over 32 chirps flags the bin unchanged, so these bins need no model. The gaps run past the 33 at which
+  // the lane's gap counter stops.
+  task automatic make_long_gaps();
+    int chirp;
+    chirp = 0;
+    for (int b = 0; b < 4; b++) begin
+      int length;
+      int gap;
+      int start;
+      length = b == 3 ? 256 : 128;
+      gap = 34 + 8 * b;
+      start = $urandom_range(length - gap);
+      for (int n = 0; n < length; n++)
+        chirp_mem[chirp + n] = {n >= start && n < start + gap, 32'($urandom)};
+      for (int k = 0; k < length / 2; k++)
+        beat_mem[chirp / 2 + k] = {chirp_mem[chirp + 2 * k + 1][31:0], chirp_mem[chirp + 2 * k][31:0]};
+      bin_mem[b] = {4'd0, 1'b0, 1'b1, 1'b0, length == 256, 11'(b + 1)};
+      chirp += length;
+    end
+    meta_mem[0] = 4;
+    meta_mem[1] = 8;
+    meta_mem[2] = chirp;
+    meta_mem[3] = chirp / 2;
+  endtask
+
   task automatic load_case(string name);
     int chirp;
     int beat;
     int file;
 
     case_name = name;
-    file = $fopen({"tests/cases/lane/", name, "_out.hex"}, "r");
-    if (file == 0) begin
-      fail({"cannot read the vectors of case ", name});
-      finish_bench();
+    if (name == "long_gaps") begin
+      make_long_gaps();
+    end else begin
+      file = $fopen({"tests/cases/lane/", name, "_out.hex"}, "r");
+      if (file == 0) begin
+        fail({"cannot read the vectors of case ", name});
+        finish_bench();
+      end
+      $fclose(file);
+      $readmemh({"tests/cases/lane/", name, "_meta.hex"}, meta_mem);
+      $readmemh({"tests/cases/lane/", name, "_bins.hex"}, bin_mem);
+      $readmemh({"tests/cases/lane/", name, "_in.hex"}, chirp_mem);
+      $readmemh({"tests/cases/lane/", name, "_out.hex"}, beat_mem);
     end
-    $fclose(file);
-    $readmemh({"tests/cases/lane/", name, "_meta.hex"}, meta_mem);
-    $readmemh({"tests/cases/lane/", name, "_bins.hex"}, bin_mem);
-    $readmemh({"tests/cases/lane/", name, "_in.hex"}, chirp_mem);
-    $readmemh({"tests/cases/lane/", name, "_out.hex"}, beat_mem);
     case_bins = int'(meta_mem[0]);
     case_chirps = int'(meta_mem[2]);
     case_beats = int'(meta_mem[3]);
@@ -511,7 +540,7 @@ module gre_lane_tb;
 
   // TESTS
   string corner_cases [] = '{"outcome", "lags", "zero", "clamp", "edges", "saturation", "limits", "levels",
-                             "order0", "order1", "order3", "order15"};
+                             "order0", "order1", "order3", "order15", "long_gaps"};
 
   initial begin
     int seed;

@@ -33,6 +33,8 @@ module gre_top_tb;
   localparam int      MARCH_CYCLES     = 13 * 10 * 256;   // March C- is 10 accesses a word, one SRAM at a time
   localparam int      REGISTER_TIMEOUT = 2000;            // reg_clk cycles
   localparam int      ERROR_PRINTS     = 40;
+  localparam int      FILL_TRIALS      = 9;
+  localparam int      FILL_LEAD        = -15;       // release of a tile's last beat, from the slow bin leaving
 
   localparam int STREAM_MAIN   = 0;
   localparam int STREAM_SOURCE = 1;
@@ -280,7 +282,7 @@ module gre_top_tb;
     return 1'b1;
   endfunction
 
-  task automatic load_top_case(input string name, output int first, output int count);
+  task automatic read_top_case(input string name, output int first, output int count);
     string base;
     int tiles;
     int dealt;
@@ -359,7 +361,7 @@ module gre_top_tb;
                              name, egress_pointer, dealt_pointer, case_meta[2], dealt));
   endtask
 
-  task automatic load_lane_case(input string name, output int first, output int count);
+  task automatic read_lane_case(input string name, output int first, output int count);
     string base;
     int bin_count;
     int order;
@@ -416,6 +418,41 @@ module gre_top_tb;
                              name, input_pointer, output_pointer, case_meta[2], case_meta[3]));
   endtask
 
+  // Cases are read by one loader process, for the same reason as register accesses
+  bit    loader_busy = 1'b0;
+  bit    loader_lane;
+  string loader_name;
+  int    loader_first;
+  int    loader_count;
+
+  task automatic load_case(input bit lane, input string name, output int first, output int count);
+    loader_lane = lane;
+    loader_name = name;
+    loader_busy = 1'b1;
+    wait (!loader_busy);
+    first = loader_first;
+    count = loader_count;
+  endtask
+
+  task automatic load_top_case(input string name, output int first, output int count);
+    load_case(1'b0, name, first, count);
+  endtask
+
+  task automatic load_lane_case(input string name, output int first, output int count);
+    load_case(1'b1, name, first, count);
+  endtask
+
+  initial begin
+    forever begin
+      wait (loader_busy);
+      if (loader_lane)
+        read_lane_case(loader_name, loader_first, loader_count);
+      else
+        read_top_case(loader_name, loader_first, loader_count);
+      loader_busy = 1'b0;
+    end
+  end
+
   // REGISTER AND STREAM MODEL
 
   logic       model_shape;
@@ -442,6 +479,7 @@ module gre_top_tb;
   tile_t     tile_queue [$];
   int        tile_serial;
   longint    tile_done_cycle [TILE_LIMIT];
+  longint    bin_leave_cycle [int];
   int        bins_checked;
   longint    beats_checked;
   int        register_accesses;
@@ -680,6 +718,7 @@ module gre_top_tb;
       bin_user_changes = 0;
       void'(expected_queue.pop_front());
       beat_in_bin = 0;
+      bin_leave_cycle[bins_checked] = cycle;
       bins_checked++;
       if (repaired)
         model_repaired++;
@@ -802,8 +841,8 @@ module gre_top_tb;
     reg_req = 1'b0;
   endtask
 
-  task automatic register_access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                                 output logic [31:0] read_data, output bit acknowledged);
+  task automatic perform_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                output logic [31:0] read_data, output bit acknowledged);
     int waited;
     acknowledged = 1'b0;
     read_data = '0;
@@ -855,6 +894,34 @@ module gre_top_tb;
       end
     end
   endtask
+
+  // Every access is handed to one master process. Verilator expands a task at each call, and a single copy of the
+  // handshake keeps the bench quick to build.
+  bit          master_busy = 1'b0;
+  bit          master_write;
+  logic [11:0] master_address;
+  logic [31:0] master_data;
+  logic [31:0] master_read_data;
+  bit          master_acknowledged;
+
+  task automatic register_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                 output logic [31:0] read_data, output bit acknowledged);
+    master_write = write;
+    master_address = address;
+    master_data = data;
+    master_busy = 1'b1;
+    wait (!master_busy);
+    read_data = master_read_data;
+    acknowledged = master_acknowledged;
+  endtask
+
+  initial begin
+    forever begin
+      wait (master_busy);
+      perform_access(master_write, master_address, master_data, master_read_data, master_acknowledged);
+      master_busy = 1'b0;
+    end
+  end
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] unused;
@@ -1030,6 +1097,71 @@ module gre_top_tb;
     return tile_of(shape, entries);
   endfunction
 
+  // A worst repairable bin on one lane and clean bins elsewhere. The lane's second clean bin waits in its other
+  // bank until the slow one has left, so only that lane holds up the dealer.
+  function automatic tile_t slow_lane_tile(int lane, int first, int count);
+    int entries [8];
+    for (int b = 0; b < 8; b++)
+      entries[b] = b == lane ? first + random_below(STREAM_MAIN, count) : make_bin(128, BIN_CLEAN);
+    return tile_of(1'b0, entries);
+  endfunction
+
+  // Tiles are built by one process, for the same reason as register accesses
+  localparam int TILE_RULE  = 0;
+  localparam int TILE_MIXED = 1;
+  localparam int TILE_SLOW  = 2;
+  localparam int TILE_CLEAN = 3;
+
+  bit    builder_busy = 1'b0;
+  int    builder_kind;
+  logic  builder_shape;
+  int    builder_first;
+  int    builder_count;
+  int    builder_lane;
+  tile_t builder_tile;
+
+  task automatic build_tile(input int kind, input logic shape, input int first, input int count, output tile_t tile);
+    builder_kind = kind;
+    builder_shape = shape;
+    builder_first = first;
+    builder_count = count;
+    builder_busy = 1'b1;
+    wait (!builder_busy);
+    tile = builder_tile;
+  endtask
+
+  initial begin
+    forever begin
+      wait (builder_busy);
+      case (builder_kind)
+        TILE_MIXED: builder_tile = mixed_tile(builder_shape, builder_first, builder_count);
+        TILE_SLOW: builder_tile = slow_lane_tile(builder_lane, builder_first, builder_count);
+        TILE_CLEAN: builder_tile = clean_tile(builder_shape);
+        default: builder_tile = rule_tile(builder_shape);
+      endcase
+      builder_busy = 1'b0;
+    end
+  end
+
+  task automatic queue_rule_tile(input logic shape);
+    tile_t tile;
+    build_tile(TILE_RULE, shape, 0, 0, tile);
+    tile_queue.push_back(tile);
+  endtask
+
+  task automatic queue_mixed_tile(input logic shape, input int first, input int count);
+    tile_t tile;
+    build_tile(TILE_MIXED, shape, first, count, tile);
+    tile_queue.push_back(tile);
+  endtask
+
+  task automatic queue_slow_lane_tile(input int lane, input int first, input int count);
+    tile_t tile;
+    builder_lane = lane;
+    build_tile(TILE_SLOW, 1'b0, first, count, tile);
+    tile_queue.push_back(tile);
+  endtask
+
   task automatic set_shape(input logic shape);
     wait_source_idle();
     reg_write(ADDR_SHAPE, {31'b0, shape});
@@ -1135,7 +1267,7 @@ module gre_top_tb;
     if (model_shape != shape)
       reg_write(ADDR_SHAPE, {31'b0, shape});
     for (int t = 0; t < tiles; t++)
-      tile_queue.push_back(rule_tile(shape));
+      queue_rule_tile(shape);
   endtask
 
   task automatic order_segment(input logic [3:0] order, input int first, input int count, input int tiles);
@@ -1148,7 +1280,7 @@ module gre_top_tb;
       shape = t % 3 == 2;
       if (shape != model_shape)
         set_shape(shape);
-      tile_queue.push_back(mixed_tile(shape, first, count));
+      queue_mixed_tile(shape, first, count);
     end
     wait_drained(tiles * 12000 + 20000);
   endtask
@@ -1197,6 +1329,38 @@ module gre_top_tb;
 
   // RUN: STRESS
 
+  // A lane input FIFO that fills in the cycle before its lane takes the next bin is popped from the entry that
+  // the last push wrote. The lane holds a slow bin and a waiting one, and the next tile's last beat is released so
+  // that the FIFO fills in each cycle around the one in which the lane takes the waiting bin. The first trial
+  // finds that cycle from the time the slow bin leaves, and the dealer reaches the lane 128 cycles a bin later.
+  task automatic fifo_fill_sweep(input int lane, input int first);
+    longint finish;
+    finish = -1;
+    for (int trial = -1; trial < FILL_TRIALS; trial++) begin
+      int bin;
+      int serial;
+      tile_t tile;
+      serial = tile_serial;
+      bin = bins_checked + lane;
+      queue_slow_lane_tile(lane, first, 1);
+      wait_source_idle();
+      if (trial >= 0) begin
+        source_pause_beat = 511;
+        source_release_cycle = tile_accept_cycle[serial] + finish + FILL_LEAD - 128 * lane + trial - FILL_TRIALS / 2;
+      end
+      build_tile(TILE_CLEAN, 1'b0, 0, 0, tile);
+      tile_queue.push_back(tile);
+      if (trial >= 0) begin
+        while (!source_paused)
+          @(posedge clk);
+        source_pause_beat = -1;
+      end
+      wait_drained(20000);
+      if (trial < 0)
+        finish = bin_leave_cycle[bin] - tile_accept_cycle[serial];
+    end
+  endtask
+
   string stress_cases [9] = '{"outcome", "lags", "zero", "clamp", "edges", "saturation", "random", "long", "worst"};
 
   task automatic run_stress();
@@ -1204,6 +1368,8 @@ module gre_top_tb;
     int count;
     int junk;
     int tiles;
+    int slow_first;
+    int limits_first;
     logic [31:0] data;
     logic [1:0] errors_seen;
     first = library_count;
@@ -1224,7 +1390,7 @@ module gre_top_tb;
         reg_write(ADDR_SHAPE, {31'b0, shape});
       for (int t = 0; t < 3; t++) begin
         tile_t tile;
-        tile = mixed_tile(shape, first, count);
+        build_tile(TILE_MIXED, shape, first, count, tile);
         if (random_below(STREAM_MAIN, 6) == 0) begin
           tile.framing = FRAMING_EARLY;
           tile.early_beat = 9'(random_below(STREAM_MAIN, 511));
@@ -1237,7 +1403,25 @@ module gre_top_tb;
         tiles++;
       end
     end
+
+    // signal levels and arithmetic limits
+    wait_source_idle();
+    sink_ready_percent = 100;
+    source_gap_percent = 0;
+    if (model_shape)
+      reg_write(ADDR_SHAPE, 32'h0);
+    load_lane_case("limits", limits_first, count);
+    load_lane_case("levels", junk, count);
+    for (int t = 0; t < 3; t++) begin
+      queue_mixed_tile(1'b0, limits_first, library_count - limits_first);
+      tiles++;
+    end
     wait_drained(tiles * 15000 + 20000);
+
+    // input FIFO of two lanes, each seed taking its own pair
+    load_lane_case("worst", slow_first, junk);
+    fifo_fill_sweep(2 * (seed % 2), slow_first);
+    fifo_fill_sweep(2 * (seed % 2) + 1, slow_first);
     check_counters("stress");
     reg_expect(ADDR_ERRORS, {30'b0, errors_seen}, "ERRORS after stress");
     reg_write(ADDR_ERRORS, 32'h3);
@@ -1266,8 +1450,8 @@ module gre_top_tb;
     logic [31:0] data;
     int serial;
     serial = tile_serial;
-    tile_queue.push_back(rule_tile(1'b0));
-    tile_queue.push_back(rule_tile(1'b0));
+    queue_rule_tile(1'b0);
+    queue_rule_tile(1'b0);
     wait_cycles(lead);
     reg_write(address, 32'h0);
     window_start = request_cycle;
@@ -1340,9 +1524,9 @@ module gre_top_tb;
     load_lane_case("clamp", junk, count);
     count = library_count - first;
     for (int t = 0; t < 3; t++)
-      tile_queue.push_back(mixed_tile(1'b0, first, count));
+      queue_mixed_tile(1'b0, first, count);
     set_shape(1'b1);
-    tile_queue.push_back(mixed_tile(1'b1, first, count));
+    queue_mixed_tile(1'b1, first, count);
     wait_drained(80000);
     check_counters("after four tiles");
     if (model_repaired == 0 || model_flagged == 0 || model_clamps == 0)
@@ -1360,18 +1544,18 @@ module gre_top_tb;
     set_shape(1'b0);
     begin
       tile_t tile;
-      tile = rule_tile(1'b0);
+      build_tile(TILE_RULE, 1'b0, 0, 0, tile);
       tile.framing = FRAMING_EARLY;
       tile.early_beat = 9'd99;
       tile_queue.push_back(tile);
       wait_drained(20000);
       reg_expect(ADDR_ERRORS, 32'h1, "ERRORS after an early tlast");
-      tile = rule_tile(1'b0);
+      build_tile(TILE_RULE, 1'b0, 0, 0, tile);
       tile.framing = FRAMING_MISSING;
       tile_queue.push_back(tile);
       wait_drained(20000);
       reg_expect(ADDR_ERRORS, 32'h3, "ERRORS after a missing tlast");
-      tile = rule_tile(1'b0);
+      build_tile(TILE_RULE, 1'b0, 0, 0, tile);
       tile.framing = FRAMING_EARLY;
       tile.early_beat = 9'd510;
       tile_queue.push_back(tile);
@@ -1382,7 +1566,7 @@ module gre_top_tb;
       reg_expect(ADDR_ERRORS, 32'h2, "ERRORS after clearing bit 0");
       reg_write(ADDR_ERRORS, 32'hFFFF_FFFE);
       reg_expect(ADDR_ERRORS, 32'h0, "ERRORS after clearing bit 1");
-      tile_queue.push_back(rule_tile(1'b0));
+      queue_rule_tile(1'b0);
       wait_drained(20000);
       reg_expect(ADDR_ERRORS, 32'h0, "ERRORS after a good tile");
     end
@@ -1390,7 +1574,7 @@ module gre_top_tb;
 
     // status while filling and while the egress is held
     source_pause_beat = 100;
-    tile_queue.push_back(rule_tile(1'b0));
+    queue_rule_tile(1'b0);
     while (!source_paused)
       @(posedge clk);
     wait_cycles(300);
@@ -1518,14 +1702,14 @@ module gre_top_tb;
 
     // accepted on an idle block
     bist_idle_start("MBIST on an idle block");
-    tile_queue.push_back(rule_tile(1'b0));
-    tile_queue.push_back(rule_tile(1'b0));
+    queue_rule_tile(1'b0);
+    queue_rule_tile(1'b0);
     wait_drained(30000);
     check_counters("traffic after MBIST");
 
     // refused with a tile partly filled
     source_pause_beat = 100;
-    tile_queue.push_back(rule_tile(1'b0));
+    queue_rule_tile(1'b0);
     while (!source_paused)
       @(posedge clk);
     wait_cycles(20);
@@ -1538,7 +1722,7 @@ module gre_top_tb;
     // refused with busy lanes
     load_lane_case("worst", first, count);
     sink_stop = 1'b1;
-    tile_queue.push_back(mixed_tile(1'b0, first, count));
+    queue_mixed_tile(1'b0, first, count);
     wait_source_idle();
     wait_cycles(600);
     reg_write(ADDR_BIST_CTRL, 32'h1);
@@ -1555,7 +1739,7 @@ module gre_top_tb;
       if (covered.exists(target) && trial >= 7)
         continue;
       source_pause_beat = 511;
-      tile_queue.push_back(rule_tile(1'b0));
+      queue_rule_tile(1'b0);
       while (!source_paused)
         @(posedge clk);
       wait_cycles(20);
@@ -1583,7 +1767,7 @@ module gre_top_tb;
         continue;
       source_pause_beat = 0;
       reg_write(ADDR_FRAME_BINS, 32'd256);
-      tile_queue.push_back(rule_tile(1'b0));
+      queue_rule_tile(1'b0);
       while (!source_paused)
         @(posedge clk);
       wait_cycles(20);
@@ -1623,7 +1807,7 @@ module gre_top_tb;
     first = traffic_first;
     count = traffic_count;
     for (int t = 0; t < 4; t++)
-      tile_queue.push_back(mixed_tile(1'b0, first, count));
+      queue_mixed_tile(1'b0, first, count);
     wait_cycles(300 + random_below(STREAM_MAIN, 2500));
     frame_before = model_frame_bins;
 
@@ -1636,8 +1820,11 @@ module gre_top_tb;
       begin
         #(40.0 + random_below(STREAM_MAIN, 120) + 0.37);
         note($sformatf("%s in mid-traffic, %0d bins outstanding", what, expected_queue.size()));
-        if (core)
-          tile_queue.push_front(mixed_tile(1'b0, first, count));
+        if (core) begin
+          tile_t tile;
+          build_tile(TILE_MIXED, 1'b0, first, count, tile);
+          tile_queue.push_front(tile);
+        end
         pulse_resets(core, register);
       end
     join
@@ -1655,9 +1842,25 @@ module gre_top_tb;
       reg_write(ADDR_FRAME_BINS, 32'd40);
   endtask
 
+  // Cycles from the end of a core reset to s_axis_tready, with the reset released 1 ns after a clk edge
+  task automatic release_latency(input bit mode, output int latency);
+    test_mode = mode;
+    wait_cycles(4);
+    #(1.0);
+    pulse_resets(1'b1, 1'b0);
+    latency = 0;
+    while (!s_axis_tready && latency < 40) begin
+      @(posedge clk);
+      latency++;
+    end
+    wait_cycles(4);
+    test_mode = 1'b0;
+  endtask
+
   task automatic run_resets();
     int first;
     int count;
+    int latency [2];
     logic [31:0] data;
     load_lane_case("random", traffic_first, traffic_count);
     reg_write(ADDR_FRAME_BINS, 32'd40);
@@ -1668,6 +1871,18 @@ module gre_top_tb;
       traffic_reset(1'b0, 1'b1, "reg_rst_n alone");
       traffic_reset(1'b1, 1'b1, "both resets");
     end
+
+    // In test mode the synchronised reset follows its pin, so the two release flops drop out
+    wait_drained(20000);
+    release_latency(1'b0, latency[0]);
+    release_latency(1'b1, latency[1]);
+    note($sformatf("s_axis_tready rose %0d cycles after rst_n in functional mode, %0d in test mode", latency[0], latency[1]));
+    if (latency[0] - latency[1] != 2)
+      report_error($sformatf("s_axis_tready rose %0d cycles after rst_n in functional mode and %0d in test mode, expected 2 fewer",
+                             latency[0], latency[1]));
+    queue_mixed_tile(1'b0, traffic_first, traffic_count);
+    wait_drained(20000);
+    check_counters("after the test-mode resets");
     reg_expect(ADDR_ID, ID_VALUE, "ID after resets");
   endtask
 
@@ -1777,8 +1992,8 @@ module gre_top_tb;
 
     // counters and sticky bits away from their reset values
     load_lane_case("outcome", first, count);
-    tile_queue.push_back(mixed_tile(1'b0, first, count));
-    tile = mixed_tile(1'b0, first, count);
+    queue_mixed_tile(1'b0, first, count);
+    build_tile(TILE_MIXED, 1'b0, first, count, tile);
     tile.framing = FRAMING_EARLY;
     tile.early_beat = 9'd200;
     tile_queue.push_back(tile);
@@ -1794,7 +2009,7 @@ module gre_top_tb;
     core_reset_sweep(1'b0);
 
     reg_write(ADDR_FRAME_BINS, 32'd256);
-    tile_queue.push_back(rule_tile(1'b0));
+    queue_rule_tile(1'b0);
     wait_drained(20000);
     check_counters("after the sweeps");
   endtask
@@ -1863,19 +2078,30 @@ module gre_top_tb;
     for (int s = 0; s < 3; s++)
       void'(random32(s));
 
+    // About twice each run's length, so that a hung run ends early
     case (run)
-      "workload", "rate", "registers", "resets", "reset_sweep", "shapes", "stress", "one_lane": watchdog_cycles = 600000;
-      "mbist": watchdog_cycles = 900000;
+      "idle", "one_lane": watchdog_cycles = 40000;
+      "workload", "rate": watchdog_cycles = 70000;
+      "resets", "reset_sweep", "registers": watchdog_cycles = 120000;
+      "stress": watchdog_cycles = 250000;
+      "shapes": watchdog_cycles = 220000;
+      "mbist": watchdog_cycles = 560000;
       default: watchdog_cycles = 100000;
     endcase
 
     // Both resets fall just after time 0, so that the asynchronous resets act on whatever state the flops start in.
+    // A flop whose reset synchroniser starts low sees no falling reset and keeps its random value until the first
+    // edge of its clock, so the ports are judged only after the first edge of both clocks.
     #0.1;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
-    #(clk_period * 0.3);
+    fork
+      @(posedge clk);
+      @(posedge reg_clk);
+    join
+    #(DRIVE_SKEW);
     checks_on = 1'b1;
-    #(RESET_LENGTH - clk_period * 0.3);
+    #(RESET_LENGTH - 0.1 - $realtime);
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
 

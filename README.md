@@ -37,27 +37,33 @@ Closed:
 - Specification (doc/plan.rst), ports and registers (doc/interface.rst), review table (doc/design_review.rst),
   integration notes (doc/integration.rst).
 - Bit-exact model (model/gre_model.py) and its generated vectors (tests/cases/, written by model/gen_cases.py).
-- Full RTL of both levels; the lane matches the model bit for bit at `CMACS` = 1, 2 and 3.
-- `signoff run --only lock,design,bench` at both levels, lane mutants, `signoff run --early` on both levels, the
-  lane flow through global placement and the floorplan check, all in CI.
+- Full RTL of both levels. The lane bench passes at `CMACS` = 2; it passed at 1 and 3 before the datapath pipeline
+  of run place-6 and has not been run there since.
+- In CI (`make -j3 ci`): `signoff run --only lock,design,bench,mutants,coverage` at both levels (coverage 100% of
+  lines and branches at both levels, with the exclusions and reasons in signoff/), `signoff run --early` on both
+  levels, the lane flow through global placement, the floorplan check and the lane's clock-gate share.
+- Both levels placed at 140 MHz on the designed floorplan within the setup target (run place-6).
+- Own scripts for scan shift, reset state, clock-gate share and SRAM enables, each failing on a planted fault
+  (`make signoff-scripts-faults`); see doc/plan.rst, "Own sign-off scripts". They have run on the placed databases
+  only.
 
 Open:
-- Lane size: 60,399 cells against the estimated 18,000 (and above 1.5 times the locked planned 36,000, so the
-  sign-off size check will fail). `CMACS` = 2 is kept because `CMACS` = 1 gives 2,262 cycles for the worst bin,
-  over the 1,536-cycle goal. Cell counts by `CMACS` are in runs/place-1-2.rst and doc/plan.rst.
-- One bench run is a listed miss in signoff/pending: from a random start state with `rst_n` low from time zero,
-  `s_axis_tready` is sampled at the first clock edge before any reset edge has occurred. The top bench's
-  eleven runs take about 86 s under `signoff`, over the 40 s that the bench rules ask for.
-- Not built yet: clock trees, routing, GDS, hand-off views beyond the lane's placed views, power and
-  IR analysis, the own sign-off scripts (flat timing, scan shift simulation, four-state simulation, power),
-  coverage in CI, top mutants.
+- Lane size: 60,399 cells against the estimated 18,000, above 1.5 times the locked planned 36,000, so the sign-off
+  size check fails (59,403 counted by `signoff`, at most 54,000). `CMACS` = 2 is kept because `CMACS` = 1 gives
+  2,262 cycles for the worst bin, over the 1,536-cycle goal. Cell counts by `CMACS` are in runs/place-1-2.rst and
+  doc/plan.rst.
+- Bench build time: the benches' runs take about 6 to 10 s together, but building the top bench under `signoff`
+  takes most of its 20 to 100 s (depending on the machine's load).
+- Lane mutants leave survivors that have no better test yet (the bars are met).
+- Not built yet: clock trees, routing, GDS, hand-off views beyond the lane's placed views, power and IR analysis,
+  flat timing, a full `signoff run` at either level, and `make signoff`.
 
 ## Use
 
 Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD, Yosys with
 read_slang, Verilator, KLayout and Python 3 with the IHP SG13G2 kit in `$PDK_ROOT`.
 
-- Test command (what CI runs): `make ci`
+- Test command (what CI runs): `make -j3 ci`
 - Place both levels: `make place-gre_top` (lane first, then its views, then the top); per stage `make synth-gre_lane`,
   `floorplan-`, `pdn-`, `global_place-`, `place-`.
 - Cell counts by `CMACS`: `make cells-gre_lane`.
