@@ -88,6 +88,7 @@ clean-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))
 include flow/scripts.mk
+include flow/scripts_timing.mk
 
 # LANE VIEWS FOR THE TOP
 # One session a corner, so that each view keeps its own corner's arcs.

@@ -468,5 +468,7 @@ Lane protocol
 - The top raises ``bist_start`` only while ``sts_busy`` is low and no chirp is offered, and offers no chirp until
   ``bist_done`` has fallen. What the lane does with a chirp offered during MBIST is not specified.
 - ``bist_done`` and ``bist_fail`` fall within 4 cycles after ``bist_start`` falls.
+- If ``bist_start`` falls before ``bist_done`` rises, the run continues to its end with ``sts_busy`` high, and
+  ``bist_done`` is then high for one cycle, with ``bist_fail`` valid.
 - While ``rst_n`` is low, ``in_ready``, ``out_valid``, ``sts_busy``, ``sts_clamped``, ``bist_done`` and
   ``bist_fail`` are low. A bin or MBIST run in progress is lost.

@@ -677,7 +677,7 @@ cycle after the reset ends.
    * - ``gre_lane_tb +test=worst``
      - worst repairable bins, printing ``FIGURE bin128_cycles``
    * - ``gre_lane_tb +test=bist``
-     - MBIST from idle, ``bist_done`` held and released, traffic afterwards
+     - MBIST from idle, ``bist_done`` held and released, a request withdrawn mid-run, traffic afterwards
    * - ``gre_top_tb +test=workload``, ``+test=rate``
      - the workload and rate cases against the model, printing ``FIGURE tile_cycles``, activity for power
    * - ``gre_top_tb +test=idle``, ``+test=one_lane``
@@ -733,3 +733,28 @@ failing on a planted fault.
      - In the top bench's ``workload`` and ``mbist`` runs on the RTL, each of the 13 SRAMs has ``A_MEN`` or
        ``A_BIST_MEN`` high at a clock edge only when that port is selected and reads or writes.
      - a tile buffer enable held high
+
+Flat timing, power ratios and clock trees are judged by three more scripts, under ``make timing-scripts`` (on the
+final views and the sign-off command's extracted parasitics) and ``make timing-scripts-faults`` (each on a bad
+input). Each prints one closing line with PASS or FAIL and its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - target
+     - passes when
+   * - ``flat-timing``
+     - setup and hold slack is not negative for the top with its four lanes linked flat (each lane's parasitics
+       read under its instance path), in ``func`` and ``shift`` mode at the slow and fast corners, and every loaded
+       net has parasitics
+   * - ``power-ratios``
+     - idle standard-cell power is at most 15% of full load, ``one_lane`` at most 40%, the first MBIST run below full
+       load, and at least 95% of registers carry activity
+   * - ``clock-tree``
+     - every register clock pin at both levels has a clock arrival, and the floorplan check passes on both final
+       databases; insertion delay and skew are reported per clock and per lane
+
+Power uses the activity of the RTL bench runs, mapped by name onto the final netlist's registers and propagated
+through the logic by the timer, at the typical corner. The power figures are therefore estimates. We set no skew
+limit of our own, so skew is reported without a bar.

@@ -74,6 +74,11 @@ text = ["captured[i] != {DATA_BITS{expect_value}}"]
 reason = "a fail needs an SRAM that returns wrong data; the SRAM models never do, and a bench may not reach inside the design to force one"
 
 [[coverage.exclude]]
+module = "lane_autocorr"
+text = ["assign remaining_next = started_next ? (head_valid ? left : remaining)"]
+reason = "started is set only in a cycle in which a chirp heads the queue and is not popped. The queue empties only by a pop or a start, and both clear started, so the arm for started with an empty queue is never taken"
+
+[[coverage.exclude]]
 module = "lane_levinson"
 text = ["default: begin"]
 reason = "the recursion uses all sixteen codes of its four state bits, so no state leads to the default arm"

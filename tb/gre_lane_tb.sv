@@ -489,6 +489,37 @@ module gre_lane_tb;
     bist_running = 0;
   endtask
 
+  // A request withdrawn before bist_done still runs to its end, with the
+  // lane busy throughout and bist_done high for one cycle at the end.
+  task automatic run_bist_withdrawn(int hold_cycles);
+    longint start;
+
+    case_name = "withdrawn MBIST";
+    bist_start = 1'b1;
+    bist_running = 1;
+    bist_since = cycle + 1;
+    start = cycle;
+    repeat (hold_cycles) @(negedge clk);
+    bist_start = 1'b0;
+    $display("bist_start withdrawn at cycle %0d", cycle);
+
+    while (!bist_done) begin
+      @(negedge clk);
+      if (cycle - start > BIST_LIMIT) begin
+        fail("bist_done did not rise after a withdrawn start");
+        finish_bench();
+      end
+    end
+    $display("MBIST done after %0d cycles, fail %b", cycle - start, bist_fail);
+    if (bist_fail !== 1'b0)
+      fail("MBIST reported a failure");
+
+    @(negedge clk);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+      fail("bist_done or bist_fail wider than one cycle after a withdrawn start");
+    bist_running = 0;
+  endtask
+
   // RESET IN TRAFFIC
   task automatic reset_lane(int length);
     $display("rst_n asserted at cycle %0d for %0d cycles, %0d beats seen", cycle, length + 1, beats_seen);
@@ -653,6 +684,8 @@ module gre_lane_tb;
         repeat (3) @(negedge clk);
         run_bist(0);
         run_case("edges");
+        run_bist_withdrawn(700);
+        run_case("outcome");
       end
 
       default:

@@ -1,0 +1,100 @@
+# FINAL VIEWS
+# Netlists and extracted SPEF as the sign-off run of each level writes them; {corner} is slow, typical or fast.
+gre_lane_FINAL_NETLIST ?= $(BUILD)/signoff/gre_lane/layout/final.v
+gre_top_FINAL_NETLIST  ?= $(BUILD)/signoff/gre_top/layout/final.v
+gre_lane_FINAL_SPEF    ?= $(BUILD)/signoff/gre_lane/parasitics/{corner}.spef
+gre_top_FINAL_SPEF     ?= $(BUILD)/signoff/gre_top/parasitics/{corner}.spef
+gre_lane_FINAL_ODB     ?= $(gre_lane_DIR)/final.odb
+gre_top_FINAL_ODB      ?= $(gre_top_DIR)/final.odb
+
+SCRIPTS_DIR  := $(BUILD)/scripts
+SCRIPT_VIEWS  = --top-netlist $(gre_top_$(1)_NETLIST) --lane-netlist $(gre_lane_$(1)_NETLIST) \
+                --top-spef '$(gre_top_$(1)_SPEF)' --lane-spef '$(gre_lane_$(1)_SPEF)'
+
+# PLACED STAND-INS
+# Placed databases with estimated parasitics, while no level has a final database. Clocks stay ideal.
+gre_lane_PLACED_NETLIST = $(gre_lane_DIR)/placed_views/gre_lane.v
+gre_top_PLACED_NETLIST  = $(gre_top_DIR)/placed_views/gre_top.v
+gre_lane_PLACED_SPEF    = $(gre_lane_DIR)/placed_views/gre_lane.spef
+gre_top_PLACED_SPEF     = $(gre_top_DIR)/placed_views/gre_top.spef
+
+.PHONY: placed-views
+placed-views: $(gre_lane_PLACED_NETLIST) $(gre_top_PLACED_NETLIST)
+
+define PLACED_VIEW_RULES
+$$($(1)_PLACED_NETLIST): $$($(1)_DIR)/5_place.odb scripts/placed_views.tcl
+	mkdir -p $$(dir $$@)
+	$$($(1)_ENV) VIEW_DIR=$$(dir $$@) $(OPENROAD) -exit -no_splash -threads $(THREADS) \
+	  -log $$($(1)_DIR)/logs/placed_views.log scripts/placed_views.tcl
+endef
+$(foreach level,$(LEVELS),$(eval $(call PLACED_VIEW_RULES,$(level))))
+
+# ACTIVITY SIMULATION
+# The top bench under a hook that writes SAIF and can stop at the edges of the first MBIST run.
+ACTIVITY_SIM := $(SCRIPTS_DIR)/activity/obj/activity_sim
+ACTIVITY_RTL  = $(shell $(PYTHON) -c "import json, glob; \
+                  print(' '.join(f for p in json.load(open('designs/gre_top.json'))['files'] for f in sorted(glob.glob(p))))")
+
+$(ACTIVITY_SIM): $(ACTIVITY_RTL) tb/gre_top_tb.sv scripts/power/activity_hook.sv scripts/clock_gate_cells.v scripts/power/trace.vlt
+	rm -rf $(SCRIPTS_DIR)/activity/obj
+	mkdir -p $(SCRIPTS_DIR)/activity
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --trace-saif -DFUNCTIONAL --top-module activity_hook \
+	  -j $(THREADS) --build-jobs $(THREADS) -Mdir $(SCRIPTS_DIR)/activity/obj -o activity_sim scripts/power/trace.vlt \
+	  scripts/clock_gate_cells.v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(foreach macro,256x32 256x64 256x16,$(SRAM_DIR)/verilog/RM_IHPSG13_1P_$(macro)_c2_bm_bist.v) \
+	  $(ACTIVITY_RTL) tb/gre_top_tb.sv scripts/power/activity_hook.sv > $(SCRIPTS_DIR)/activity/build.log 2>&1
+
+# OWN SIGN-OFF SCRIPTS
+# Flat timing of the hierarchy, power ratios, and clock trees with the floorplan targets, on the final views.
+.PHONY: timing-scripts flat-timing power-ratios clock-tree
+timing-scripts: flat-timing power-ratios clock-tree
+
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py $(call SCRIPT_VIEWS,FINAL) --threads $(THREADS) --out $(SCRIPTS_DIR)/flat_timing
+
+power-ratios: $(ACTIVITY_SIM)
+	$(PYTHON) scripts/power.py --sim $(ACTIVITY_SIM) $(call SCRIPT_VIEWS,FINAL) --threads $(THREADS) \
+	  --out $(SCRIPTS_DIR)/power
+
+clock-tree:
+	$(PYTHON) scripts/clock_tree.py $(call SCRIPT_VIEWS,FINAL) --top-odb $(gre_top_FINAL_ODB) \
+	  --lane-odb $(gre_lane_FINAL_ODB) --threads $(THREADS) --out $(SCRIPTS_DIR)/clock_tree
+
+# The same scripts on the placed stand-ins. Each is expected to fail there, so make keeps going.
+.PHONY: timing-scripts-placed
+timing-scripts-placed: placed-views $(ACTIVITY_SIM)
+	-$(PYTHON) scripts/flat_timing.py $(call SCRIPT_VIEWS,PLACED) --ideal-clocks --threads $(THREADS) \
+	  --out $(SCRIPTS_DIR)/placed/flat_timing
+	-$(PYTHON) scripts/power.py --sim $(ACTIVITY_SIM) $(call SCRIPT_VIEWS,PLACED) --ideal-clocks --threads $(THREADS) \
+	  --out $(SCRIPTS_DIR)/placed/power
+	-$(PYTHON) scripts/clock_tree.py $(call SCRIPT_VIEWS,PLACED) --top-odb $(gre_top_DIR)/5_place.odb \
+	  --lane-odb $(gre_lane_DIR)/5_place.odb --threads $(THREADS) --out $(SCRIPTS_DIR)/placed/clock_tree
+
+# BAD INPUTS
+# Each script must reject a known bad input: a lane SPEF that lacks the first 50 nets, the workload run standing in
+# for idle, and the top with its north-east lane moved 10 um east, which widens the north channel past 30 um.
+FAULTS_DIR := $(SCRIPTS_DIR)/faults
+.PHONY: timing-scripts-faults
+timing-scripts-faults: placed-views $(ACTIVITY_SIM)
+	mkdir -p $(FAULTS_DIR)
+	awk '/^\*D_NET/ { count++; skip = count <= 50 } !skip { print } /^\*END/ { skip = 0 }' $(gre_lane_PLACED_SPEF) \
+	  > $(FAULTS_DIR)/gre_lane.spef
+	! $(PYTHON) scripts/flat_timing.py --top-netlist $(gre_top_PLACED_NETLIST) --lane-netlist $(gre_lane_PLACED_NETLIST) \
+	  --top-spef $(gre_top_PLACED_SPEF) --lane-spef $(FAULTS_DIR)/gre_lane.spef --ideal-clocks --threads $(THREADS) \
+	  --out $(FAULTS_DIR)/flat_timing > $(FAULTS_DIR)/flat_timing.log 2>&1
+	grep -q 'loaded nets without parasitics' $(FAULTS_DIR)/flat_timing.log
+	grep '^FLAT TIMING FAIL' $(FAULTS_DIR)/flat_timing.log
+	! $(PYTHON) scripts/power.py --sim $(ACTIVITY_SIM) $(call SCRIPT_VIEWS,PLACED) --ideal-clocks --threads $(THREADS) \
+	  --runs workload workload one_lane mbist --out $(FAULTS_DIR)/power > $(FAULTS_DIR)/power.log 2>&1
+	grep '^FAIL  idle standard-cell power at most 15% of full load: .* 100.0%' $(FAULTS_DIR)/power.log
+	printf '%s\n' 'read_db $(gre_top_DIR)/5_place.odb' \
+	  'set lane [[ord::get_db_block] findInst u_lane1]' \
+	  '$$lane setPlacementStatus PLACED' \
+	  'set location [$$lane getLocation]' \
+	  'set step [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]' \
+	  '$$lane setLocation [expr {[lindex $$location 0] + $$step}] [lindex $$location 1]' \
+	  'write_db $(FAULTS_DIR)/moved_lane.odb' > $(FAULTS_DIR)/move_lane.tcl
+	$(OPENROAD) -no_init -no_splash -exit $(FAULTS_DIR)/move_lane.tcl
+	! $(PYTHON) scripts/clock_tree.py $(call SCRIPT_VIEWS,PLACED) --top-odb $(FAULTS_DIR)/moved_lane.odb \
+	  --lane-odb $(gre_lane_DIR)/5_place.odb --threads $(THREADS) --out $(FAULTS_DIR)/clock_tree > $(FAULTS_DIR)/clock_tree.log 2>&1
+	grep 'FAIL  channel between u_lane0 and u_lane1 is 39.76 um' $(FAULTS_DIR)/clock_tree.log

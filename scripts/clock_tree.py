@@ -1,0 +1,129 @@
+import argparse
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+from sta_session import design_inputs, run_sta
+
+CORNERS = ["slow", "fast"]
+LEVELS = ["gre_lane", "gre_top"]
+
+GROUP = re.compile(r"^CLOCK (\S+) (\S+) sinks (\d+) min_ns (\S+) mean_ns (\S+) max_ns (\S+)$")
+SKEW = re.compile(r"^CLOCK (\S+) skew_(setup|hold) (\S+)$")
+UNCLOCKED = re.compile(r"^CLOCK unclocked (\d+)$")
+UNANNOTATED = re.compile(r"^LOAD unannotated (\d+)(.*)$")
+KNOWN = re.compile(r"^(Found \d+ (partially )?unannotated drivers\.|CLOCK done)$")
+
+
+def measure(args, level, corner):
+    env, missing = design_inputs(level, corner, "func", {"gre_top": args.top_netlist, "gre_lane": args.lane_netlist},
+                                 {"gre_top": args.top_spef, "gre_lane": args.lane_spef}, True)
+    if missing:
+        return {"error": f"missing input {', '.join(missing)}"}
+    log = Path(args.out) / f"{level}_{corner}.log"
+    lines, error, _seconds = run_sta("scripts/clock_tree.tcl", env, log, args.threads, args.sta)
+    if error:
+        return {"error": error}
+    found = {"groups": [], "skew": {}}
+    unparsed = []
+    for line in map(str.strip, lines):
+        if not line or KNOWN.match(line):
+            continue
+        if match := GROUP.match(line):
+            clock, owner, sinks, low, mean, high = match.groups()
+            found["groups"].append((clock, owner, int(sinks), float(low), float(mean), float(high)))
+        elif match := SKEW.match(line):
+            found["skew"][(match[1], match[2])] = float(match[3])
+        elif match := UNCLOCKED.match(line):
+            found["unclocked"] = int(match[1])
+        elif match := UNANNOTATED.match(line):
+            found["unannotated"] = (int(match[1]), match[2].strip())
+        else:
+            unparsed.append(line)
+    if "CLOCK done" not in lines or unparsed or not found["groups"] or "unclocked" not in found:
+        return {"error": f"unexpected sta output ({unparsed[:1] or 'no result'}), see {log}"}
+    return found
+
+
+def floorplan(args, level, database):
+    log = Path(args.out) / f"{level}_floorplan.log"
+    if not Path(database).is_file():
+        return f"missing database {database}"
+    result = subprocess.run([args.openroad, "-python", "-exit", "-no_splash", "scripts/check_floorplan.py", level, database],
+                            capture_output=True, text=True)
+    log.write_text(result.stdout + result.stderr)
+    for line in result.stdout.splitlines():
+        if line.startswith(("ok ", "FAIL ")) and ("utilization" in line or "channel" in line):
+            print(f"  {level}: {line}")
+    if result.returncode != 0 or "floorplan and scan targets met" not in result.stdout:
+        return f"{level} floorplan check failed, see {log}"
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Clock insertion delay and skew at both levels, and the floorplan "
+                                     "check on the final databases.")
+    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--lane-netlist", required=True)
+    parser.add_argument("--top-spef", required=True, help="path with {corner}, or slow=PATH,fast=PATH")
+    parser.add_argument("--lane-spef", required=True, help="path with {corner}, or slow=PATH,fast=PATH")
+    parser.add_argument("--top-odb", required=True)
+    parser.add_argument("--lane-odb", required=True)
+    parser.add_argument("--max-skew-ns", type=float, help="largest spread of latency among a clock's sinks")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--sta", default="sta")
+    parser.add_argument("--openroad", default="openroad")
+    parser.add_argument("--threads", type=int, default=2)
+    args = parser.parse_args()
+    Path(args.out).mkdir(parents=True, exist_ok=True)
+
+    # CLOCK TREES
+    problems = []
+    worst_spread = 0.0
+    print(f"{'level':9} {'corner':6} {'clock':8} {'sinks of':9} {'count':>6} {'min ns':>8} {'mean ns':>8} "
+          f"{'max ns':>8} {'spread ns':>9}")
+    for level in LEVELS:
+        for corner in CORNERS:
+            found = measure(args, level, corner)
+            if "error" in found:
+                print(f"{level:9} {corner:6} {found['error']}")
+                problems.append(f"{level}/{corner}: {found['error']}")
+                continue
+            clocks = {}
+            for clock, owner, sinks, low, mean, high in found["groups"]:
+                print(f"{level:9} {corner:6} {clock:8} {owner:9} {sinks:6d} {low:8.3f} {mean:8.3f} {high:8.3f} "
+                      f"{high - low:9.3f}")
+                span = clocks.setdefault(clock, [low, high])
+                span[0], span[1] = min(span[0], low), max(span[1], high)
+            for clock, (low, high) in clocks.items():
+                setup, hold = found["skew"].get((clock, "setup")), found["skew"].get((clock, "hold"))
+                print(f"{level:9} {corner:6} {clock:8} {'all':9} {'':6} {low:8.3f} {'':8} {high:8.3f} {high - low:9.3f}"
+                      f"  (local skew setup {setup} ns, hold {hold} ns)")
+                worst_spread = max(worst_spread, high - low)
+                if args.max_skew_ns is not None and high - low > args.max_skew_ns:
+                    problems.append(f"{level}/{corner} {clock}: latency spread {high - low:.3f} ns over "
+                                    f"{args.max_skew_ns} ns")
+            if found["unclocked"]:
+                problems.append(f"{level}/{corner}: {found['unclocked']} register clock pins without a clock arrival")
+            count, names = found["unannotated"]
+            if count:
+                problems.append(f"{level}/{corner}: {count} loaded nets without parasitics ({names})")
+
+    # FLOORPLAN
+    for level, database in (("gre_lane", args.lane_odb), ("gre_top", args.top_odb)):
+        if problem := floorplan(args, level, database):
+            problems.append(problem)
+
+    summary = f"largest latency spread {worst_spread:.3f} ns"
+    if problems:
+        for problem in problems:
+            print(f"  {problem}")
+        print(f"CLOCK TREE AND FLOORPLAN FAIL: {summary}, {len(problems)} problems")
+        return 1
+    print(f"CLOCK TREE AND FLOORPLAN PASS: {summary}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,185 @@
+import argparse
+import json
+import re
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+from power_activity import drivers, netlist_saif, output_pins, read_saif, window
+from sta_session import design_inputs, libraries, run_sta
+
+PERIOD_NS = 7.142
+LANES = ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]
+SCOPE = ["activity_hook", "bench", "dut"]
+RUNS = ["workload", "idle", "one_lane", "mbist"]
+REGISTER_SHARE_MIN = 0.95
+SIM_TIME_OUT_S = 1800
+
+# Idle counts standard cells only, the other runs the whole block.
+BARS = [("idle", "cells", 0.15, "idle standard-cell power at most 15% of full load"),
+        ("one_lane", "total", 0.40, "one-lane power at most 40% of full load"),
+        ("mbist", "total", 1.00, "MBIST power below full load")]
+
+ANNOTATED = re.compile(r"^POWER registers (\d+) annotated (\d+)$")
+UNANNOTATED = re.compile(r"^LOAD unannotated (\d+)(.*)$")
+KNOWN = re.compile(r"^(Found \d+ (partially )?unannotated drivers\.|Annotated \d+ pin activities\.|saif\s+\d+|"
+                   r"unannotated\s+\d+|POWER done)$")
+
+
+# SIMULATION
+def simulate(sim, out, name, stop):
+    saif = out / f"{name}.{stop}.rtl.saif"
+    log = out / f"{name}.{stop}.log"
+    command = [sim, f"+test={name}", f"+saif={saif}", f"+stop={stop}", f"+period_ns={PERIOD_NS}"]
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=SIM_TIME_OUT_S)
+    except subprocess.TimeoutExpired:
+        raise RuntimeError(f"{name}: simulation timed out after {SIM_TIME_OUT_S} s")
+    log.write_text(result.stdout + result.stderr)
+    lines = result.stdout.splitlines()
+    if stop == "end" and ("BENCH PASS" not in lines or "BENCH FAIL" in lines):
+        raise RuntimeError(f"{name}: the bench did not pass, see {log}")
+    if stop != "end" and not any(line.startswith(f"ACTIVITY window_{stop.split('_')[1]}_ns") for line in lines):
+        raise RuntimeError(f"{name}: the run never reached {stop}, see {log}")
+    if not saif.is_file():
+        raise RuntimeError(f"{name}: no SAIF written, see {log}")
+    return read_saif(saif)
+
+
+def activity(args, out, name):
+    """RTL activity of one run; the MBIST run keeps only the window of its first, accepted start."""
+    whole = simulate(args.sim, out, name, "end")
+    if name != "mbist":
+        return whole
+    return window(simulate(args.sim, out, name, "mbist_start"), simulate(args.sim, out, name, "mbist_end"))
+
+
+# POWER
+def power(args, out, name, saif):
+    env, missing = design_inputs("gre_top", "typical", "func", {"gre_top": args.top_netlist, "gre_lane": args.lane_netlist},
+                                 {"gre_top": args.top_spef, "gre_lane": args.lane_spef}, args.clock_tree)
+    if missing:
+        return {"error": f"missing input {', '.join(missing)}"}
+    report = out / f"{name}.power"
+    env.update(POWER_SCOPE="/".join(SCOPE), POWER_SAIF=str(saif), POWER_REPORT=str(report))
+    lines, error, _seconds = run_sta("scripts/power.tcl", env, out / f"{name}.sta.log", args.threads, args.sta)
+    if error:
+        return {"error": error}
+
+    found, unparsed = {}, []
+    for line in map(str.strip, lines):
+        if not line or KNOWN.match(line):
+            continue
+        if match := ANNOTATED.match(line):
+            found["registers"] = (int(match[1]), int(match[2]))
+        elif match := UNANNOTATED.match(line):
+            found["unannotated"] = (int(match[1]), match[2].strip())
+        else:
+            unparsed.append(line)
+    if "POWER done" not in lines or unparsed or "registers" not in found:
+        return {"error": f"unexpected sta output ({unparsed[:1] or 'no result'}), see {out / f'{name}.sta.log'}"}
+    design = json.loads(Path(f"{report}.json").read_text())
+    lanes = json.loads(Path(f"{report}.lanes.json").read_text())
+    found["total"] = design["Total"]["total"] * 1e3
+    found["macro"] = design["Macro"]["total"] * 1e3
+    found["cells"] = found["total"] - found["macro"] - design["Pad"]["total"] * 1e3
+    found["lanes"] = {lane["name"]: lane["total"] * 1e3 for lane in lanes}
+    if sorted(found["lanes"]) != LANES:
+        return {"error": f"lane power for {sorted(found['lanes'])}, expected {LANES}"}
+    return found
+
+
+def run(args, out, name, outputs):
+    try:
+        duration, nets = activity(args, out, name)
+    except (RuntimeError, ValueError) as error:
+        return {"error": str(error)}
+    saif = out / f"{name}.saif"
+    mapped = netlist_saif(duration, nets, SCOPE, outputs["gre_top"], outputs["gre_lane"], set(LANES), saif)
+    found = power(args, out, name, saif)
+    found["mapped"] = mapped
+    found["ns"] = duration / 1e3
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Power of the idle, one-lane and MBIST runs against full load.")
+    parser.add_argument("--sim", required=True, help="the top bench with scripts/power/activity_hook.sv, built")
+    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--lane-netlist", required=True)
+    parser.add_argument("--top-spef", required=True, help="typical-corner SPEF: a path, {corner} or typical=PATH")
+    parser.add_argument("--lane-spef", required=True, help="typical-corner SPEF: a path, {corner} or typical=PATH")
+    parser.add_argument("--ideal-clocks", dest="clock_tree", action="store_false", help="no clock tree yet")
+    parser.add_argument("--runs", nargs="+", default=RUNS, help="bench runs in the order of RUNS (for a check of the "
+                        "script, another run can stand in for one)")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--sta", default="sta")
+    parser.add_argument("--jobs", type=int, default=1)
+    parser.add_argument("--threads", type=int, default=2)
+    args = parser.parse_args()
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    if len(args.runs) != len(RUNS):
+        sys.exit(f"--runs needs {len(RUNS)} names")
+    runs = dict(zip(RUNS, args.runs))
+
+    # NETLIST DRIVERS
+    problems = []
+    missing = [path for path in (args.sim, args.top_netlist, args.lane_netlist) if not Path(path).is_file()]
+    if missing:
+        print(f"POWER FAIL: missing input {', '.join(missing)}")
+        return 1
+    liberty = output_pins(libraries("gre_top", "typical"))
+    outputs = {"gre_top": drivers(args.top_netlist, liberty), "gre_lane": drivers(args.lane_netlist, liberty)}
+
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = dict(zip(RUNS, pool.map(lambda role: run(args, out, runs[role], outputs), RUNS)))
+
+    # TABLE
+    print(f"{'run':10} {'bench run':10} {'ns':>9} {'total mW':>9} {'cells mW':>9} {'SRAM mW':>8} {'top mW':>8} "
+          + " ".join(f"{lane + ' mW':>11}" for lane in LANES) + f" {'registers':>16}")
+    for role, found in results.items():
+        if "error" in found:
+            print(f"{role:10} {runs[role]:10} {found['error']}")
+            problems.append(f"{role}: {found['error']}")
+            continue
+        top_own = found["total"] - sum(found["lanes"].values())
+        registers, annotated = found["registers"]
+        print(f"{role:10} {runs[role]:10} {found['ns']:9.0f} {found['total']:9.2f} {found['cells']:9.2f} "
+              f"{found['macro']:8.2f} {top_own:8.2f} " + " ".join(f"{found['lanes'][lane]:11.2f}" for lane in LANES)
+              + f" {annotated:7d} of {registers:6d}")
+        if annotated < REGISTER_SHARE_MIN * registers:
+            problems.append(f"{role}: activity for {annotated} of {registers} registers, under "
+                            f"{100 * REGISTER_SHARE_MIN:.0f}%")
+        count, names = found["unannotated"]
+        if count:
+            problems.append(f"{role}: {count} loaded nets without parasitics ({names})")
+
+    # BARS
+    figures = []
+    full = results["workload"]
+    for role, figure, limit, text in BARS:
+        if "error" in full or "error" in results[role]:
+            problems.append(f"{text}: not measured")
+            continue
+        ratio = results[role][figure] / full[figure]
+        met = ratio < limit if limit == 1.0 else ratio <= limit
+        print(f"{'ok  ' if met else 'FAIL'}  {text}: {results[role][figure]:.2f} of {full[figure]:.2f} mW, "
+              f"{100 * ratio:.1f}%")
+        figures.append(f"{role} {100 * ratio:.1f}%")
+        if not met:
+            problems.append(f"{text}: {100 * ratio:.1f}%")
+
+    summary = ", ".join(figures) or "no ratio measured"
+    if problems:
+        for problem in problems:
+            print(f"  {problem}")
+        print(f"POWER FAIL: {summary} of full load, {len(problems)} problems")
+        return 1
+    print(f"POWER PASS: {summary} of full load")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
