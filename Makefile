@@ -87,17 +87,21 @@ clean-$(1):
 	rm -rf $$($(1)_DIR)
 endef
 $(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))
+include flow/backend.mk
 include flow/scripts.mk
 include flow/scripts_timing.mk
 
 # LANE VIEWS FOR THE TOP
-# One session a corner, so that each view keeps its own corner's arcs.
+# Built from the routed lane and its extracted parasitics, one session a
+# corner, so that each view keeps its own corner's arcs.
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 .PHONY: abstract-gre_lane
-abstract-gre_lane: $(foreach corner,$(VIEW_CORNERS),$(gre_lane_DIR)/views/gre_lane_$(corner).lib) $(gre_lane_DIR)/views/gre_lane.lef
+abstract-gre_lane: $(foreach corner,$(VIEW_CORNERS),$(gre_lane_DIR)/views/gre_lane_$(corner).lib) $(gre_lane_DIR)/views/gre_lane.lef \
+  $(gre_lane_DIR)/final.gds
 
-$(gre_lane_DIR)/views.stamp: $(gre_lane_DIR)/5_place.odb FORCE
-	@$(STAMP) $@ --files $(gre_lane_DIR)/5_place.odb $(gre_lane_SDC) flow/abstract.tcl flow/timing_model.tcl flow/open.tcl
+$(gre_lane_DIR)/views.stamp: $(gre_lane_DIR)/final.odb FORCE
+	@$(STAMP) $@ --files $(gre_lane_DIR)/final.odb $(gre_lane_DIR)/final.spef $(gre_lane_SDC) flow/abstract.tcl \
+	  flow/timing_model.tcl flow/open.tcl
 
 $(gre_lane_DIR)/views/gre_lane.lef: $(gre_lane_DIR)/views.stamp
 	mkdir -p $(dir $@)

@@ -1,14 +1,6 @@
 source flow/open.tcl
-open_stage 5_place
+open_stage final
 
-# The lane is not routed yet, so Metal2 and Metal3 are blocked by hand in
-# this session. The top then sees every signal layer of the lane as taken and
-# keeps TopMetal2 for its straps.
-set block [ord::get_db_block]
-set die [$block getDieArea]
-foreach name {Metal2 Metal3 Metal4 Metal5} {
-  set layer [[ord::get_db_tech] findLayer $name]
-  odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
-}
-
+# Every layer that the routed lane uses is blocked whole, so the top keeps
+# its signals off the lane and joins only the TopMetal1 supply pins.
 write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/views/$::env(DESIGN).lef

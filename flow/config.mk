@@ -11,7 +11,7 @@ OPENROAD      := openroad
 YOSYS         := yosys
 KLAYOUT       := klayout
 PYTHON        := python3
-THREADS       := 4
+THREADS       := 6
 
 # SYNTHESIS
 CLOCK_PERIOD_PS := 7142

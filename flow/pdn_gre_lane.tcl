@@ -14,3 +14,50 @@ add_pdn_connect -grid banks -layers {Metal4 Metal5}
 add_pdn_connect -grid banks -layers {Metal5 TopMetal1}
 
 pdngen
+
+# PORT CLEARANCE
+# Where a TopMetal1 stripe crosses the ports, the bottom row's via stack from
+# the rail lands on their Metal4 pins. Those stacks are taken out, as the
+# rail is fed from its other stripes.
+set block [ord::get_db_block]
+set clearance [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+set pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend pins [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+        [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+    }
+  }
+}
+set removed 0
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set centres {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      foreach pin $pins {
+        lassign $pin x1 y1 x2 y2
+        if {[$sbox xMin] < $x2 && [$sbox xMax] > $x1 && [$sbox yMin] < $y2 && [$sbox yMax] > $y1} {
+          dict set centres "[expr {([$sbox xMin] + [$sbox xMax]) / 2}] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]" 1
+        }
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      set centre "[expr {([$sbox xMin] + [$sbox xMax]) / 2}] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]"
+      if {[dict exists $centres $centre] && ([$sbox isVia] || [[$sbox getTechLayer] getName] != "Metal1")} {
+        odb::dbSBox_destroy $sbox
+        incr removed
+      }
+    }
+  }
+}
+utl::report "supply shapes removed at the ports: $removed"

@@ -1,0 +1,51 @@
+# CLOCK TREE, ROUTING AND SIGN-OFF FILES
+# Included after the level rules, whose directories, environments and
+# constraint files it uses.
+CELL_GDS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+
+define BACKEND_RULES
+$(1)_GDS = $(CELL_GDS) $$(foreach macro,$$($(1)_MACROS),$(SRAM_DIR)/gds/$$(macro).gds) \
+           $$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/final.gds)
+
+.PHONY: cts-$(1) global_route-$(1) route-$(1) final-$(1) gds-$(1)
+cts-$(1): $$($(1)_DIR)/6_cts.odb
+global_route-$(1): $$($(1)_DIR)/7_global_route.odb
+route-$(1): $$($(1)_DIR)/7_route.odb
+final-$(1): $$($(1)_DIR)/final.odb $$($(1)_DIR)/final.gds
+gds-$(1): $$($(1)_DIR)/final.gds
+
+# CLOCK TREE
+$$($(1)_DIR)/6_cts.stamp: $$($(1)_DIR)/5_place.odb FORCE
+	@$(STAMP) $$@ --files $$($(1)_DIR)/5_place.odb $$($(1)_SDC) flow/cts.tcl flow/corners.tcl flow/open.tcl \
+	  $$($(1)_MACRO_LIBS)
+$$($(1)_DIR)/6_cts.odb: $$($(1)_DIR)/6_cts.stamp $$($(1)_DIR)/5_place.odb
+	$$($(1)_ENV) $(OPENROAD) -exit -no_splash -threads $(THREADS) -log $$($(1)_DIR)/logs/6_cts.log flow/cts.tcl
+
+# GLOBAL ROUTE AND ANTENNAS
+$$($(1)_DIR)/7_global_route.stamp: $$($(1)_DIR)/6_cts.odb FORCE
+	@$(STAMP) $$@ --files $$($(1)_DIR)/6_cts.odb $$($(1)_SDC) flow/global_route.tcl flow/corners.tcl flow/open.tcl
+$$($(1)_DIR)/7_global_route.odb: $$($(1)_DIR)/7_global_route.stamp $$($(1)_DIR)/6_cts.odb
+	$$($(1)_ENV) $(OPENROAD) -exit -no_splash -threads $(THREADS) -log $$($(1)_DIR)/logs/7_global_route.log \
+	  flow/global_route.tcl
+
+# DETAILED ROUTE
+$$($(1)_DIR)/7_route.stamp: $$($(1)_DIR)/7_global_route.odb FORCE
+	@$(STAMP) $$@ --files $$($(1)_DIR)/7_global_route.odb flow/route.tcl flow/corners.tcl flow/open.tcl
+$$($(1)_DIR)/7_route.odb: $$($(1)_DIR)/7_route.stamp $$($(1)_DIR)/7_global_route.odb
+	$$($(1)_ENV) $(OPENROAD) -exit -no_splash -threads $(THREADS) -log $$($(1)_DIR)/logs/7_route.log flow/route.tcl
+
+# FILL, NETLIST, PARASITICS AND CONSTRAINTS
+$$($(1)_DIR)/final.stamp: $$($(1)_DIR)/7_route.odb FORCE
+	@$(STAMP) $$@ --files $$($(1)_DIR)/7_route.odb $$($(1)_SDC) flow/finish.tcl flow/corners.tcl flow/open.tcl
+$$($(1)_DIR)/final.odb: $$($(1)_DIR)/final.stamp $$($(1)_DIR)/7_route.odb
+	$$($(1)_ENV) $(OPENROAD) -exit -no_splash -threads $(THREADS) -log $$($(1)_DIR)/logs/final.log flow/finish.tcl
+
+# GDS
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.odb flow/gds.py $$($(1)_GDS)
+	$(KLAYOUT) -zz -r flow/gds.py -rd source=$$($(1)_DIR)/final.def -rd output=$$@ -rd layer_map=$(LAYER_MAP) \
+	  -rd lefs="$$(abspath $(TECH_LEF) $(CELL_LEF) $$($(1)_MACRO_LEFS))" -rd gds="$$($(1)_GDS)" \
+	  > $$($(1)_DIR)/logs/gds.log 2>&1 || { cat $$($(1)_DIR)/logs/gds.log; rm -f $$@; exit 1; }
+	cat $$($(1)_DIR)/logs/gds.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call BACKEND_RULES,$(level))))

@@ -1,0 +1,68 @@
+source flow/corners.tcl
+open_corners 5_place
+read_constraints
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal Metal2-Metal5
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# SCAN ENABLE
+# Under case analysis the scan enable is a constant that repair_design leaves
+# alone, so its 7,900 loads are buffered here with the case released.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
+# CLOCK TREE
+# The cells' fanout limit of 8 binds the tree too, so leaves are clustered by
+# eight and the trunk is buffered every 100 um. The clock gates stay where
+# synthesis put them, the root gate first. Each gated branch gets its own
+# tree, and the builder's delay buffers balance the branches.
+clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100
+set_propagated_clock [all_clocks]
+report_cts
+report_cts -out_file $::env(OUT_DIR)/reports/6_cts.cts.rpt
+
+# PORT BUDGETS
+# The budgets count from the registers' mean clock arrival, which exists only
+# now, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+global_connect
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_design
+# Buffer removal stays off, as it took out inner levels of the gated trees
+# and left root buffers driving 16 loads.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+
+# Scan enable is held low in the functional constraints. It is released for
+# hold repair, so that the shift paths from each flop to the next in its
+# chain get repaired in the same pass.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+set_case_analysis 0 [get_ports scan_en]
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supply_pins
+
+# REPORTS
+estimate_parasitics -placement
+report_stage_timing 6_cts
+report_corner_timing 6_cts
+set report $::env(OUT_DIR)/reports/6_cts.clock.rpt
+report_clock_skew > $report
+report_clock_latency >> $report
+report_clock_skew
+report_clock_latency
+report_design_area
+save_stage 6_cts

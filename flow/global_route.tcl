@@ -1,0 +1,106 @@
+source flow/corners.tcl
+open_corners 6_cts
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# ROUTING RESOURCES
+# Metal2 crowds first and slows the detailed router most, so it keeps the
+# largest reserve.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# DIODES AT HARDENED BLOCKS
+# A block's abstract has no antenna areas, so the antenna check can't see
+# the gates behind its inputs. Each of its inputs, and each gate that it
+# drives, gets a diode beside the pin, placed before the wires exist.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set targets {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set abstract 1
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getDefaultAntennaModel] != "NULL"} {
+      set abstract 0
+    }
+  }
+  if {!$abstract} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      lappend targets [list $net $iterm]
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lappend targets [list $net $load]
+        }
+      }
+    }
+  }
+}
+set core [$block getCoreArea]
+set diodes 0
+foreach target $targets {
+  lassign $target net iterm
+  set box [$iterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$diode_master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$diode_master getHeight])}]
+  set diode [odb::dbInst_create $block $diode_master block_diode_$diodes]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  incr diodes
+}
+utl::report "diodes at hardened block pins: $diodes"
+if {$diodes > 0} {
+  global_connect
+  detailed_placement
+  check_placement -verbose
+}
+
+# GLOBAL ROUTE
+file mkdir $::env(OUT_DIR)/reports
+global_route -congestion_iterations 50 -congestion_report_file $::env(OUT_DIR)/reports/7_global_route.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corner_timing 7_global_route_before_repair
+
+# REPAIR ON ROUTED WIRES
+# Routed wires load the nets more than the placement estimate did, which
+# left slew misses of up to 3.4 ns, and SRAM data pins 27 ps short of hold
+# at the fast corner after a margin of 0.05 ns. The scan enable is released
+# as in the tree stage, and the new buffers are routed incrementally.
+global_route -start_incremental
+repair_design
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.1 -allow_setup_violations
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/reports/7_global_route.incremental.rpt
+
+# ANTENNAS
+# The diodes go in now, so that the detailed router wires them with the rest.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_antennas -report_file $::env(OUT_DIR)/reports/7_global_route.antenna.rpt
+global_connect
+check_placement -verbose
+check_supply_pins
+
+# TIMING
+estimate_parasitics -global_routing
+report_stage_timing 7_global_route
+report_corner_timing 7_global_route
+report_design_area
+save_stage 7_global_route
