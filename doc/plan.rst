@@ -574,8 +574,11 @@ layers, signal layers up to Metal5 and the scan chains.
 Power grid
 ==========
 
-- **Lane.** Metal1 rails, Metal5 stripes over the rails and across the SRAMs (whose supply pins are on Metal4), and
-  TopMetal1 stripes, which are the lane's supply pins. Lane signals stay on Metal5 and below.
+- **Lane.** Metal1 rails, joined by stacked vias to TopMetal1 stripes of 2.2 um at a pitch of 75.6 um, which are
+  the lane's supply pins. Metal5 stripes cross the SRAMs, whose supply pins run upright on Metal4, and join them to
+  the TopMetal1 stripes. Metal5 stripes along the rails are not built, because pdngen refuses stripes parallel to
+  the rails there (PDN-0179). Where a stripe crosses the ports on the south edge, the bottom rail's via stack is
+  left out, so no via lands on a Metal4 port pin. Lane signals stay on Metal5 and below.
 - **Top.** Metal1 rails in the spine, TopMetal1 straps in the spine, the margins and the channels, and TopMetal2
   straps over the whole die, joined to the lanes' TopMetal1 pins with ``add_pdn_connect`` only. Metal5 stripes over
   each spine SRAM join its Metal4 supply pins to the TopMetal1 straps. Top signals stay on Metal5 and below.
