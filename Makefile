@@ -137,6 +137,19 @@ $(gre_lane_DIR)/cmacs%/synth_cells.txt: FORCE
 	  $(YOSYS) -q -l $(gre_lane_DIR)/cmacs$*/logs/1_synth.log -c flow/yosys/synth.tcl && \
 	  $(PYTHON) flow/cell_count.py $(gre_lane_DIR)/cmacs$*/synth_stat.json $(CELL_LIB) > $@; fi
 
+# SIGN-OFF
+# Every level from its RTL to GDS, the sign-off command at each level and the own scripts on the final files. A
+# failing step does not stop the others, and the target fails if any of them failed.
+.PHONY: signoff
+signoff:
+	$(MAKE) final-gre_lane abstract-gre_lane final-gre_top
+	status=0; \
+	signoff run signoff/gre_lane.toml -j $(THREADS) --out $(BUILD)/signoff/gre_lane || status=1; \
+	signoff run signoff/gre_top.toml -j $(THREADS) --out $(BUILD)/signoff/gre_top || status=1; \
+	$(MAKE) -k signoff-scripts-gre_lane signoff-scripts-gre_top CHECK_STAGE=final || status=1; \
+	$(MAKE) -k timing-scripts || status=1; \
+	exit $$status
+
 # CI
 # Function checks of both levels, the lane through global placement, the early constraint checks, the floorplan
 # check and the lane's clock-gate share. The floorplan check must also reject a copy of the placed lane with one SRAM

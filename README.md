@@ -66,6 +66,11 @@ read_slang, Verilator, KLayout and Python 3 with the IHP SG13G2 kit in `$PDK_ROO
 - Test command (what CI runs): `make -j3 ci`
 - Place both levels: `make place-gre_top` (lane first, then its views, then the top); per stage `make synth-gre_lane`,
   `floorplan-`, `pdn-`, `global_place-`, `place-`.
+- Back end per level: `make cts-gre_lane`, `global_route-`, `route-`, `final-` (final.odb, netlist, SPEF, SDC and
+  GDS); the top's lane views: `make abstract-gre_lane`.
+- Full sign-off from a clean checkout (hours, outside CI): `make signoff`, which runs `signoff run` at both levels
+  and the own scripts (`make signoff-scripts-gre_lane`, `signoff-scripts-gre_top`, `timing-scripts`); their
+  planted-fault runs: `make signoff-scripts-faults timing-scripts-faults`.
 - Cell counts by `CMACS`: `make cells-gre_lane`.
 - Regenerate the vectors: `python3 model/gen_cases.py`.
 
