@@ -4,7 +4,8 @@ Design review
 
 The plan was reviewed twice before design work, each time by working concrete cases through it. Every finding
 below came with a failing case, and the plan now carries each fix. The last column names the test or run that
-covers the finding. Checks marked *planned* are not built yet.
+covers the finding. Checks marked *planned* are not built yet, and checks marked *not run on the final top* exist but have not run on
+a routed top yet.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +53,7 @@ covers the finding. Checks marked *planned* are not built yet.
      - high
      - The spine centre holds no macro. Buffer 0 stands west of it with the mask SRAM at the west end, buffer 1
        east of it.
-     - floorplan check (``scripts/check_floorplan.py gre_top``: keep-out, pin sides, lane places; run on the placed top, not yet in CI), and the ``signoff`` routing check of ``gre_top`` *planned*
+     - floorplan check (``scripts/check_floorplan.py gre_top``: keep-out, pin sides, lane places; run on the placed top, not in CI), and the ``signoff`` routing check of ``gre_top``, *not run on the final top*
    * - R6
      - Frame size 512 at 8x128, then 4x256 from tile 64: the first bin of the new frame gets index 256 and no
        frame-start flag. A 96-bin frame shifts every index.
@@ -73,7 +74,7 @@ covers the finding. Checks marked *planned* are not built yet.
        spine SRAMs' share at full load.
      - medium
      - Each engine tests one SRAM at a time.
-     - own power script on ``gre_top_tb +test=mbist``, below full load *planned*
+     - own power script (``make power-ratios``: the first MBIST run below full load), *not run on the final top*
    * - R9
      - With lanes of 1,520 um the die is 3,150 x 1,530 um (ratio 2.06), and a 3,060 um width cannot hold the lanes.
      - medium
@@ -106,7 +107,7 @@ covers the finding. Checks marked *planned* are not built yet.
      - high
      - ``reg_rst_n`` passes two flops as data in ``clk`` and is only a synchronous clear there.
      - ``gre_top_tb +test=reset_sweep`` (``reg_rst_n`` falling 0.2 ns before a ``clk`` edge in every core cycle
-       of a write), and the ``signoff`` crossings check *planned*
+       of a write), and the ``signoff`` crossings check of ``gre_top``, *not run on the final top*
    * - S4
      - An early drain sends the first beats of a bin before the recursion has decided between REPAIR and FLAG, so
        those beats carry wrong flags.
