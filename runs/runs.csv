@@ -9,3 +9,5 @@ place-4,gre_top,5_place,670d90f,-0.61,-1.6,,,,8697082,86,ingress slice and FIFO 
 place-5,gre_top,5_place,fc6c6a5,0.00,0.0,,,,8695455,86,counters step by carry select; setup met at placement (worst +0.13 ns on m_axis_tready)
 place-6,gre_lane,5_place,42d3258,-0.06,-0.09,,,,1183709,58,datapath pipeline; synthesis without the quick ABC pass; rebuffer chains removed
 place-6,gre_top,5_place,42d3258,0.00,0.0,,,,8846313,87,worst path +0.53 ns (m_axis_tready)
+route-1,gre_lane,final,42d3258,-2.25,-23.26,-0.040,0,0,1242539,66,full signoff FAIL: size rtl routing lvs slack electrical record; ungated flops clocked 2.3 ns before the gated branches
+route-2,gre_lane,final,f35c6e3,-2.41,-32.31,-0.014,0,,,,committed flow; routing and lvs pass; slack and electrical fail

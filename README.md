@@ -10,12 +10,14 @@ under make.
 ![Placed top, run place-6](runs/gre_top_placed.png)
 
 The design is **not signed off**. Both levels are placed at full size and meet setup at placement within the target
-(lane -0.06 ns, top met); the lane is about three times its planned size. Clock trees, routing and sign-off are not run
-yet. See "Open" below.
+(lane -0.06 ns, top met); the lane is about three times its planned size. The lane is routed to GDS and has had one
+full `signoff run` (SIGNOFF FAIL: size, rtl, slack, electrical and record fail, the rest passes, DRC clean); the
+top is not routed yet. See "Open" below.
 
 ## Targets and results
 
-Figures from run place-6 (commit 42d3258), whose RTL the benches also ran, unless stated.
+Figures from runs place-6 (commit 42d3258) and route-1/route-2 (runs/route-1-2.rst), whose RTL the benches also
+ran, unless stated.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -29,7 +31,13 @@ Figures from run place-6 (commit 42d3258), whose RTL the benches also ran, unles
 | die | 2:1 | 4,520.9 x 2,260.4 um (planned about 3,094.6 x 1,546.4) | place-6 |
 | setup at placement, slow corner | WNS no worse than about -0.36 ns | lane -0.06 ns (TNS -0.09), top 0.00 ns (worst path +0.53 ns) | place-6 |
 | flops behind clock gates | at least 92% | whole hierarchy 99.6% of 35,230; lane root gate feeds 7,941 flops; top 96.4% (3,140 of 3,258) | place-6, `make clock-gating-gre_top` |
-| static IR drop, idle and one-lane power, hold, DRC, LVS | see the specification | not run yet | |
+| lane setup after routing, slow corner | WNS not negative | -2.41 ns (152 endpoints, one family) | route-2 |
+| lane hold after routing, fast corner | WNS not negative | -0.014 ns (1 endpoint) | route-2 |
+| lane DRC, LVS | clean | DRC 0 markers (route-1, density not checked); LVS passes (route-2) | route-1, route-2 |
+| lane static IR drop | within the limit | 0.099% (1.19 mV) | route-1 |
+| lane power, bench random run | estimate | 56.4 mW (clock 28.9 mW) | route-1 |
+| lane clock | see the limits | latency 3.49 ns, skew 0.81 ns, port skew 0.50 ns | route-1 |
+| top after placement, idle and one-lane power, flat timing | see the specification | not run yet | |
 
 ## Closed and open
 
@@ -55,8 +63,13 @@ Open:
 - Bench build time: the benches' runs take about 6 to 10 s together, but building the top bench under `signoff`
   takes most of its 20 to 100 s (depending on the machine's load).
 - Lane mutants leave survivors that have no better test yet (the bars are met).
-- Not built yet: clock trees, routing, GDS, hand-off views beyond the lane's placed views, power and IR analysis,
-  flat timing, a full `signoff run` at either level, and `make signoff`.
+- Lane after routing (runs/route-1-2.rst, rows in signoff/pending): setup -2.41 ns where six flops on the
+  ungated clock are clocked 2.3 ns before the gated branches; hold -0.014 ns at one SRAM data input; SRAM pin load
+  and slew and two clock buffers at fanout 16; the rtl check cannot pair registers that synthesis merged; no
+  runs/signoff.csv row yet.
+- Top: clock tree built, global route left with overflow after more than 200 extra iterations (the lane abstract's
+  obstruction over its own pins is the first suspect, not yet checked); no GDS, no sign-off run.
+- The own scripts have run on the placed databases only, and `make signoff` has not yet run from a clean checkout.
 
 ## Use
 
