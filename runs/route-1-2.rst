@@ -73,3 +73,15 @@ Causes, as read from the reports:
 
 Not run: the top's layout and sign-off, the own scripts on the final files, the typical- and fast-corner setup
 of route-2, and DRC of route-2.
+
+Run cts-3: balancing option
+===========================
+
+The clock tree of route-2 was built again with ``-balance_levels`` added (scratch copy of commit 666211b). The tool
+reports ``[WARNING CTS-0132] -balance_levels is obsolete.`` and the stage ends exactly as before (6_cts: WNS -1.873
+ns, TNS -6.340 ns, worst path ``proc_state[2]`` to ``sts_busy``). The log shows why the branches stay apart: the
+builder splits the clock into ``clk`` (2 macro sinks), ``clk_regs`` (the 6 ungated flops), ``core_clk`` (168 sinks
+that are the second-level clock gates, handled as macros) and ``core_clk_regs`` (1,296 flops), and the ungated
+flops are not delayed to the depth of the gated trees. The option was not kept. The next step is an explicit delay
+on the ``clk_regs`` branch after the tree (``insert_buffer -load_pins``), or moving those flops behind an
+always-enabled gate in the RTL.

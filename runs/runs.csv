@@ -11,3 +11,4 @@ place-6,gre_lane,5_place,42d3258,-0.06,-0.09,,,,1183709,58,datapath pipeline; sy
 place-6,gre_top,5_place,42d3258,0.00,0.0,,,,8846313,87,worst path +0.53 ns (m_axis_tready)
 route-1,gre_lane,final,42d3258,-2.25,-23.26,-0.040,0,0,1242539,66,full signoff FAIL: size rtl routing lvs slack electrical record; ungated flops clocked 2.3 ns before the gated branches
 route-2,gre_lane,final,f35c6e3,-2.41,-32.31,-0.014,0,,,,committed flow; routing and lvs pass; slack and electrical fail
+cts-3,gre_lane,6_cts,666211b,-1.87,-6.34,,,,,,-balance_levels is obsolete (CTS-0132): no change; ungated flops stay early
