@@ -25,9 +25,10 @@ $(1)_SRAM_LIBS  = $$(foreach macro,$$($(1)_MACROS),$(SRAM_DIR)/lib/$$(macro)_$(C
 $(1)_SYNTH_LIBS = $$(sort $$($(1)_SRAM_LIBS) $$(foreach block,$$($(1)_BLOCKS),$$($$(block)_SRAM_LIBS)))
 $(1)_MACRO_LIBS = $$($(1)_SRAM_LIBS) \
                   $$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/views/$$(block)_$(CORNER).lib)
-$(1)_ENV    = DESIGN=$(1) OUT_DIR=$$($(1)_DIR) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(CORNER) PLACE_DENSITY=$(PLACE_DENSITY) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) CELL_LIB=$(CELL_LIB) \
+$(1)_DENSITY = $$(or $$($(1)_PLACE_DENSITY),$(PLACE_DENSITY))
+$(1)_ENV    = DESIGN=$(1) OUT_DIR=$$($(1)_DIR) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(CORNER) PLACE_DENSITY=$$($(1)_DENSITY) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) CELL_LIB=$(CELL_LIB) \
               MACRO_LEFS="$$($(1)_MACRO_LEFS)" MACRO_LIBS="$$($(1)_MACRO_LIBS)" SDC_FILE=$$($(1)_SDC) \
-              THREADS=$(THREADS)
+              THREADS=$(THREADS) $$($(1)_FLOW_ENV)
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) global_place-$(1) place-$(1) clean-$(1)
 synth-$(1): $$($(1)_DIR)/1_synth.v
@@ -65,7 +66,7 @@ $$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/3_pdn.stamp $$($(1)_DIR)/2_floorplan.odb
 # GLOBAL PLACEMENT AND SCAN
 $$($(1)_DIR)/4_global_place.stamp: $$($(1)_DIR)/3_pdn.odb FORCE
 	@$(STAMP) $$@ --files $$($(1)_DIR)/3_pdn.odb $$($(1)_SDC) flow/global_place.tcl flow/scan_stitch.tcl flow/open.tcl \
-	  $$($(1)_MACRO_LIBS) --values "density=$(PLACE_DENSITY)"
+	  $$($(1)_MACRO_LIBS) --values "density=$$($(1)_DENSITY)"
 $$($(1)_DIR)/4_global_place.odb: $$($(1)_DIR)/4_global_place.stamp $$($(1)_DIR)/3_pdn.odb
 	$$($(1)_ENV) $(OPENROAD) -exit -no_splash -threads $(THREADS) -log $$($(1)_DIR)/logs/4_global_place.log \
 	  flow/global_place.tcl

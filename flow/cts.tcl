@@ -17,14 +17,25 @@ detailed_placement
 
 # CLOCK TREE
 # The cells' fanout limit of 8 binds the tree too, so leaves are clustered by
-# eight and the trunk is buffered every 100 um. The clock gates stay where
+# eight and the trunk is buffered every 100 um (200 at the top). The clock gates stay where
 # synthesis put them, the root gate first. Each gated branch gets its own
 # tree, and the builder's delay buffers balance the branches.
-clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+set buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set distance 100
+if {[info exists ::env(CTS_BUFFERS)]} {
+  set buffers $::env(CTS_BUFFERS)
+  set distance $::env(CTS_DISTANCE)
+}
+clock_tree_synthesis -buf_list $buffers -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100
+  -distance_between_buffers $distance
 set_propagated_clock [all_clocks]
 split_clock_fanout 8
+if {[info exists ::env(BALANCE_FREE_REGISTERS)]} {
+  source flow/clock_balance.tcl
+  repair_clock_wires 250.0 sg13g2_buf_8
+  balance_free_registers $::env(BALANCE_FREE_REGISTERS) sg13g2_buf_4 sg13g2_dlygate4sd1_1 0.1 6
+}
 report_cts
 report_cts -out_file $::env(OUT_DIR)/reports/6_cts.cts.rpt
 

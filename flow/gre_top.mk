@@ -1,12 +1,20 @@
 gre_top_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 gre_top_BLOCKS := gre_lane
 
+# The lanes' ports draw the top's registers to the spine centre, where the
+# clock tree and hold repair later add half as much area again.
+gre_top_PLACE_DENSITY := 0.45
+
 # Used while the level has no designs/gre_top.json
 gre_top_FILES = $(gre_lane_FILES) rtl/gre_top.sv $(wildcard rtl/top_*.sv) rtl/gre_sram_256x64.sv rtl/gre_sram_256x16.sv \
                 rtl/gre_sync2.sv rtl/gre_reset_sync.sv
 
-# The top's detailed route does not converge yet (19,418 violations after the first pass, in the crowded spine
-# centre), so it is bounded and goes to the final files without the ECO stage, to reach a first sign-off run.
-gre_top_ROUTE_ITERATIONS := 4
-gre_top_ANTENNA_ROUNDS   := 0
-gre_top_FINAL_FROM       := 7_route
+# The tree builder counts a clock gate as a sink, which leaves the top's
+# free-running registers early by the gate and its own tree. Its trunks cross
+# the die, where buffers every 200 um and no buf_16 gave a third fewer clock
+# buffers and less than half the area.
+gre_top_FLOW_ENV := BALANCE_FREE_REGISTERS=clk CTS_BUFFERS="sg13g2_buf_4 sg13g2_buf_8" CTS_DISTANCE=200
+
+gre_top_ROUTE_ITERATIONS := 64
+gre_top_ANTENNA_ROUNDS   := 3
+gre_top_FINAL_FROM       := 8_eco

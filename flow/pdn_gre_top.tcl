@@ -7,12 +7,13 @@ set die_height [expr {[$die dy] / double($unit)}]
 # TOP GRID
 # Metal1 rails exist where rows do, in the spine. TopMetal1 straps run up
 # the die and stop at the lanes, whose own TopMetal1 stripes are their supply
-# pins. TopMetal2 straps cross the whole die, with one pair in each of the
-# north and south margins for the supply pins.
-set strap_width 6.0
-set strap_spacing 4.0
+# pins. TopMetal2 straps cross the whole die in pairs from the south margin
+# to the north margin, and their ends on the west and east edges are the
+# block's supply pins.
+set strap_width 12.0
+set strap_spacing 5.0
 set edge_offset 8.0
-set pairs [expr {round(($die_height - 2 * $edge_offset - 2 * $strap_width - $strap_spacing) / 75.6)}]
+set pairs [expr {round(($die_height - 2 * $edge_offset - 2 * $strap_width - $strap_spacing) / 48.0)}]
 set strap_pitch [expr {floor(100 * ($die_height - 2 * $edge_offset - 2 * $strap_width - $strap_spacing) / $pairs) / 100.0}]
 
 define_pdn_grid -name top -voltage_domains CORE
@@ -44,12 +45,10 @@ add_pdn_connect -grid spine_srams -layers {Metal5 TopMetal1}
 pdngen
 
 # SUPPLY PINS
-# Five TopMetal2 pins a rail on each of the north and south edges. Each pin
-# caps a TopMetal1 strap where it leaves the die, joined to it by a copy of
-# the grid's own TopMetal1 to TopMetal2 via.
-set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
+# A square pin at each end of every TopMetal2 strap, where the integrating
+# grid abuts the block on the west and east edges.
 set top_metal2 [[ord::get_db_tech] findLayer TopMetal2]
-set pin_depth [expr {round($strap_width * $unit)}]
+set pin_length [expr {round($strap_width * $unit)}]
 
 foreach name {VDD VSS} type {POWER GROUND} {
   set net [$block findNet $name]
@@ -66,54 +65,25 @@ foreach name {VDD VSS} type {POWER GROUND} {
     odb::dbBPin_destroy $pin
   }
 
-  set via "NULL"
-  set straps {}
+  set straps 0
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
-      if {[$sbox isVia]} {
-        set block_via [$sbox getBlockVia]
-        if {$block_via != "NULL" && [[$block_via getBottomLayer] getName] == "TopMetal1" && [[$block_via getTopLayer] getName] == "TopMetal2"} {
-          set via $block_via
-        }
-      } elseif {[$sbox getTechLayer] == $top_metal1} {
-        lappend straps $sbox
+      if {[$sbox isVia] || [$sbox getTechLayer] != $top_metal2} {
+        continue
       }
+      if {[$sbox xMin] != [$die xMin] || [$sbox xMax] != [$die xMax]} {
+        utl::error FLW 31 "$name has a TopMetal2 strap that does not cross the die"
+      }
+      foreach x1 [list [$die xMin] [expr {[$die xMax] - $pin_length}]] {
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $top_metal2 $x1 [$sbox yMin] [expr {$x1 + $pin_length}] [$sbox yMax]
+        $pin setPlacementStatus FIRM
+      }
+      incr straps
     }
   }
-  if {$via == "NULL"} {
-    utl::error FLW 30 "no TopMetal1 to TopMetal2 via on $name"
-  }
-
-  foreach edge {north south} {
-    set candidates {}
-    foreach sbox $straps {
-      if {($edge == "north" && [$sbox yMax] == [$die yMax]) || ($edge == "south" && [$sbox yMin] == [$die yMin])} {
-        lappend candidates [list [$sbox xMin] $sbox]
-      }
-    }
-    set candidates [lsort -integer -index 0 $candidates]
-    set count [llength $candidates]
-    if {$count < 5} {
-      utl::error FLW 31 "$name has only $count straps reaching the $edge edge"
-    }
-    for {set index 0} {$index < 5} {incr index} {
-      set sbox [lindex $candidates [expr {round(($index + 0.5) * $count / 5.0 - 0.5)}] 1]
-      set x1 [$sbox xMin]
-      set x2 [$sbox xMax]
-      if {$edge == "north"} {
-        set y2 [$die yMax]
-        set y1 [expr {$y2 - $pin_depth}]
-      } else {
-        set y1 [$die yMin]
-        set y2 [expr {$y1 + $pin_depth}]
-      }
-      set pin_wire [odb::dbSWire_create $net ROUTED]
-      odb::dbSBox_create $pin_wire $top_metal2 $x1 $y1 $x2 $y2 STRIPE
-      odb::dbSBox_create $pin_wire $via [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] STRIPE
-      set pin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $pin $top_metal2 $x1 $y1 $x2 $y2
-      $pin setPlacementStatus FIRM
-    }
+  if {$straps < 40} {
+    utl::error FLW 30 "$name has only $straps TopMetal2 straps"
   }
   utl::report "$name: [llength [$bterm getBPins]] supply pins on TopMetal2"
 }
