@@ -90,8 +90,9 @@ drive no weaker and load no heavier.
 Supply and IR drop
 ==================
 
-- The block has five TopMetal2 pins per rail on its north edge and five on its south edge, spaced evenly. The chip's
-  TopMetal2 straps must land on all twenty.
+- The block's TopMetal2 straps, 12 um wide in VDD and VSS pairs at a pitch of about 48 um, cross it from the west
+  edge to the east edge. Each strap ends in a 12 um square supply pin on both edges, 47 pins per rail on each edge.
+  The chip's TopMetal2 rails must abut every pin on both edges.
 - The block uses TopMetal2 for its own straps. Its signals stay on Metal5 and below. The chip routes nothing over
   the block on TopMetal1 or TopMetal2 but its supply straps.
 - The block's limit is a static drop of 2% per rail at 1.25 times full-load power, measured from its supply pins.
@@ -116,7 +117,7 @@ What the integrator must provide
   start is wanted.
 - A sink that accepts the egress stream without dropping ``m_axis_tready`` for long, as the lanes stall once the
   egress is full.
-- TopMetal2 straps on the twenty supply pins, and the chip's share of the IR budget.
+- TopMetal2 rails on the 188 supply pins of the west and east edges, and the chip's share of the IR budget.
 
 Measured figures
 ================

@@ -580,10 +580,13 @@ Power grid
   the rails there (PDN-0179). Where a stripe crosses the ports on the south edge, the bottom rail's via stack is
   left out, so no via lands on a Metal4 port pin. Lane signals stay on Metal5 and below.
 - **Top.** Metal1 rails in the spine, TopMetal1 straps in the spine, the margins and the channels, and TopMetal2
-  straps over the whole die, joined to the lanes' TopMetal1 pins with ``add_pdn_connect`` only. Metal5 stripes over
-  each spine SRAM join its Metal4 supply pins to the TopMetal1 straps. Top signals stay on Metal5 and below.
-- **Supply taps.** Five TopMetal2 pins per rail on the north edge and five on the south edge, spaced evenly along the
-  edge where the chip's straps land.
+  straps of 12 um in pairs at a pitch of about 48 um over the whole die, joined to the lanes' TopMetal1 pins with
+  ``add_pdn_connect`` only. Metal5 stripes over each spine SRAM join its Metal4 supply pins to the TopMetal1 straps.
+  Top signals stay on Metal5 and below.
+- **Supply taps.** Both ends of every TopMetal2 strap, on the west and east edges, are supply pins, where the chip's
+  rails abut. The first grid had five pins per rail on each of the north and south edges, and its drop was 8.3% (run
+  route-4): the spine lies 1,100 um from those edges and has no straps of its own towards them. With the straps
+  widened and fed from both ends, an estimate on the route-4 power map gave 0.51% on VDD and 0.44% on VSS.
 
 The limit is a static drop of 2% per rail at 1.25 times full-load power. Drop is linear in current, so this is 1.6%
 at the full-load power of the workload run. We split it 1.0% for the top (taps to lane pins and top cells) and 0.6%
