@@ -150,6 +150,25 @@ foreach inst $moved {
     }
   }
 }
+# NETS IN VIOLATION
+# The nets that the detailed route left in violation are routed again too.
+set handle [open $::env(OUT_DIR)/reports/7_route.drc.rpt]
+set listed [regexp -all -inline {net:(\S+)} [read $handle]]
+close $handle
+foreach {match name} $listed {
+  set net [$block findNet $name]
+  if {$net == "NULL"} {
+    set net [$block findNet [string map {\\ ""} $name]]
+  }
+  if {$net == "NULL"} {
+    utl::error FLW 8 "the route's violation report names $name, which is not a net"
+  }
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set rerouted [$net getName] $net
+  }
+}
+utl::report "nets in violation after the detailed route: [llength [lsort -unique [lmap {match name} $listed {set name}]]]"
+
 dict for {name net} $rerouted {
   if {[$net getWire] != "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -167,7 +186,7 @@ global_route -congestion_iterations 50 -congestion_report_file $::env(OUT_DIR)/r
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # DETAILED ROUTE
-set route_options [list -output_drc $::env(OUT_DIR)/reports/8_eco.drc.rpt -droute_end_iter 64 -verbose 1]
+set route_options [list -output_drc $::env(OUT_DIR)/reports/8_eco.drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
 detailed_route {*}$route_options
 set rounds 0
 while {[check_antennas] > 0 && $rounds < 3} {

@@ -15,6 +15,10 @@ gre_top_FILES = $(gre_lane_FILES) rtl/gre_top.sv $(wildcard rtl/top_*.sv) rtl/gr
 # buffers and less than half the area.
 gre_top_FLOW_ENV := BALANCE_FREE_REGISTERS=clk CTS_BUFFERS="sg13g2_buf_4 sg13g2_buf_8" CTS_DISTANCE=200
 
-gre_top_ROUTE_ITERATIONS := 64
-gre_top_ANTENNA_ROUNDS   := 3
+# The detailed route came down to 5 violations in 46 passes and then took
+# eight minutes a pass without gaining (run route-6). It stops at 48 passes,
+# and the ECO stage routes the nets in violation again, with the antenna
+# rounds.
+gre_top_ROUTE_ITERATIONS := 48
+gre_top_ANTENNA_ROUNDS   := 0
 gre_top_FINAL_FROM       := 8_eco
