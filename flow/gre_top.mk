@@ -11,8 +11,9 @@ gre_top_FILES = $(gre_lane_FILES) rtl/gre_top.sv $(wildcard rtl/top_*.sv) rtl/gr
 
 # The tree builder counts a clock gate as a sink, which leaves the top's
 # free-running registers early by the gate and its own tree. Its trunks cross
-# the die, where buffers every 200 um and no buf_16 gave a third fewer clock
-# buffers and less than half the area.
+# the die, and buffers every 200 um gave 130 fewer clock buffers and a fifth
+# less clock buffer area. The builder keeps buf_16 for most of them even when
+# the list leaves it out.
 gre_top_FLOW_ENV := BALANCE_FREE_REGISTERS=clk CTS_BUFFERS="sg13g2_buf_4 sg13g2_buf_8" CTS_DISTANCE=200
 
 # The detailed route came down to 5 violations in 46 passes and then took
