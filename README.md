@@ -9,18 +9,19 @@ under make.
 
 ![Routed lane, run route-5](runs/gre_lane_routed.png)
 
-The design is **not signed off**. The lane is routed to GDS. Its full `signoff run` (run route-4) failed on size,
-setup, and slew and load, and the ECO of run route-5 closed setup, hold, slew and load on the same routed database
-(sign-off of route-5 with `--only` timing, routing, LVS and antennas; its DRC has not run). The lane is more than
-three times the size that the requirements estimate, so the size check fails.
-The top is routed through five bounded passes of the detailed router with violations left, and its first full
-`signoff run` (route-4) failed on routing, LVS, DRC, antennas, IR drop, slack, electrical and clock slew, and on
-three configuration items that are mended since. See "Open" below.
+The design is **not signed off**. The lane was built by make from a clean checkout (run route-7) and its full
+`signoff run` is OPEN with every check passed but size, which stands in signoff/pending: the lane is more than three
+times the size that the requirements estimate. The top's latest full `signoff run` is still that of route-4, which
+failed on routing, LVS, DRC, antennas, IR drop, slack, electrical and clock slew. Its grid, placement density and
+clock tree are changed since (runs route-6 and route-7): the detailed route that stalled at 2,972 violations now
+comes down to 4 to 6, and our estimate of the new grid's drop is 0.51% against the top's 1% share, but no top built
+with these changes has reached its final files yet. See "Open" below.
 
 ## Targets and results
 
-Figures from runs route-4 and route-5 (records in runs/route-3-4.rst; RTL of commit 42d3258, synthesis of commit
-d2270bd, back end of commits ebfb996 and 999be6b) unless stated. Sign-off figures are from `signoff run`.
+Figures from runs route-4, route-6 and route-7 (records in runs/route-3-4.rst and runs/route-6-7.rst; RTL of commit
+42d3258, synthesis of commit d2270bd, lane back end of commits ebfb996 and 999be6b, route-7 built at commit 3958902)
+unless stated. Sign-off figures are from `signoff run`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -32,19 +33,19 @@ d2270bd, back end of commits ebfb996 and 999be6b) unless stated. Sign-off figure
 | lane utilization | 56% | 56.0% at floorplan, 58.1% after placement repair, 65.5% at the final database | route-4, route-5 |
 | channel between lanes | at most 30 um | 29.76 um | place-6 |
 | die | 2:1 | 4,520.9 x 2,260.4 um (planned about 3,094.6 x 1,546.4) | place-6 |
-| lane setup, slow corner, after routing | WNS not negative | +0.018 ns after the ECO (sign-off passes); -0.356 ns before it (4 endpoints) | route-5, route-4 |
-| lane hold, fast corner, after routing | WNS not negative | +0.018 ns (flow); sign-off passes | route-5 |
-| lane slew, load, fanout | Liberty and SDC limits | sign-off passes | route-5 |
-| lane DRC, LVS, antennas | clean | DRC clean on route-4 (density not checked, not run on route-5); LVS and antennas pass on both | route-4, route-5 |
-| lane static IR drop | 0.6% (the lane's share of the 2%) | 0.133% (1.6 mV) on VSS, 0.085% on VDD | route-4 |
-| lane power, bench random run | estimate | 54.8 mW (clock 27.7 mW), typical corner | route-4 |
-| lane clock | port skew at most 0.5 ns | mean latency 3.49 ns, port skew 0.23 ns, clock slew 93 ps | route-4 |
+| lane setup, slow corner, after routing | WNS not negative | +0.018 ns (sign-off passes) | route-7 |
+| lane hold, fast corner, after routing | WNS not negative | +0.018 ns (sign-off passes) | route-7 |
+| lane slew, load, fanout | Liberty and SDC limits | sign-off passes (worst slew 0.551 ns against 0.595, load 275 fF against 300) | route-7 |
+| lane DRC, LVS, antennas | clean | sign-off passes all three (862 KLayout rules; density not checked) | route-7 |
+| lane static IR drop | 0.6% (the lane's share of the 2%) | 0.134% (1.6 mV) on VSS, 0.086% on VDD | route-7 |
+| lane power, bench random run | estimate | 54.81 mW, typical corner | route-7 |
+| lane clock | port skew at most 0.5 ns | mean latency 3.49 ns, port skew 0.23 ns, clock slew 93 ps | route-7 |
 | flops behind clock gates | at least 92% | lane 99.9% of 7,989 with its root gate; hierarchy 99.6% of 35,230 | route-5, place-6 |
 | lane idle, one lane, MBIST against full load | 15%, 40% | lane alone: idle 2.5%, MBIST 7.0% of its busiest full-load run (estimate); the bars apply at the top | route-5 |
-| top after routing | clean | global route without overflow; detailed route bounded at 5 passes, 2,972 violations left (most in the spine centre), 35 nets over the antenna ratio | route-4 (top) |
+| top after routing | clean | route-4: bounded at 5 passes, 2,972 violations left; route-6: 4 to 6 violations after 46 to 60 passes (stopped, no database); route-7: not finished | route-4 (top), route-6, route-7 |
 | top setup and hold, slow and fast corners | WNS not negative | setup -2.85 ns (675 endpoints), hold -0.32 ns slow and -0.17 ns fast, recovery -0.67 ns | route-4 (top) sign-off |
 | top DRC, LVS | clean | 456 DRC markers (451 from the unfinished route, 5 TopVia2 at the supply pins); 51 LVS shorts | route-4 (top) sign-off |
-| top static IR drop | 1% (the top's share of the 2%) | 8.30% on VDD, 7.10% on VSS | route-4 (top) sign-off |
+| top static IR drop | 1% (the top's share of the 2%) | 8.30% on VDD, 7.10% on VSS with the old grid (sign-off); new grid 0.51% on VDD and 0.44% on VSS (own estimate on route-4's power map, not sign-off) | route-4 (top), route-6 |
 | block power, top bench workload | estimate | 244.3 mW, each lane counted with its own run | route-4 (top) sign-off |
 | top own scripts | see doc/plan.rst | scan shift through all 9 chains, reset state, clock-gate share and SRAM enables pass; flat timing fails with the top's sign-off figures | route-4 (top) |
 | idle, one lane, MBIST against full load (final netlists, extracted parasitics) | 15%, 40%, MBIST below full load | idle 7.0%, one lane 26.2%, MBIST 12.5% of 376.7 mW (standard cells, typical corner, estimate) | route-4 (top) |
@@ -62,12 +63,13 @@ Closed:
 - In CI (`make -j3 ci`): `signoff run --only lock,design,bench,mutants,coverage` at both levels (coverage 100% of
   lines and branches at both levels, with the exclusions and reasons in signoff/), `signoff run --early` on both
   levels, the lane flow through global placement, the floorplan check and the lane's clock-gate share.
-- The lane from RTL to GDS under make, with a scripted ECO stage on extracted parasitics. Its full sign-off run
-  (route-4) passed every check but size, slack and electrical; route-5 passes slack, electrical, clocks, routing,
-  LVS and antennas on the same routed database after the ECO. runs/signoff.csv holds the figures of both.
-- Own scripts on the final files of both levels: scan shift through every chain, reset state, clock-gate share,
-  SRAM enables (on the RTL), flat timing (the lane alone passes at +0.018 ns, route-5), power ratios (pass at the
-  top), clock trees and the floorplan check. Each fails on its planted fault (`make signoff-scripts-faults`,
+- The lane from RTL to GDS under make, with a scripted ECO stage on extracted parasitics, built from a clean clone
+  into an empty build folder (route-7, 1 h 23 min on 6 threads; the same final netlist as route-5). Its full
+  sign-off run is OPEN: 28 checks pass, DRC, LVS, IR drop and every timing check among them, and size is open.
+  runs/signoff.csv holds its figures.
+- Own scripts on the final files of both levels (the lane's of route-7, the top's of route-4): scan shift through
+  every chain, reset state, clock-gate share, SRAM enables (on the RTL), flat timing (the lane alone passes at +0.018
+  ns), power ratios (pass at the top), clock trees and the floorplan check. Each fails on its planted fault (`make signoff-scripts-faults`,
   `make timing-scripts-faults-gre_lane`). The hierarchy's flat timing and the lane's final utilization fail and
   stand in signoff/pending.
 
@@ -77,13 +79,16 @@ Open:
   1,536-cycle goal. Cell counts by `CMACS` are in runs/place-1-2.rst and doc/plan.rst.
 - Lane utilization at the final database is 65.5% against 56% (own floorplan check). The clock tree's 2,517
   buffers and the repairs add 7.5 points after placement.
-- Top: the detailed route does not converge (87% of its violations lie in the crowded spine centre where the four
-  lanes' ports meet), the top has no ECO stage yet, and its timing after routing misses by 2.85 ns. The top grid,
-  fed from the ten TopMetal2 pins on the north and south edges, drops 8.3% against the top's 1% share. Its first
-  full `signoff run` (route-4) is recorded in runs/route-3-4.rst with the failing checks by class; every failing
-  item stands in signoff/pending.
-- `make signoff` has not run from a clean checkout; the results above come from the stages under make, with the
-  lane's routed database held while the top was built (`make -o`), as recorded in runs/route-3-4.rst.
+- Top: no top with the new grid, placement density and clock tree (runs route-6 and route-7) has reached its final
+  files. Route-6's detailed route reached 5 violations in 46 passes and then stalled at 4 to 6 with passes of eight
+  minutes; route-7's top is bounded at 48 passes with the ECO stage rerouting the nets left in violation, and its
+  route was at pass 14 (70 violations, single guide tiles taking eight minutes a pass) when this README was written.
+  So the top's last sign-off figures are still route-4's (runs/route-3-4.rst), every failing item stands in
+  signoff/pending, and the new grid's drop (0.51%) is our own estimate. After the tree the top's slack was -1.0 ns,
+  most of it on the reset synchroniser's recovery paths across the die, where hold repair at the fast corner puts
+  delay cells on the synchroniser's output (runs/route-6-7.rst).
+- `make signoff` has not run in one go from a clean checkout. The lane's part has (route-7, with its sign-off and
+  own scripts); the top's part has not finished.
 - Bench build time: the benches' runs take about 6 to 10 s together, but building the top bench under `signoff`
   takes most of its 20 to 100 s (depending on the machine's load).
 - Lane mutants leave survivors that have no better test yet (the bars are met).
@@ -97,9 +102,9 @@ read_slang, Verilator, KLayout and Python 3 with the IHP SG13G2 kit in `$PDK_ROO
 - Place both levels: `make place-gre_top` (lane first, then its views, then the top); per stage `make synth-gre_lane`,
   `floorplan-`, `pdn-`, `global_place-`, `place-`.
 - Back end per level: `make cts-gre_lane`, `global_route-`, `route-`, `eco-` (repairs on extracted parasitics and
-  a new detailed route of what changed), `final-` (final.odb, netlist, SPEF, SDC and GDS); the top's lane views:
-  `make abstract-gre_lane`. The top goes from its bounded detailed route to its final files without the ECO stage
-  (flow/gre_top.mk).
+  a new detailed route of what changed and of the nets that the route left in violation), `final-` (final.odb,
+  netlist, SPEF, SDC and GDS); the top's lane views: `make abstract-gre_lane`. The top's settings that differ from
+  the lane's (placement density, tree, route passes) are in flow/gre_top.mk.
 - Full sign-off from a clean checkout (hours, outside CI): `make signoff` (`RECORD=--record` renews
   runs/signoff.csv), which runs `signoff run` at both levels and the own scripts (`make signoff-scripts-gre_lane`,
   `signoff-scripts-gre_top`, `timing-scripts`); their planted-fault runs: `make signoff-scripts-faults
