@@ -711,6 +711,12 @@ Each level goes through the same stages under make, one database each: clock tre
 - The tree builder clusters leaves by eight (the cells' fanout limit) and leaves the clock gates where synthesis put
   them. A tree buffer that still drives more than eight loads is cloned beside itself. By default the builder
   counts the lane views' insertion delay, so the top's registers are clocked in step with the lanes' registers.
+- The builder counts a clock gate as a sink, so registers behind a gate are clocked later, by the gate and its own
+  tree, than the free-running registers beside them (0.9 ns at the top's slow corner). At the top, the free-running
+  registers of each leaf get a driver of their own with delay cells ahead of it until they are within 0.1 ns of the
+  gated registers' median, and a sink more than 250 um from its buffer gets a buffer beside it. The balance holds at
+  the slow corner; at the fast one the gated registers still arrive up to 0.85 ns later, which costs delay cells on
+  the reset synchroniser's output (runs/route-6-7.rst).
 - Setup repair after the tree can string small buffers in series on one path. Such chains are removed and repaired
   again by sizing. Once a global route exists, removing buffers crashes the router, so later stages only count them.
 - Every SRAM output drives its own ``buf_4`` at the pin, because the SRAM views give delays for loads up to 64 fF
@@ -723,7 +729,8 @@ Each level goes through the same stages under make, one database each: clock tre
   again.
 - At the top, TopMetal1 is given to the global router as a ceiling without capacity, so that Metal5 counts over the
   spine SRAMs, and no signal is routed above Metal5. The lane abstract blocks each layer over the lane, with a notch
-  at each signal pin. The top's detailed route is bounded for now and takes no ECO stage (runs/route-3-4.rst).
+  at each signal pin. The top's detailed route stops at 48 passes, and its ECO stage routes again every net that
+  the route's violation report names (runs/route-6-7.rst).
 
 Own sign-off scripts
 --------------------
