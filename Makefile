@@ -74,7 +74,7 @@ $$($(1)_DIR)/4_global_place.odb: $$($(1)_DIR)/4_global_place.stamp $$($(1)_DIR)/
 # PLACEMENT REPAIR AND DETAILED PLACEMENT
 $$($(1)_DIR)/5_place.stamp: $$($(1)_DIR)/4_global_place.odb FORCE
 	@$(STAMP) $$@ --files $$($(1)_DIR)/4_global_place.odb $$($(1)_SDC) flow/place.tcl flow/repair.tcl flow/open.tcl \
-	  $$($(1)_MACRO_LIBS)
+	  flow/reset_tree.tcl flow/clock_balance.tcl $$($(1)_MACRO_LIBS) --values 'env=$$($(1)_FLOW_ENV)'
 $$($(1)_DIR)/5_place.odb: $$($(1)_DIR)/5_place.stamp $$($(1)_DIR)/4_global_place.odb
 	$$($(1)_ENV) $(OPENROAD) -exit -no_splash -threads $(THREADS) -log $$($(1)_DIR)/logs/5_place.log flow/place.tcl
 

@@ -14,7 +14,13 @@ gre_top_FILES = $(gre_lane_FILES) rtl/gre_top.sv $(wildcard rtl/top_*.sv) rtl/gr
 # the die, and buffers every 200 um gave 130 fewer clock buffers and a fifth
 # less clock buffer area. The builder keeps buf_16 for most of them even when
 # the list leaves it out.
-gre_top_FLOW_ENV := BALANCE_FREE_REGISTERS=clk CTS_BUFFERS="sg13g2_buf_4 sg13g2_buf_8" CTS_DISTANCE=200
+#
+# The core reset's 1,578 reset pins get a tree of their own at placement
+# (flow/reset_tree.tcl). After the clock tree stage its worst recovery slack
+# was -0.31 ns without it (route-7, eight levels of buf_1) and +2.31 ns with
+# it (route-8).
+gre_top_FLOW_ENV := BALANCE_FREE_REGISTERS=clk CTS_BUFFERS="sg13g2_buf_4 sg13g2_buf_8" CTS_DISTANCE=200 \
+                    RESET_TREE_PINS=64
 
 # The detailed route came down to 5 violations in 46 passes and then took
 # eight minutes a pass without gaining (run route-6). It stops at 48 passes,

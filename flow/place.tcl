@@ -10,6 +10,13 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # Ports get their own buffers first, so that no port drives a whole net.
 buffer_ports
 buffer_macro_outputs RM_IHPSG13_* sg13g2_buf_4
+# Reset nets with more reset pins than RESET_TREE_PINS get a tree of their
+# own ahead of repair_design (flow/reset_tree.tcl).
+if {[info exists ::env(RESET_TREE_PINS)]} {
+  source flow/clock_balance.tcl
+  source flow/reset_tree.tcl
+  build_reset_trees $::env(RESET_TREE_PINS) sg13g2_buf_4 sg13g2_buf_8 60.0
+}
 estimate_parasitics -placement
 repair_design
 
