@@ -717,6 +717,12 @@ Each level goes through the same stages under make, one database each: clock tre
   gated registers' median, and a sink more than 250 um from its buffer gets a buffer beside it. The balance holds at
   the slow corner; at the fast one the gated registers still arrive up to 0.85 ns later, which costs delay cells on
   the reset synchroniser's output (runs/route-6-7.rst).
+- Reset nets are buffered at placement, ahead of the general repair. Left to it, the top's core reset (1,578 reset
+  pins) became eight levels of ``buf_1`` with seven loads each, 3.3 ns at the slow corner, and its recovery checks
+  failed. A net that drives more than 64 reset pins now gets a tree by location instead: ``buf_4`` cells for groups
+  of at most eight pins within 60 um, then ``buf_8`` cells for groups of eight of those within three times the span,
+  up to the driver (four levels at the top; flow/reset_tree.tcl). The lane's resets are left to the general repair,
+  where their recovery checks pass.
 - Setup repair after the tree can string small buffers in series on one path. Such chains are removed and repaired
   again by sizing. Once a global route exists, removing buffers crashes the router, so later stages only count them.
 - Every SRAM output drives its own ``buf_4`` at the pin, because the SRAM views give delays for loads up to 64 fF

@@ -185,6 +185,48 @@ global_connect
 # 50 rounds (route-7), so what is left is reported and goes to the detailed
 # router.
 source flow/route_resources.tcl
+
+# SRAM EDGES
+# Metal4 is blocked over an SRAM, and the macro grid's Metal5 straps run along
+# it, so a net on Metal5 over an SRAM cannot leave it across its top or bottom
+# edge. The global router sees Metal4 in the tile row that straddles the edge,
+# where only a strip of the row lies beyond the SRAM, and routed nets along
+# Metal5 in that row and out through the strip. The route-7 top's last eight
+# violations were such nets, jogging on Metal5 across the strap on the edge.
+# At the top, Metal5 in those tile rows over each SRAM gets no capacity.
+if {$::env(DESIGN) == "gre_top"} {
+  set grid [$block getGCellGrid]
+  if {$grid == "NULL"} {
+    utl::error FLW 9 "the routed database has no global routing grid"
+  }
+  set rows [lsort -integer [$grid getGridY]]
+  set sealed 0
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach edge [list [$box yMin] [$box yMax]] {
+      set low [lindex $rows 0]
+      foreach row $rows {
+        if {$row <= $edge} {
+          set low $row
+        }
+      }
+      set high [lindex $rows [expr {[lsearch -exact $rows $low] + 1}]]
+      if {$high == "" || $high == $edge || $low == $edge} {
+        continue
+      }
+      set_global_routing_region_adjustment \
+        [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [expr {$low + 10}]] \
+              [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [expr {$high - 10}]]] \
+        -layer Metal5 -adjustment 1.0
+      incr sealed
+    }
+  }
+  utl::report "SRAM edge tile rows without Metal5 capacity: $sealed"
+}
+
 global_route -congestion_iterations 10 -allow_congestion \
   -congestion_report_file $::env(OUT_DIR)/reports/8_eco.congestion.rpt
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -196,6 +238,14 @@ set rounds 0
 while {[check_antennas] > 0 && $rounds < 3} {
   repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
   global_connect
+  # repair_antennas routes the nets it changed again and marks their guides
+  # as congested where the global route has overflow, and the detailed
+  # router refuses such guides (DRT-0352, route-7 top, after 1 h 50 min of
+  # detailed routing). A global route that allows the overflow marks them
+  # again without it.
+  source flow/route_resources.tcl
+  global_route -congestion_iterations 10 -allow_congestion
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   detailed_route {*}$route_options
   incr rounds
 }
