@@ -16,3 +16,7 @@ route-3,gre_lane,7_route,ebfb996,-0.236,-0.236,-0.015,0,0,,,route-2's RTL and sy
 route-4,gre_lane,final,ebfb996,-0.356,-0.595,0.009,0,0,1332083,65,synthesis of d2270bd and an ECO without repair_design; full signoff FAIL: size; slack and electrical at the 1.12 capacitance scaling of sign-off; rtl pairs every register; DRC and LVS clean
 route-5,gre_lane,final,999be6b,0.018,0.0,0.018,0,0,1332228,65,third ECO on route-4's routed database; signoff slack and electrical pass
 route-4,gre_top,final,999be6b,-2.853,-507.2,-0.318,0,2972,8950694,88,global route without overflow after the ceiling over the spine SRAMs and the notched lane abstract; detailed route bounded at 5 passes; full signoff FAIL (routing lvs drc antenna ir slack electrical clocks levels; configuration items mended)
+route-6,gre_top,7_route,,-0.274,,-0.599,0,5,,,by hand on route-4 lane views with the new grid and density 0.45 and the balanced tree; detailed route 5 violations at pass 46 and 4 to 6 until pass 60; stopped without a database; timing at the global route stage
+route-7,gre_lane,final,3958902,0.018,0.0,0.018,0,0,1332228,65,make from a clean clone; same final netlist as route-5; full signoff OPEN (size only)
+route-7,gre_top,7_route,4d7e82b,-2.393,-481.9,-0.476,0,12,8945929,88,timing before the ECO repair on extracted parasitics; ECO rerouted 663 nets to 8 violations then stopped with DRT-0352 in its antenna round; no final files
+route-8,gre_top,7_route,90443b1,-3.600,-338.1,-0.773,0,19,8941618,88,reset tree at placement (recovery +1.71 ns at global route); timing before the ECO repair; 19 shorts at the south SRAMs' pin edges

@@ -1,0 +1,120 @@
+=====================================================
+Runs route-7 (top) and route-8: reset tree, SRAM edges
+=====================================================
+
+Route-7's lane is recorded in runs/route-6-7.rst. This record holds route-7's top, built by make from the clean
+clone (commit 4d7e82b for its ECO stage), and route-8, the top again from placement with a reset tree (commits
+a229ed9 and 90443b1). Both tops read route-7's lane views and GDS. All runs on 6 threads.
+
+Route-7: the top
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS, slow (ns)
+     - setup TNS, slow (ns)
+     - hold WNS, slow / fast (ns)
+     - notes
+   * - 6_cts
+     - -0.982
+     - -21.5
+     - -0.006 / -0.032
+     - recovery -0.31 ns from the core reset synchroniser
+   * - 7_global_route
+     - -1.372
+     - -216.7
+     - -0.660 / -0.299
+     - no overflow; recovery -0.74 ns (below)
+   * - 8_eco, before repair
+     - -2.393
+     - -481.9
+     - -0.476 / -0.266
+     - extracted parasitics
+   * - 8_eco, after repair
+     - -0.004
+     - (data paths)
+     - +0.021
+     - 203 cells sized up, 81 hold cells, 26 of 26 slew and load misses mended
+
+The recovery path of route-7 after the global route stage: the core reset synchroniser's second stage, two hold
+cells (1.26 ns), the test-mode mux (an ``o21ai_1`` with a 0.53 ns edge), three rebuffers, then eight levels of
+``buf_1`` and ``buf_2`` with seven loads each (3.3 ns), which is how placement's general repair had buffered the
+core reset's 1,578 reset pins. The ECO's setup repair does not work on recovery checks.
+
+The detailed route took 1 h 43 min for its 48 passes and left 12 violations on 10 nets. The ECO stage rerouted 663
+nets (the changed ones and those 10) in 1 h 50 min and left 8, all Metal5 shorts with VDD on the edge strap of the
+east buffer's south SRAM (y = 1,085.28 to 1,086.88 um). Its first antenna round found 75 nets and put in 128 diodes;
+the detailed route after it then stopped at once with DRT-0352 (input route guides are congested), so the stage
+wrote no database and route-7's top has no final files. Reading the global router: ``repair_antennas`` routes the
+nets that it changed again and marks their guides as congested wherever the global route has overflow. The same
+steps on route-7's routed database marked 1,162 guides; a global route with ``-allow_congestion`` after it marked
+them all again as usable. The ECO stage does that now (commit 90443b1).
+
+Route-8: the top with a reset tree
+==================================
+
+Placement removes the 265 buffers that timing-driven placement had put on the core reset and builds a tree by
+location in their place (flow/reset_tree.tcl): 221 ``buf_4`` cells for groups of at most eight reset pins within
+60 um, then ``buf_8`` levels of 38, 9 and 3 cells within 180, 540 and 1,620 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS, slow (ns)
+     - setup TNS, slow (ns)
+     - hold WNS, slow / fast (ns)
+     - recovery WNS, slow (ns)
+   * - 6_cts
+     - -0.638
+     - -1.5
+     - -0.037 / -0.032
+     - +2.31
+   * - 7_global_route, before repair
+     - -0.556
+     - -12.8
+     - -0.586 / -0.483
+     -
+   * - 7_global_route
+     - -1.785
+     - -9.7
+     - -0.434 / -0.492
+     - +1.71
+   * - 8_eco, before repair
+     - -3.600
+     - -338.1
+     - -0.773 / -0.487
+     -
+   * - 8_eco, after repair
+     - +0.023
+     - (data paths)
+     - -0.070
+     -
+
+The worst path after the global route stage is a slew miss (an ``a21oi_1`` with a 2.74 ns edge on a net that the
+second global route made long), which the ECO stage mends. Hold repair at the global route stage inserted nothing
+(908 endpoints, all fixes would cost setup); the ECO stage's hold repair inserted two cells and left -0.070 ns at
+``ingress_ready``.
+
+The detailed route took 2 h 20 min for 48 passes and left 19 violations, all shorts on Metal4 and Metal5 at the
+pin edges of the three south SRAMs (y = 1,083.5 to 1,086.9 um). The ECO stage reroutes 1,212 nets.
+
+SRAM pin edges
+==============
+
+The shorts of both runs have one cause. Over an SRAM, Metal4 holds the SRAM's upright supply pins and Metal5 the
+macro grid's straps, one of them along the SRAM's pin edge. The global router counts Metal4 and Metal5 in the tile
+row that straddles that edge and runs nets along Metal5 over the SRAM in that row, in and out by Metal4: net
+``_03648_`` of route-8 goes down on Metal4 at x = 1,296 um into the row y = 1,080 to 1,087.2 um, along Metal5 to
+x = 1,706 um over the west buffer's south SRAM, and up again. The detailed router can then only cross the edge strap
+on Metal5 or the supply pins on Metal4.
+
+- A region adjustment of the global router's Metal5 (and Metal4) capacity in those tile rows, in the ECO's global
+  route, left the detailed route of route-7's ten nets unchanged (12 violations after 20 passes, with and without
+  it): the nets' new guides did not move. The ECO stage keeps the Metal5 adjustment (commit 90443b1), which the
+  route-8 ECO runs with.
+- Obstructions on Metal4 and Metal5 over an 8 um band along both edges of every SRAM, from the tree stage's
+  database of route-8: the global route ended with 2 tiles one track over and stopped (GRT-0116). Over the pin
+  edges only: one tile one track over, in the channel between the east buffer's rows.

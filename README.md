@@ -12,16 +12,18 @@ under make.
 The design is **not signed off**. The lane was built by make from a clean checkout (run route-7) and its full
 `signoff run` is OPEN with every check passed but size, which stands in signoff/pending: the lane is more than three
 times the size that the requirements estimate. The top's latest full `signoff run` is still that of route-4, which
-failed on routing, LVS, DRC, antennas, IR drop, slack, electrical and clock slew. Its grid, placement density and
-clock tree are changed since (runs route-6 and route-7): the detailed route that stalled at 2,972 violations now
-comes down to 4 to 6, and our estimate of the new grid's drop is 0.51% against the top's 1% share, but no top built
-with these changes has reached its final files yet. See "Open" below.
+failed on routing, LVS, DRC, antennas, IR drop, slack, electrical and clock slew. Its grid, placement density, clock
+tree and reset tree are changed since (runs route-6 to route-8), and its detailed route now ends with 8 to 19
+shorts, all at the pin edges of the south SRAMs, where route-4 left 2,972 violations. Route-7's top stopped in its
+ECO stage's antenna round (DRT-0352, now mended); route-8's top was in its ECO stage when this README was written.
+See "Open" below.
 
 ## Targets and results
 
-Figures from runs route-4, route-6 and route-7 (records in runs/route-3-4.rst and runs/route-6-7.rst; RTL of commit
-42d3258, synthesis of commit d2270bd, lane back end of commits ebfb996 and 999be6b, route-7 built at commit 3958902)
-unless stated. Sign-off figures are from `signoff run`.
+Figures from runs route-4, route-6, route-7 and route-8 (records in runs/route-3-4.rst, runs/route-6-7.rst and
+runs/route-7-8.rst; RTL of commit
+42d3258, synthesis of commit d2270bd, lane back end of commits ebfb996 and 999be6b, route-7 built at commit 3958902,
+route-8's top at commits a229ed9 and 90443b1) unless stated. Sign-off figures are from `signoff run`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -42,7 +44,8 @@ unless stated. Sign-off figures are from `signoff run`.
 | lane clock | port skew at most 0.5 ns | mean latency 3.49 ns, port skew 0.23 ns, clock slew 93 ps | route-7 |
 | flops behind clock gates | at least 92% | lane 99.9% of 7,989 with its root gate; hierarchy 99.6% of 35,230 | route-5, place-6 |
 | lane idle, one lane, MBIST against full load | 15%, 40% | lane alone: idle 2.5%, MBIST 7.0% of its busiest full-load run (estimate); the bars apply at the top | route-5 |
-| top after routing | clean | route-4: bounded at 5 passes, 2,972 violations left; route-6: 4 to 6 violations after 46 to 60 passes (stopped, no database); route-7: not finished | route-4 (top), route-6, route-7 |
+| top after routing | clean | route-4: bounded at 5 passes, 2,972 violations left; route-6: 4 to 6 after 46 to 60 passes (stopped); route-7: 12 after 48 passes, 8 after the ECO's reroute, then DRT-0352 in the antenna round (no database); route-8: 19 after 48 passes, all shorts at the south SRAMs' pin edges | route-4 (top), route-6, route-7, route-8 |
+| top timing after the ECO stage's repairs (flow's own figures, extracted parasitics) | WNS not negative | route-7: setup -0.004 ns on data paths, hold +0.021 ns, recovery -0.74 ns at the global route stage, which the repair does not treat; route-8 (reset tree): setup +0.023 ns, hold -0.070 ns, recovery +1.71 ns at the global route stage | route-7, route-8 |
 | top setup and hold, slow and fast corners | WNS not negative | setup -2.85 ns (675 endpoints), hold -0.32 ns slow and -0.17 ns fast, recovery -0.67 ns | route-4 (top) sign-off |
 | top DRC, LVS | clean | 456 DRC markers (451 from the unfinished route, 5 TopVia2 at the supply pins); 51 LVS shorts | route-4 (top) sign-off |
 | top static IR drop | 1% (the top's share of the 2%) | 8.30% on VDD, 7.10% on VSS with the old grid (sign-off); new grid 0.51% on VDD and 0.44% on VSS (own estimate on route-4's power map, not sign-off) | route-4 (top), route-6 |
@@ -79,14 +82,16 @@ Open:
   1,536-cycle goal. Cell counts by `CMACS` are in runs/place-1-2.rst and doc/plan.rst.
 - Lane utilization at the final database is 65.5% against 56% (own floorplan check). The clock tree's 2,517
   buffers and the repairs add 7.5 points after placement.
-- Top: no top with the new grid, placement density and clock tree (runs route-6 and route-7) has reached its final
-  files. Route-6's detailed route reached 5 violations in 46 passes and then stalled at 4 to 6 with passes of eight
-  minutes; route-7's top is bounded at 48 passes with the ECO stage rerouting the nets left in violation, and its
-  route was at pass 14 (70 violations, single guide tiles taking eight minutes a pass) when this README was written.
-  So the top's last sign-off figures are still route-4's (runs/route-3-4.rst), every failing item stands in
-  signoff/pending, and the new grid's drop (0.51%) is our own estimate. After the tree the top's slack was -1.0 ns,
-  most of it on the reset synchroniser's recovery paths across the die, where hold repair at the fast corner puts
-  delay cells on the synchroniser's output (runs/route-6-7.rst).
+- Top: no top with the new grid, placement density and trees (runs route-6 to route-8) has reached its final files,
+  so the top's last sign-off figures are still route-4's (runs/route-3-4.rst), every failing item stands in
+  signoff/pending, and the new grid's drop (0.51%) is our own estimate. Route-7's top reached 8 violations after
+  its ECO reroute and then stopped in the antenna round, when the detailed router refused the guides that antenna
+  repair had marked as congested (DRT-0352); the ECO stage now routes globally again after each antenna repair.
+  Its recovery checks failed by 0.74 ns after the global route stage, through eight levels of `buf_1` on the core
+  reset; route-8 gives that reset a tree of its own at placement (+1.71 ns). Route-8's detailed route left 19
+  shorts, and route-7's 12: all where nets run on Metal5 over a south SRAM along its pin edge, which the edge strap
+  seals (runs/route-7-8.rst). An experiment that obstructs Metal4 and Metal5 over the SRAMs' pin edges and frees
+  Metal3 a little (global route without overflow) is not yet part of the flow.
 - `make signoff` has not run in one go from a clean checkout. The lane's part has (route-7, with its sign-off and
   own scripts); the top's part has not finished.
 - Bench build time: the benches' runs take about 6 to 10 s together, but building the top bench under `signoff`
