@@ -9,6 +9,42 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 source flow/route_resources.tcl
 
+# SRAM EDGES
+# Over an SRAM, Metal4 holds the SRAM's upright supply pins and Metal5 the
+# macro grid's straps, one of them along the SRAM's pin edge. The global
+# router counted both layers in the tile row on that edge and ran nets along
+# Metal5 over the SRAM there, in and out by Metal4; the detailed router could
+# then only cross the edge strap or the supply pins with them (route-7 and
+# route-8 tops: 12 and 19 shorts left after 48 passes, all on the south
+# SRAMs' edges). At the top, Metal4 and Metal5 are obstructed over a band of
+# each SRAM along its pin edge, so no signal is routed there. On route-8's
+# tree database the detailed route then ended clean after 11 passes (24
+# minutes, against 2 h 20 min and 19 shorts without).
+if {$::env(DESIGN) == "gre_top"} {
+  set band [expr {round(8.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set edge_bands 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    # The pin edge is the one nearer to the SRAM's signal pins
+    set box [$inst getBBox]
+    set pin_y [lindex [[$inst findITerm A_CLK] getAvgXY] 2]
+    if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+      set y0 [$box yMin]
+      set y1 [expr {[$box yMin] + $band}]
+    } else {
+      set y0 [expr {[$box yMax] - $band}]
+      set y1 [$box yMax]
+    }
+    foreach layer {Metal4 Metal5} {
+      odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] [$box xMin] $y0 [$box xMax] $y1
+      incr edge_bands
+    }
+  }
+  utl::report "SRAM edge bands obstructed on Metal4 and Metal5: $edge_bands"
+}
+
 # DIODES AT HARDENED BLOCKS
 # A block's abstract has no antenna areas, so the antenna check can't see
 # the gates behind its inputs. Each of its inputs, and each gate that it
