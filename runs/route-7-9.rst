@@ -1,6 +1,6 @@
-=====================================================
-Runs route-7 (top) and route-8: reset tree, SRAM edges
-=====================================================
+=========================================================
+Runs route-7 (top) to route-9: reset tree and SRAM edges
+=========================================================
 
 Route-7's lane is recorded in runs/route-6-7.rst. This record holds route-7's top, built by make from the clean
 clone (commit 4d7e82b for its ECO stage), and route-8, the top again from placement with a reset tree (commits
@@ -99,7 +99,9 @@ second global route made long), which the ECO stage mends. Hold repair at the gl
 ``ingress_ready``.
 
 The detailed route took 2 h 20 min for 48 passes and left 19 violations, all shorts on Metal4 and Metal5 at the
-pin edges of the three south SRAMs (y = 1,083.5 to 1,086.9 um). The ECO stage reroutes 1,212 nets.
+pin edges of the three south SRAMs (y = 1,083.5 to 1,086.9 um). The ECO stage rerouted 1,212 nets; its detailed
+route stood at 36 violations after 31 passes (about 4 minutes a pass) when it was stopped in favour of route-9
+below.
 
 SRAM pin edges
 ==============
@@ -118,3 +120,34 @@ on Metal5 or the supply pins on Metal4.
 - Obstructions on Metal4 and Metal5 over an 8 um band along both edges of every SRAM, from the tree stage's
   database of route-8: the global route ended with 2 tiles one track over and stopped (GRT-0116). Over the pin
   edges only: one tile one track over, in the channel between the east buffer's rows.
+- Pin edges only, and the top's Metal3 reserve at 0.10 in place of 0.15: the global route has no overflow. Slack
+  after the global route stage: setup -0.530 ns (TNS -0.97 ns) at slow, hold -0.681 ns at slow and -0.627 ns at
+  fast (left to the ECO stage). The detailed route ended clean after 11 passes in 24 minutes:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - pass
+       - 0
+       - 1
+       - 2
+       - 3
+       - 4
+       - 5
+       - 7
+       - 9
+       - 11
+     * - violations
+       - 13,633
+       - 4,250
+       - 3,995
+       - 220
+       - 63
+       - 53
+       - 2
+       - 1
+       - 0
+
+  It left 62 nets over the antenna ratio, as the top's route stage takes no antenna rounds; the ECO stage's rounds
+  take them. This is the flow of commit 83d4ecc, run by hand on route-8's tree database; route-9 is the same under
+  make.

@@ -21,7 +21,7 @@ See "Open" below.
 ## Targets and results
 
 Figures from runs route-4, route-6, route-7 and route-8 (records in runs/route-3-4.rst, runs/route-6-7.rst and
-runs/route-7-8.rst; RTL of commit
+runs/route-7-9.rst; RTL of commit
 42d3258, synthesis of commit d2270bd, lane back end of commits ebfb996 and 999be6b, route-7 built at commit 3958902,
 route-8's top at commits a229ed9 and 90443b1) unless stated. Sign-off figures are from `signoff run`.
 
@@ -90,7 +90,7 @@ Open:
   Its recovery checks failed by 0.74 ns after the global route stage, through eight levels of `buf_1` on the core
   reset; route-8 gives that reset a tree of its own at placement (+1.71 ns). Route-8's detailed route left 19
   shorts, and route-7's 12: all where nets run on Metal5 over a south SRAM along its pin edge, which the edge strap
-  seals (runs/route-7-8.rst). An experiment that obstructs Metal4 and Metal5 over the SRAMs' pin edges and frees
+  seals (runs/route-7-9.rst). An experiment that obstructs Metal4 and Metal5 over the SRAMs' pin edges and frees
   Metal3 a little (global route without overflow) is not yet part of the flow.
 - `make signoff` has not run in one go from a clean checkout. The lane's part has (route-7, with its sign-off and
   own scripts); the top's part has not finished.
