@@ -737,6 +737,13 @@ Each level goes through the same stages under make, one database each: clock tre
   spine SRAMs, and no signal is routed above Metal5. The lane abstract blocks each layer over the lane, with a notch
   at each signal pin. The top's detailed route stops at 48 passes, and its ECO stage routes again every net that
   the route's violation report names (runs/route-6-7.rst).
+- Over an SRAM, Metal4 holds its supply pins and Metal5 the macro grid's straps, one of them on the pin edge, so a
+  net on Metal5 over the SRAM cannot leave it there. At the top, Metal4 and Metal5 are obstructed over an 8 um band
+  along each SRAM's pin edge before the global route, and the top keeps a Metal3 reserve of 0.10; the detailed
+  route then ends clean (runs/route-7-9.rst).
+- After each antenna repair the ECO stage routes globally again, allowing the overflow, because antenna repair
+  marks the guides that it makes as congested and the detailed router refuses them.
+- The final stage renames any net that carries the name of an instance, which Verilog does not allow.
 
 Own sign-off scripts
 --------------------

@@ -151,3 +151,81 @@ on Metal5 or the supply pins on Metal4.
   It left 62 nets over the antenna ratio, as the top's route stage takes no antenna rounds; the ECO stage's rounds
   take them. This is the flow of commit 83d4ecc, run by hand on route-8's tree database; route-9 is the same under
   make.
+
+Route-9: the top through to sign-off
+====================================
+
+Route-9 is route-8's top from its tree database with the flow of commit 83d4ecc, under make in the clean clone
+(``make final-gre_top``, the lane's routed files held). Its global route and detailed route databases are byte for
+byte those of the run by hand above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS, slow (ns)
+     - setup TNS, slow (ns)
+     - hold WNS, slow / fast (ns)
+     - notes
+   * - 7_global_route
+     - -0.530
+     - -0.97
+     - -0.681 / -0.627
+     - no overflow
+   * - 7_route
+     -
+     -
+     -
+     - clean after 11 passes (24 min); 62 nets over the antenna ratio
+   * - 8_eco, before repair
+     - -1.204
+     - -308.1
+     - -0.538 / -0.389
+     - extracted parasitics
+   * - 8_eco, after repair
+     - +0.023
+     - (data paths)
+     - -0.041
+     - 45 cells sized up, 1 hold cell, 17 of 19 slew and load misses mended, 741 nets rerouted
+
+The ECO stage's detailed route ended at 3 violations after 48 passes (6 from pass 7 to pass 38). Its three antenna
+rounds took the antenna violations from 72 nets to none, with 133 diodes in the first, and ended at 12 violations,
+all on one net (net10407) that runs down through the west buffer's south SRAM to a via at 1,669.9 um, 1,077.3 um.
+The stage took from 19:17 to 19:49 for the repairs and the first route and about 12 minutes for each antenna round.
+
+The first final netlist could not be read by sign-off: the reset tree and the balanced clock drivers had named 403
+nets after their own driving instance, which Verilog does not allow, and the SPEF left 360 nets without parasitics.
+The final stage now renames such nets (commit 163f8aa), and the final files were written again from the same ECO
+database. The routed layout: runs/gre_top_routed.png.
+
+The first full sign-off run, on the first final files, failed besides on every check that reads the netlist.
+Sign-off of route-9's top on the renamed files, ``signoff run signoff/gre_top.toml --record`` (runs/signoff.csv)::
+
+    PASS  drc          3 of 3 items passed, 1329 s
+    OPEN  routing      4 of 6 items passed: 3 Metal4 short markers and 1 short, all net10407
+    OPEN  lvs          11 of 12 items passed: 1 short, VSS with net10407
+    PASS  ir           drop 0.3145% (3.77 mV) against the top's 1% share (route-4: 8.30%)
+    PASS  power        240.98 mW, each lane counted with its own run's 54.81 mW
+    PASS  antenna      no net over the ratio (gre_lane's inputs not checked: no ANTENNAGATEAREA in its abstract)
+    PASS  clocks       16 of 16: clock slew 64 ps, port skew 0.46 ns
+    OPEN  slack        setup func slow -0.490 ns (142 endpoints, 23.74 ns in all); hold slow -0.172 ns (4),
+                       typical -0.016 ns (3), fast -0.071 ns (3); shift setup +1.407 ns at slow
+    OPEN  electrical   4 pins over 300 fF at slow (351.7 fF at most), 1 SRAM address pin at 0.662 ns against 0.595
+    OPEN  levels       the lane's own run is OPEN on size
+    SIGNOFF OPEN gre_top (not signed off): 25 passed; open: routing, lvs, slack, electrical, levels;
+    not applicable: frozen, rebuilt, faults, record
+
+Every open item stands in signoff/pending with its figure and cause. Setup and hold WNS per mode and corner (ns): func slow -0.490 / -0.172, func typical +1.003 / -0.016, func fast
++1.782 / -0.071; shift slow +1.407 / -0.172, shift typical +3.722 / -0.016, shift fast +4.977 / -0.071.
+
+Own scripts on route-9's final files (``make signoff-scripts-gre_top timing-scripts CHECK_STAGE=final``):
+
+- scan shift: all 9 chains return the pattern after exactly their length (64 to 4,395 flops); reset state: no
+  unknown control output; clock-gate share 99.6% of 35,214 flops, a gate at each lane root; SRAM enables: none
+  without an access over the workload and MBIST runs. All pass.
+- flat timing of the hierarchy: setup -0.490 ns and hold -0.172 ns, as in the top's sign-off run (fails).
+- power, final netlists with extracted parasitics (typical corner, estimate): full load 378.0 mW (373.7 mW of
+  standard cells), idle 6.3% of the standard cells' full load, one lane 25.6%, MBIST 11.8% (pass).
+- clock tree, slow corner: top registers 6.25 to 7.94 ns, lane registers 6.05 to 6.66 ns, spread 1.89 ns over the
+  hierarchy (1.69 ns among the top's own registers); fast corner spread 0.76 ns. The check fails only on the lane's
+  final utilization (65.5% against 56%).

@@ -20,3 +20,4 @@ route-6,gre_top,7_route,,-0.274,,-0.599,0,5,,,by hand on route-4 lane views with
 route-7,gre_lane,final,3958902,0.018,0.0,0.018,0,0,1332228,65,make from a clean clone; same final netlist as route-5; full signoff OPEN (size only)
 route-7,gre_top,7_route,4d7e82b,-2.393,-481.9,-0.476,0,12,8945929,88,timing before the ECO repair on extracted parasitics; ECO rerouted 663 nets to 8 violations then stopped with DRT-0352 in its antenna round; no final files
 route-8,gre_top,7_route,90443b1,-3.600,-338.1,-0.773,0,19,8941618,88,reset tree at placement (recovery +1.71 ns at global route); timing before the ECO repair; 19 shorts at the south SRAMs' pin edges
+route-9,gre_top,final,163f8aa,-0.490,-23.7,-0.172,0,1,8948002,88,pin-edge obstructions over the SRAMs: detailed route clean after 11 passes; ECO with 3 antenna rounds left one net shorting VSS under an SRAM; full signoff FAIL (slack) and OPEN (routing lvs electrical levels); DRC clean; IR 0.31%

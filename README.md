@@ -11,19 +11,17 @@ under make.
 
 The design is **not signed off**. The lane was built by make from a clean checkout (run route-7) and its full
 `signoff run` is OPEN with every check passed but size, which stands in signoff/pending: the lane is more than three
-times the size that the requirements estimate. The top's latest full `signoff run` is still that of route-4, which
-failed on routing, LVS, DRC, antennas, IR drop, slack, electrical and clock slew. Its grid, placement density, clock
-tree and reset tree are changed since (runs route-6 to route-8), and its detailed route now ends with 8 to 19
-shorts, all at the pin edges of the south SRAMs, where route-4 left 2,972 violations. Route-7's top stopped in its
-ECO stage's antenna round (DRT-0352, now mended); route-8's top was in its ECO stage when this README was written.
-See "Open" below.
+times the size that the requirements estimate. The top was built by make to GDS (run route-9, with route-7's lane)
+and its full `signoff run` is OPEN: setup -0.490 ns at the slow corner and hold -0.172 ns, five pins over their load
+or slew limits, a single short of one net under an SRAM in routing and LVS, and the lane's own verdict; DRC,
+antennas, IR drop (0.31% against the top's 1% share), power, clocks and the logic checks pass. 25 checks pass. See "Open" below.
 
 ## Targets and results
 
-Figures from runs route-4, route-6, route-7 and route-8 (records in runs/route-3-4.rst, runs/route-6-7.rst and
-runs/route-7-9.rst; RTL of commit
+Figures from runs route-4 to route-9 (records in runs/route-3-4.rst, runs/route-6-7.rst and runs/route-7-9.rst;
+RTL of commit
 42d3258, synthesis of commit d2270bd, lane back end of commits ebfb996 and 999be6b, route-7 built at commit 3958902,
-route-8's top at commits a229ed9 and 90443b1) unless stated. Sign-off figures are from `signoff run`.
+route-9's top at commits 83d4ecc and 163f8aa) unless stated. Sign-off figures are from `signoff run`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -44,15 +42,16 @@ route-8's top at commits a229ed9 and 90443b1) unless stated. Sign-off figures ar
 | lane clock | port skew at most 0.5 ns | mean latency 3.49 ns, port skew 0.23 ns, clock slew 93 ps | route-7 |
 | flops behind clock gates | at least 92% | lane 99.9% of 7,989 with its root gate; hierarchy 99.6% of 35,230 | route-5, place-6 |
 | lane idle, one lane, MBIST against full load | 15%, 40% | lane alone: idle 2.5%, MBIST 7.0% of its busiest full-load run (estimate); the bars apply at the top | route-5 |
-| top after routing | clean | route-4: bounded at 5 passes, 2,972 violations left; route-6: 4 to 6 after 46 to 60 passes (stopped); route-7: 12 after 48 passes, 8 after the ECO's reroute, then DRT-0352 in the antenna round (no database); route-8: 19 after 48 passes, all shorts at the south SRAMs' pin edges | route-4 (top), route-6, route-7, route-8 |
-| top timing after the ECO stage's repairs (flow's own figures, extracted parasitics) | WNS not negative | route-7: setup -0.004 ns on data paths, hold +0.021 ns, recovery -0.74 ns at the global route stage, which the repair does not treat; route-8 (reset tree): setup +0.023 ns, hold -0.070 ns, recovery +1.71 ns at the global route stage | route-7, route-8 |
-| top setup and hold, slow and fast corners | WNS not negative | setup -2.85 ns (675 endpoints), hold -0.32 ns slow and -0.17 ns fast, recovery -0.67 ns | route-4 (top) sign-off |
-| top DRC, LVS | clean | 456 DRC markers (451 from the unfinished route, 5 TopVia2 at the supply pins); 51 LVS shorts | route-4 (top) sign-off |
-| top static IR drop | 1% (the top's share of the 2%) | 8.30% on VDD, 7.10% on VSS with the old grid (sign-off); new grid 0.51% on VDD and 0.44% on VSS (own estimate on route-4's power map, not sign-off) | route-4 (top), route-6 |
-| block power, top bench workload | estimate | 244.3 mW, each lane counted with its own run | route-4 (top) sign-off |
-| top own scripts | see doc/plan.rst | scan shift through all 9 chains, reset state, clock-gate share and SRAM enables pass; flat timing fails with the top's sign-off figures | route-4 (top) |
-| idle, one lane, MBIST against full load (final netlists, extracted parasitics) | 15%, 40%, MBIST below full load | idle 7.0%, one lane 26.2%, MBIST 12.5% of 376.7 mW (standard cells, typical corner, estimate) | route-4 (top) |
-| clock insertion delay, slow corner | allow for the lanes' latency | top registers 6.14 to 6.95 ns, lane registers 5.61 to 6.37 ns, spread 1.35 ns over the hierarchy | route-4 (top) |
+| top after routing | clean | 1 short on one net under an SRAM (sign-off routing and LVS); route-4 left 2,972 violations | route-9 |
+| top setup and hold, every mode and corner | WNS not negative | setup func slow -0.490 ns (142 endpoints, TNS -23.7 ns), other corners and shift pass; hold -0.172 ns slow, -0.016 ns typical, -0.071 ns fast; recovery passes | route-9 sign-off |
+| top slew, load | Liberty and SDC limits | 4 pins over 300 fF (351.7 fF at most), 1 SRAM address pin at 0.662 ns against 0.595 | route-9 sign-off |
+| top DRC, LVS, antennas | clean | DRC no markers; LVS 1 short (the same net); antennas pass (the lane's inputs not checked, no antenna areas in its abstract) | route-9 sign-off |
+| top static IR drop | 1% (the top's share of the 2%) | 0.31% (3.77 mV) | route-9 sign-off |
+| top clock | port skew at most 0.5 ns | port skew 0.46 ns, clock slew 64 ps, clock latency 6.41 ns | route-9 sign-off |
+| block power, top bench workload | estimate | 241.0 mW, each lane counted with its own run | route-9 sign-off |
+| top own scripts | see doc/plan.rst | scan shift through all 9 chains, reset state, clock-gate share and SRAM enables pass; flat timing fails with the top's sign-off figures (-0.490 / -0.172 ns) | route-9 |
+| idle, one lane, MBIST against full load (final netlists, extracted parasitics) | 15%, 40%, MBIST below full load | idle 6.3%, one lane 25.6%, MBIST 11.8% of 378.0 mW (typical corner, estimate) | route-9 |
+| clock insertion delay, slow corner | allow for the lanes' latency | top registers 6.25 to 7.94 ns, lane registers 6.05 to 6.66 ns, spread 1.89 ns over the hierarchy | route-9 |
 
 ## Closed and open
 
@@ -69,8 +68,10 @@ Closed:
 - The lane from RTL to GDS under make, with a scripted ECO stage on extracted parasitics, built from a clean clone
   into an empty build folder (route-7, 1 h 23 min on 6 threads; the same final netlist as route-5). Its full
   sign-off run is OPEN: 28 checks pass, DRC, LVS, IR drop and every timing check among them, and size is open.
-  runs/signoff.csv holds its figures.
-- Own scripts on the final files of both levels (the lane's of route-7, the top's of route-4): scan shift through
+- The top to GDS under make (route-9: placement and tree of route-8, then global route to final files, with
+  route-7's lane held). Its full sign-off run is OPEN with 25 checks passed, DRC, IR drop, antennas, power and
+  clocks among them. runs/signoff.csv holds the figures of both levels.
+- Own scripts on the final files of both levels (the lane's of route-7, the top's of route-9): scan shift through
   every chain, reset state, clock-gate share, SRAM enables (on the RTL), flat timing (the lane alone passes at +0.018
   ns), power ratios (pass at the top), clock trees and the floorplan check. Each fails on its planted fault (`make signoff-scripts-faults`,
   `make timing-scripts-faults-gre_lane`). The hierarchy's flat timing and the lane's final utilization fail and
@@ -82,18 +83,19 @@ Open:
   1,536-cycle goal. Cell counts by `CMACS` are in runs/place-1-2.rst and doc/plan.rst.
 - Lane utilization at the final database is 65.5% against 56% (own floorplan check). The clock tree's 2,517
   buffers and the repairs add 7.5 points after placement.
-- Top: no top with the new grid, placement density and trees (runs route-6 to route-8) has reached its final files,
-  so the top's last sign-off figures are still route-4's (runs/route-3-4.rst), every failing item stands in
-  signoff/pending, and the new grid's drop (0.51%) is our own estimate. Route-7's top reached 8 violations after
-  its ECO reroute and then stopped in the antenna round, when the detailed router refused the guides that antenna
-  repair had marked as congested (DRT-0352); the ECO stage now routes globally again after each antenna repair.
-  Its recovery checks failed by 0.74 ns after the global route stage, through eight levels of `buf_1` on the core
-  reset; route-8 gives that reset a tree of its own at placement (+1.71 ns). Route-8's detailed route left 19
-  shorts, and route-7's 12: all where nets run on Metal5 over a south SRAM along its pin edge, which the edge strap
-  seals (runs/route-7-9.rst). An experiment that obstructs Metal4 and Metal5 over the SRAMs' pin edges and frees
-  Metal3 a little (global route without overflow) is not yet part of the flow.
-- `make signoff` has not run in one go from a clean checkout. The lane's part has (route-7, with its sign-off and
-  own scripts); the top's part has not finished.
+- Top timing (route-9): setup -0.490 ns in func at the slow corner on 142 endpoints, from a register that drives
+  321 fF into the lane ports' chirp registers, and hold -0.172 ns at slow, -0.016 ns typical and -0.071 ns fast on
+  up to 4 endpoints. The ECO stage's repair reached +0.023 ns setup on its own extraction but stops hold repair
+  where it costs setup, and mends slew and load only by sizing, which left 5 pins over their limits. The free-running
+  registers are balanced against the gated ones at the slow corner only (doc/plan.rst).
+- Top routing and LVS (route-9): one net (net10407) runs down through the west buffer's south SRAM and shorts VSS;
+  the ECO stage's antenna rounds took it there. The SRAMs' pin edges are now obstructed on Metal4 and Metal5 at the
+  global route, which took the detailed route from 12 to 19 shorts (route-7, route-8) to none before the ECO.
+- `make signoff` has not run in one go from a clean checkout at the current commit. Every final file came from
+  make stages, but in two clones and over several commits: the lane at 3958902 (route-7), the top's placement and
+  tree at a229ed9 and its route and final files at 83d4ecc and 163f8aa (route-9), with the lane's routed files
+  held by `make -o`. The later flow changes act on the top alone, so the lane's stages would run again with the
+  same result, but that is not shown.
 - Bench build time: the benches' runs take about 6 to 10 s together, but building the top bench under `signoff`
   takes most of its 20 to 100 s (depending on the machine's load).
 - Lane mutants leave survivors that have no better test yet (the bars are met).
