@@ -94,8 +94,9 @@ Open:
 - `make signoff` has not run in one go from a clean checkout at the current commit. Every final file came from
   make stages, but in two clones and over several commits: the lane at 3958902 (route-7), the top's placement and
   tree at a229ed9 and its route and final files at 83d4ecc and 163f8aa (route-9), with the lane's routed files
-  held by `make -o`. The later flow changes act on the top alone, so the lane's stages would run again with the
-  same result, but that is not shown.
+  held by `make -o`. One later change acts on the lane too: its ECO stage took one antenna round, which now has a
+  global route after the antenna repair, so the lane's final files at the current commit may differ from
+  route-7's. That lane has not been built or signed off.
 - Bench build time: the benches' runs take about 6 to 10 s together, but building the top bench under `signoff`
   takes most of its 20 to 100 s (depending on the machine's load).
 - Lane mutants leave survivors that have no better test yet (the bars are met).
