@@ -95,8 +95,10 @@ Open:
   make stages, but in two clones and over several commits: the lane at 3958902 (route-7), the top's placement and
   tree at a229ed9 and its route and final files at 83d4ecc and 163f8aa (route-9), with the lane's routed files
   held by `make -o`. One later change acts on the lane too: its ECO stage took one antenna round, which now has a
-  global route after the antenna repair, so the lane's final files at the current commit may differ from
-  route-7's. That lane has not been built or signed off.
+  global route after the antenna repair. The lane's ECO and final stages at commit c56ce53, run again by make on
+  route-7's routed lane, gave the same final netlist and a DEF whose wires differ; `signoff run --only` routing,
+  lvs, antenna, slack, electrical, parasitics, clocks, ir and corners passed on it (setup and hold +0.018 ns as in
+  route-7), and its DRC has not been run.
 - Bench build time: the benches' runs take about 6 to 10 s together, but building the top bench under `signoff`
   takes most of its 20 to 100 s (depending on the machine's load).
 - Lane mutants leave survivors that have no better test yet (the bars are met).
