@@ -139,15 +139,18 @@ $(gre_lane_DIR)/cmacs%/synth_cells.txt: FORCE
 	  $(PYTHON) flow/cell_count.py $(gre_lane_DIR)/cmacs$*/synth_stat.json $(CELL_LIB) > $@; fi
 
 # SIGN-OFF
-# Every level from its RTL to GDS, the sign-off command at each level and the own scripts on the final files. A
-# failing step does not stop the others, and the target fails if any of them failed. RECORD=--record renews
-# runs/signoff.csv.
+# Every level from its RTL to GDS, the sign-off command at each level and the own scripts on the final files. The
+# lane's sign-off run starts once its files and views are written, beside the top's build. A failing step does not
+# stop the others, and the target fails if any of them failed. RECORD=--record renews runs/signoff.csv.
 RECORD :=
 .PHONY: signoff
 signoff:
-	$(MAKE) final-gre_lane abstract-gre_lane final-gre_top
-	status=0; \
-	signoff run signoff/gre_lane.toml -j $(THREADS) $(RECORD) --out $(BUILD)/signoff/gre_lane || status=1; \
+	$(MAKE) final-gre_lane abstract-gre_lane
+	status=0; mkdir -p $(BUILD)/signoff; \
+	signoff run signoff/gre_lane.toml -j $(THREADS) $(RECORD) --out $(BUILD)/signoff/gre_lane \
+	  > $(BUILD)/signoff/gre_lane.log 2>&1 & lane=$$!; \
+	$(MAKE) final-gre_top || status=1; \
+	wait $$lane || status=1; tail -n 40 $(BUILD)/signoff/gre_lane.log; \
 	signoff run signoff/gre_top.toml -j $(THREADS) $(RECORD) --out $(BUILD)/signoff/gre_top || status=1; \
 	$(MAKE) -k signoff-scripts-gre_lane signoff-scripts-gre_top CHECK_STAGE=final || status=1; \
 	$(MAKE) -k timing-scripts || status=1; \

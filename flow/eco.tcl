@@ -1,7 +1,10 @@
 source flow/corners.tcl
 source flow/repair.tcl
 source flow/parasitics.tcl
-open_corners 7_route
+open_corners $::env(ECO_FROM)
+rename_instance_like_nets
+set eco_from $::env(ECO_FROM)
+set eco_to $::env(ECO_TO)
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -12,8 +15,8 @@ set_thread_count $::env(THREADS)
 
 # EXTRACTED PARASITICS
 file mkdir $::env(OUT_DIR)/reports
-read_corner_spef $::env(OUT_DIR)/7_route.spef
-report_corner_timing 8_eco_before
+read_corner_spef $::env(OUT_DIR)/$eco_from.spef
+report_corner_timing ${eco_to}_before
 
 # STARTING POINT
 # Each cell's master and place, and each net's pins, so that the nets that the
@@ -54,8 +57,9 @@ set_case_analysis 0 [get_ports scan_en]
 # SLEW AND LOAD
 # repair_design is kept out of this stage, so the last slew and load misses
 # are mended one pin at a time: a driver over its load limit gets the next
-# drive strength, and an SRAM input with a slow edge gets a buffer at the pin.
-set report $::env(OUT_DIR)/reports/8_eco.limits.rpt
+# drive strength, or a buffer beside it that takes all its loads where there
+# is no larger cell, and an input with a slow edge gets a buffer at the pin.
+set report $::env(OUT_DIR)/reports/$eco_to.limits.rpt
 report_check_types -max_slew -max_capacitance -violators -no_line_splits > $report
 set handle [open $report]
 set violators {}
@@ -84,16 +88,22 @@ foreach name [lsort -unique [string map {\\ ""} $violators]] {
       }
     }
     if {$bigger == ""} {
-      utl::warn FLW 7 "no larger cell than $master for $name"
-      continue
+      # No larger cell: a buffer beside the driver takes all its loads.
+      set box [$iterm getBBox]
+      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [[$iterm getNet] getName] -location [list $x $y] \
+        -buffer_name ${eco_to}_driver_buffer_$mended -net_name ${eco_to}_driver_net_$mended
+      utl::report "no larger cell than $master for $name: buffered"
+    } else {
+      replace_cell [get_cells [$inst getName]] $bigger
     }
-    replace_cell [get_cells [$inst getName]] $bigger
   } else {
     set box [$iterm getBBox]
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     insert_buffer -buffer_cell sg13g2_buf_4 -net [[$iterm getNet] getName] -load_pins [list $name] \
-      -location [list $x $y] -buffer_name eco_pin_buffer_$mended -net_name eco_pin_net_$mended
+      -location [list $x $y] -buffer_name ${eco_to}_pin_buffer_$mended -net_name ${eco_to}_pin_net_$mended
   }
   incr mended
 }
@@ -151,14 +161,19 @@ foreach inst $moved {
   }
 }
 # NETS IN VIOLATION
-# The nets that the detailed route left in violation are routed again too.
-set handle [open $::env(OUT_DIR)/reports/7_route.drc.rpt]
+# The nets that the previous detailed route left in violation are routed
+# again too. A report written before the nets were renamed names a renamed
+# net by its old name.
+set handle [open $::env(OUT_DIR)/reports/$eco_from.drc.rpt]
 set listed [regexp -all -inline {net:(\S+)} [read $handle]]
 close $handle
 foreach {match name} $listed {
   set net [$block findNet $name]
   if {$net == "NULL"} {
     set net [$block findNet [string map {\\ ""} $name]]
+  }
+  if {$net == "NULL" && [$block findInst [string map {\\ ""} $name]] != "NULL"} {
+    set net [$block findNet "[string map {\\ ""} $name]_net"]
   }
   if {$net == "NULL"} {
     utl::error FLW 8 "the route's violation report names $name, which is not a net"
@@ -228,11 +243,11 @@ if {$::env(DESIGN) == "gre_top"} {
 }
 
 global_route -congestion_iterations 10 -allow_congestion \
-  -congestion_report_file $::env(OUT_DIR)/reports/8_eco.congestion.rpt
+  -congestion_report_file $::env(OUT_DIR)/reports/$eco_to.congestion.rpt
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # DETAILED ROUTE
-set route_options [list -output_drc $::env(OUT_DIR)/reports/8_eco.drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
+set route_options [list -output_drc $::env(OUT_DIR)/reports/$eco_to.drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
 detailed_route {*}$route_options
 set rounds 0
 while {[check_antennas] > 0 && $rounds < 3} {
@@ -250,5 +265,5 @@ while {[check_antennas] > 0 && $rounds < 3} {
   incr rounds
 }
 utl::report "antenna rounds after the ECO route: $rounds"
-check_antennas -report_file $::env(OUT_DIR)/reports/8_eco.antenna.rpt
-save_stage 8_eco
+check_antennas -report_file $::env(OUT_DIR)/reports/$eco_to.antenna.rpt
+save_stage $eco_to

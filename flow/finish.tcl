@@ -13,27 +13,8 @@ check_power_grid -net VDD -error_file $::env(OUT_DIR)/reports/final_vdd.rpt
 check_power_grid -net VSS -error_file $::env(OUT_DIR)/reports/final_vss.rpt
 
 # NET NAMES
-# The top's reset tree and balanced clock drivers named some nets after the
-# instance that drives them. Verilog keeps cells and wires in one name space,
-# so sign-off's reading of route-9's first netlist stopped there, and the
-# SPEF left 360 nets without parasitics. Such a net takes a suffix.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] == "NULL"} {
-    continue
-  }
-  set index 0
-  set new_name "${name}_net"
-  while {[$block findNet $new_name] != "NULL" || [$block findInst $new_name] != "NULL"} {
-    incr index
-    set new_name "${name}_net$index"
-  }
-  $net rename $new_name
-  incr renamed
-}
-utl::report "nets renamed apart from instances: $renamed"
+# Nets named like an instance take a suffix (see the procedure).
+rename_instance_like_nets
 
 # DATABASE AND NETLIST
 # Written ahead of extraction, which drops the router's patches.

@@ -28,4 +28,7 @@ gre_top_FLOW_ENV := BALANCE_FREE_REGISTERS=clk CTS_BUFFERS="sg13g2_buf_4 sg13g2_
 # rounds.
 gre_top_ROUTE_ITERATIONS := 48
 gre_top_ANTENNA_ROUNDS   := 0
-gre_top_FINAL_FROM       := 8_eco
+# Two ECO rounds: the first round's routes, antenna diodes and sizes move
+# slack and loads that only a second extraction shows (run route-9: the first
+# round's repairs read +0.023 ns of setup, and sign-off -0.490 on its result).
+gre_top_FINAL_FROM       := 8_eco2

@@ -14,3 +14,32 @@ proc read_corner_spef {spef} {
     read_spef -corner $name $copy
   }
 }
+
+# NET NAMES
+# The top's reset tree and balanced clock drivers name some nets after the
+# instance that drives them. Verilog keeps cells and wires in one name space,
+# so sign-off's reading of route-9's first netlist stopped there; and a SPEF
+# node named NET:N reads as a pin of the instance NET, so the ECO stage's
+# reading of route-9's extraction lost those nets' parasitics (1,000 and more
+# STA-1652 warnings) and its repairs saw them without wires. Such a net takes
+# a suffix, the same in every session that opens the same database.
+proc rename_instance_like_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] == "NULL"} {
+      continue
+    }
+    set index 0
+    set new_name "${name}_net"
+    while {[$block findNet $new_name] != "NULL" || [$block findInst $new_name] != "NULL"} {
+      incr index
+      set new_name "${name}_net$index"
+    }
+    $net rename $new_name
+    incr renamed
+  }
+  utl::report "nets renamed apart from instances: $renamed"
+  return $renamed
+}
