@@ -5,6 +5,12 @@ open_corners $::env(ECO_FROM)
 rename_instance_like_nets
 set eco_from $::env(ECO_FROM)
 set eco_to $::env(ECO_TO)
+# The port budgets follow the extracted clock tree, as in the final stage and
+# in sign-off, so the SPEF is read ahead of the constraints, and once more
+# after them for the loads that they set. Read after them only, the first
+# two-round run's second round saw budgets from the unextracted tree and left
+# m_axis_tready into a clock gate at -0.225 ns.
+read_corner_spef $::env(OUT_DIR)/$eco_from.spef
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -43,18 +49,12 @@ source flow/route_resources.tcl
 global_route -congestion_iterations 50
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# REPAIRS
-# Setup by sizing only, then hold with the scan enable released as in the
-# earlier stages. A buffer that repair_design put on the lane's reset tree
-# here was sized for the estimate of its new net, drove 190 fF once routed
-# and cost 0.8 ns of recovery, so slew and load stay with the global route
-# stage, which repairs them with margin.
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering -skip_buffer_removal
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.02
-set_case_analysis 0 [get_ports scan_en]
-
 # SLEW AND LOAD
+# First, on the extracted parasitics alone: repair_timing estimates the wires
+# of every net that it touches from placement again, so that a long net
+# whose driver or load it resized reads short afterwards (route-9 and the
+# first two-round run: u_dealer.select_tag[3] drove 321 fF once extracted and
+# was missing from the limit report written after the repairs).
 # repair_design is kept out of this stage, so the last slew and load misses
 # are mended one pin at a time: a driver over its load limit gets the next
 # drive strength, or a buffer beside it that takes all its loads where there
@@ -108,6 +108,52 @@ foreach name [lsort -unique [string map {\\ ""} $violators]] {
   incr mended
 }
 utl::report "slew and load violators mended: $mended of [llength [lsort -unique $violators]]"
+
+# REPAIRS
+# Setup by sizing only, then hold with the scan enable released as in the
+# earlier stages. A buffer that repair_design put on the lane's reset tree
+# here was sized for the estimate of its new net, drove 190 fF once routed
+# and cost 0.8 ns of recovery, so repair_design stays with the global route
+# stage, which repairs slew and load with margin.
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering -skip_buffer_removal
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.02
+set_case_analysis 0 [get_ports scan_en]
+
+# HOLD AT THE PIN
+# repair_timing -hold left endpoints short of hold without a buffer, where
+# setup had 0.9 ns and more to spare (RSZ-0064; the first two-round run: a
+# lane's out_data into the port's beat register, and the MBIST fail flags).
+# Each such endpoint gets delay cells at its pin, one at a time, while its
+# hold slack is negative and its setup slack stays above 0.3 ns.
+unset_case_analysis [get_ports scan_en]
+set hold_ends {}
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
+  lappend hold_ends [get_full_name [get_property $path endpoint]]
+}
+set hold_cells 0
+foreach name $hold_ends {
+  for {set step 0} {$step < 4} {incr step} {
+    set pin [get_pins $name]
+    # Slacks read in the constraints' unit, ns.
+    if {[get_property $pin slack_min] >= 0.02} {
+      break
+    }
+    if {[get_property $pin slack_max] < 0.3} {
+      utl::warn FLW 10 "hold at $name: setup slack too small for a delay cell"
+      break
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [[$iterm getNet] getName] -load_pins [list $name] \
+      -location [list $x $y] -buffer_name ${eco_to}_hold_cell_$hold_cells -net_name ${eco_to}_hold_net_$hold_cells
+    incr hold_cells
+  }
+}
+set_case_analysis 0 [get_ports scan_en]
+utl::report "hold endpoints left by the repair: [llength $hold_ends], delay cells at their pins: $hold_cells"
 
 # LEGALIZATION
 # Unchanged cells are locked, so that only new and resized cells move.
@@ -250,7 +296,7 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set route_options [list -output_drc $::env(OUT_DIR)/reports/$eco_to.drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
 detailed_route {*}$route_options
 set rounds 0
-while {[check_antennas] > 0 && $rounds < 3} {
+while {[check_antennas] > 0 && $rounds < 5} {
   repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
   global_connect
   # repair_antennas routes the nets it changed again and marks their guides
