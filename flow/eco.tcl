@@ -5,6 +5,12 @@ open_corners $::env(ECO_FROM)
 rename_instance_like_nets
 set eco_from $::env(ECO_FROM)
 set eco_to $::env(ECO_TO)
+# Names of new cells and nets: a Verilog identifier can't start with a digit,
+# so the round's cells take eco_ or eco2_, not the stage's name.
+set prefix [string map {8_eco eco} $eco_to]
+if {![regexp {^[A-Za-z_]} $prefix]} {
+  utl::error FLW 11 "ECO stage $eco_to gives no name prefix that Verilog allows"
+}
 # The port budgets follow the extracted clock tree, as in the final stage and
 # in sign-off, so the SPEF is read ahead of the constraints, and once more
 # after them for the loads that they set. Read after them only, the first
@@ -93,7 +99,7 @@ foreach name [lsort -unique [string map {\\ ""} $violators]] {
       set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
       set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
       insert_buffer -buffer_cell sg13g2_buf_8 -net [[$iterm getNet] getName] -location [list $x $y] \
-        -buffer_name ${eco_to}_driver_buffer_$mended -net_name ${eco_to}_driver_net_$mended
+        -buffer_name ${prefix}_driver_buffer_$mended -net_name ${prefix}_driver_net_$mended
       utl::report "no larger cell than $master for $name: buffered"
     } else {
       replace_cell [get_cells [$inst getName]] $bigger
@@ -103,7 +109,7 @@ foreach name [lsort -unique [string map {\\ ""} $violators]] {
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     insert_buffer -buffer_cell sg13g2_buf_4 -net [[$iterm getNet] getName] -load_pins [list $name] \
-      -location [list $x $y] -buffer_name ${eco_to}_pin_buffer_$mended -net_name ${eco_to}_pin_net_$mended
+      -location [list $x $y] -buffer_name ${prefix}_pin_buffer_$mended -net_name ${prefix}_pin_net_$mended
   }
   incr mended
 }
@@ -148,7 +154,7 @@ foreach name $hold_ends {
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [[$iterm getNet] getName] -load_pins [list $name] \
-      -location [list $x $y] -buffer_name ${eco_to}_hold_cell_$hold_cells -net_name ${eco_to}_hold_net_$hold_cells
+      -location [list $x $y] -buffer_name ${prefix}_hold_cell_$hold_cells -net_name ${prefix}_hold_net_$hold_cells
     incr hold_cells
   }
 }

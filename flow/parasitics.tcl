@@ -41,5 +41,23 @@ proc rename_instance_like_nets {} {
     incr renamed
   }
   utl::report "nets renamed apart from instances: $renamed"
-  return $renamed
+  # A name that starts with a digit is no Verilog identifier, and write_verilog
+  # writes it unescaped (the first two-round run's netlists, with cells and
+  # nets named after their ECO stage, 8_eco_...): such a cell or net takes a
+  # prefix.
+  set prefixed 0
+  foreach object [concat [$block getNets] [$block getInsts]] {
+    set name [$object getName]
+    if {![regexp {^[0-9]} $name]} {
+      continue
+    }
+    set new_name "n$name"
+    while {[$block findNet $new_name] != "NULL" || [$block findInst $new_name] != "NULL"} {
+      set new_name "n$new_name"
+    }
+    $object rename $new_name
+    incr prefixed
+  }
+  utl::report "cells and nets renamed from a leading digit: $prefixed"
+  return [expr {$renamed + $prefixed}]
 }
