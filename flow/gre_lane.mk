@@ -8,4 +8,6 @@ gre_lane_FILES = rtl/gre_lane_pkg.sv rtl/gre_lane.sv $(wildcard rtl/lane_*.sv) \
 # Detailed route to convergence, antenna rounds after it, and the ECO stage on extracted parasitics
 gre_lane_ROUTE_ITERATIONS := 64
 gre_lane_ANTENNA_ROUNDS   := 3
-gre_lane_FINAL_FROM       := 8_eco
+# Two ECO rounds: the first round's repairs read +0.019 ns of setup on their own estimates, and its result
+# -0.019 ns once extracted (run route-11).
+gre_lane_FINAL_FROM       := 8_eco2
