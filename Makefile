@@ -84,6 +84,10 @@ $$($(1)_DIR)/placed.png: $$($(1)_DIR)/5_place.odb flow/picture.py
 	$(KLAYOUT) -zz -r flow/picture.py -rd source=$$($(1)_DIR)/5_place.def -rd out=$$@ \
 	  -rd lefs="$$(abspath $(TECH_LEF) $(CELL_LEF) $$($(1)_MACRO_LEFS))"
 
+$$($(1)_DIR)/routed.png: $$($(1)_DIR)/final.odb flow/picture.py
+	$(KLAYOUT) -zz -r flow/picture.py -rd source=$$($(1)_DIR)/final.def -rd out=$$@ \
+	  -rd lefs="$$(abspath $(TECH_LEF) $(CELL_LEF) $$($(1)_MACRO_LEFS))"
+
 clean-$(1):
 	rm -rf $$($(1)_DIR)
 endef

@@ -706,7 +706,7 @@ Clock tree, routing and ECO
 ---------------------------
 
 Each level goes through the same stages under make, one database each: clock tree (6_cts), global route
-(7_global_route), detailed route (7_route), ECO rounds (8_eco, and 8_eco2 at the top) and the final files.
+(7_global_route), detailed route (7_route), two ECO rounds (8_eco, 8_eco2) and the final files.
 
 - The tree builder clusters leaves by eight (the cells' fanout limit) and leaves the clock gates where synthesis put
   them. A tree buffer that still drives more than eight loads is cloned beside itself. By default the builder
@@ -729,16 +729,16 @@ Each level goes through the same stages under make, one database each: clock tre
   only.
 - The global route stage repairs slew and load with 10% margins, then setup and hold on the global route's
   parasitics, and routes again. Antenna diodes go in before the detailed route.
-- The ECO stage works in rounds, one database each (8_eco, then 8_eco2 at the top). A round extracts the database
+- The ECO stage works in rounds, one database each (8_eco, then 8_eco2, at both levels). A round extracts the database
   before it in a session of its own, reads the SPEF with its capacitance scaled by 1.12 at the slow and 0.88 at the
   fast corner (as sign-off does), ahead of the constraints, whose port budgets follow the extracted clock tree, and
   once more after them. On those parasitics alone it mends the slew and load misses pin by pin (a larger driver, or
   a buffer beside a driver that has no larger size, or a buffer at a slow input pin); then it repairs setup by
   sizing and hold by delay cells, and puts delay cells at the pin of any hold endpoint that the hold repair leaves
   while setup there keeps 0.3 ns. It moves only new and resized cells and routes the changed nets again, with the
-  nets that the previous route left in violation, followed by up to five antenna rounds. repair_timing estimates
-  again from placement the wires of every net that it touches, so a round's own figures are optimistic on long
-  nets; the next round's extraction shows what it left (runs/route-10.rst).
+  nets that the previous route left in violation, followed by up to five antenna rounds. repair_timing takes the
+  Liberty wire load models for every net that it touches (EST-0027), so a round's own figures are optimistic on
+  long nets; the next round's extraction shows what it left (runs/route-10-11.rst).
 - At the top, TopMetal1 is given to the global router as a ceiling without capacity, so that Metal5 counts over the
   spine SRAMs, and no signal is routed above Metal5. The lane abstract blocks each layer over the lane, with a notch
   at each signal pin. The top's detailed route stops at 48 passes, and its ECO stage routes again every net that

@@ -56,9 +56,9 @@ global_route -congestion_iterations 50
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # SLEW AND LOAD
-# First, on the extracted parasitics alone: repair_timing estimates the wires
-# of every net that it touches from placement again, so that a long net
-# whose driver or load it resized reads short afterwards (route-9 and the
+# First, on the extracted parasitics alone: repair_timing takes the Liberty
+# wire load models for every net that it touches (EST-0027), so that a long
+# net whose driver or load it resized reads short afterwards (route-9 and the
 # first two-round run: u_dealer.select_tag[3] drove 321 fF once extracted and
 # was missing from the limit report written after the repairs).
 # repair_design is kept out of this stage, so the last slew and load misses

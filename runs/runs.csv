@@ -21,3 +21,6 @@ route-7,gre_lane,final,3958902,0.018,0.0,0.018,0,0,1332228,65,make from a clean 
 route-7,gre_top,7_route,4d7e82b,-2.393,-481.9,-0.476,0,12,8945929,88,timing before the ECO repair on extracted parasitics; ECO rerouted 663 nets to 8 violations then stopped with DRT-0352 in its antenna round; no final files
 route-8,gre_top,7_route,90443b1,-3.600,-338.1,-0.773,0,19,8941618,88,reset tree at placement (recovery +1.71 ns at global route); timing before the ECO repair; 19 shorts at the south SRAMs' pin edges
 route-9,gre_top,final,163f8aa,-0.490,-23.7,-0.172,0,1,8948002,88,pin-edge obstructions over the SRAMs: detailed route clean after 11 passes; ECO with 3 antenna rounds left one net shorting VSS under an SRAM; full signoff FAIL (slack) and OPEN (routing lvs electrical levels); DRC clean; IR 0.31%
+route-11,gre_lane,final,ed57d70,0.015,0.0,0.022,0,0,1332196,65,make signoff from a clean clone; two ECO rounds; full signoff OPEN (size only)
+route-11,gre_top,final,ed57d70,-0.201,-0.404,-0.011,0,0,8944413,88,make signoff from a clean clone; ECO in two rounds: routing and LVS clean; full signoff OPEN (slack clocks levels); flat timing -0.294 ns recovery into the lanes
+eco-2,gre_top,final,,-0.043,-0.062,0.022,0,0,,,third ECO round by hand on route-11's top with placement estimates ahead of the SPEF; not in the flow
