@@ -54,6 +54,16 @@ foreach net [$block getNets] {
   }
 }
 
+# REBUFFER CHAINS
+# The global route stage's setup repair can string dozens of rebuffers in
+# series on a side path, which no later sizing recovers. They go now, before
+# the session's global route exists, and the nets that merge are routed again
+# with the others that change.
+if {[remove_rebuffer_chains] > 0} {
+  estimate_parasitics -placement
+  read_corner_spef $::env(OUT_DIR)/$eco_from.spef
+}
+
 # GLOBAL ROUTE
 # Resizing crashed in the global router's callback for a design loaded with
 # its guides but not routed in the session, so the guides are made first.

@@ -42,15 +42,38 @@ foreach inst [$block getInsts] {
       [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
 }
+# The spine's centre lies under the channel's VDD strap, about 600 um from
+# the nearest VSS strap on either side, so VSS gets a second stripe in each
+# 30.24 um there.
+set channel_centre [expr {($channel_start + $channel_end) / 2}]
+set vss_columns {}
+foreach lane $lanes {
+  foreach shape [[[$block findInst $lane] findITerm VSS] getGeometries] {
+    lassign $shape layer rect
+    if {[$layer getName] == "TopMetal1"} {
+      lappend vss_columns [expr {([$rect xMin] + [$rect xMax]) / 2}]
+    }
+  }
+}
+set centre_west [tcl::mathfunc::max {*}[lmap x $vss_columns {expr {$x < $channel_centre ? $x : [continue]}}]]
+set centre_east [tcl::mathfunc::min {*}[lmap x $vss_columns {expr {$x > $channel_centre ? $x : [continue]}}]]
+
 set first_vdd [lindex [lsort -integer -unique [lmap segment [rail_segments $block VDD] {lindex $segment 0}]] 0]
 set spread 0
-foreach name {VDD VSS} phase {0.0 11.34} {
+foreach name {VDD VSS VSS} phase {0.0 11.34 26.46} {
   set anchors [stripe_boxes $block $name TopMetal1]
   foreach segment [rail_segments $block $name] {
     lassign $segment y x1 x2
     set position [expr {fmod(($y - $first_vdd) / double($unit) - $phase + 0.01, 30.24)}]
     if {$position < 0 || $position > 0.02} {
       continue
+    }
+    if {$phase == 26.46} {
+      set x1 [expr {max($x1, $centre_west)}]
+      set x2 [expr {min($x2, $centre_east)}]
+      if {$x2 <= $x1} {
+        continue
+      }
     }
     incr spread [draw_stripe $block $name Metal5 $x1 $x2 $y 2.0 $keep_out $anchors]
   }
@@ -64,7 +87,13 @@ utl::report "Metal5 stripes: $spread"
 # mirrored, so the two inner VDD pins share the channel's strap. That leaves
 # four VSS columns, and the fifth VSS strap runs along the west edge, where
 # it feeds the spine's west end and the mask store.
+# A strap is 80 um across, in three fingers of 23 um with 5.5 um between
+# them, because TopMetal2 wider than 30 um needs slits. The fingers join in
+# a 10 um bar at each end, where the tap is.
 set strap_width [expr {round(80.0 * $unit)}]
+set finger_width [expr {round(23.0 * $unit)}]
+set finger_offsets [list 0 [expr {($strap_width - $finger_width) / 2}] [expr {$strap_width - $finger_width}]]
+set tap_length [expr {round(10.0 * $unit)}]
 set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
 set top_metal2 [[ord::get_db_tech] findLayer TopMetal2]
 foreach name {VDD VSS} {
@@ -110,10 +139,31 @@ foreach name {VDD VSS} {
   set targets [concat $lane_pins($name) [stripe_boxes $block $name TopMetal1]]
   set vias 0
   foreach x1 $straps($name) {
-    set strap [list $x1 [$die yMin] [expr {$x1 + $strap_width}] [$die yMax]]
-    odb::dbSBox_create $swire $top_metal2 {*}$strap STRIPE
-    foreach target $targets {
-      incr vias [fill_vias $block $name TopVia2EWNS $strap $target]
+    foreach offset $finger_offsets {
+      set finger [list [expr {$x1 + $offset}] [$die yMin] [expr {$x1 + $offset + $finger_width}] [$die yMax]]
+      odb::dbSBox_create $swire $top_metal2 {*}$finger STRIPE
+      foreach target $targets {
+        incr vias [fill_vias $block $name TopVia2EWNS $finger $target]
+      }
+    }
+    foreach y1 [list [$die yMin] [expr {[$die yMax] - $tap_length}]] {
+      odb::dbSBox_create $swire $top_metal2 $x1 $y1 [expr {$x1 + $strap_width}] [expr {$y1 + $tap_length}] STRIPE
+    }
+  }
+
+  # Every lane pin must lie wholly under a finger
+  foreach pin $lane_pins($name) {
+    lassign $pin pin_x1 _ pin_x2
+    set covered 0
+    foreach x1 $straps($name) {
+      foreach offset $finger_offsets {
+        if {$pin_x1 >= $x1 + $offset && $pin_x2 <= $x1 + $offset + $finger_width} {
+          set covered 1
+        }
+      }
+    }
+    if {!$covered} {
+      utl::error FLW 35 "$name lane pin at x = [expr {$pin_x1 / double($unit)}] um lies outside every TopMetal2 finger"
     }
   }
   utl::report [format "%s: TopMetal2 straps at x = %s um, %d vias to TopMetal1" $name \
@@ -123,7 +173,6 @@ foreach name {VDD VSS} {
 # SUPPLY TAPS
 # A pin at each end of every TopMetal2 strap, where the chip's strap meets
 # the block on the north and south edges.
-set tap_length [expr {round(10.0 * $unit)}]
 foreach name {VDD VSS} type {POWER GROUND} {
   set net [$block findNet $name]
   set bterm [$block findBTerm $name]

@@ -202,8 +202,8 @@ def check_lane(block, placed):
 
 # SUPPLY TAPS
 def check_taps(block):
-    """Five TopMetal2 taps a rail on the north edge and five on the south, each at the end of a strap that crosses
-    the die, and no supply pin on another edge."""
+    """Five TopMetal2 taps a rail on the north edge and five on the south, each a pin on the end of straps that
+    cross the die, and no supply pin on another edge."""
     die = block.getDieArea()
     for name in ("VDD", "VSS"):
         term = block.findBTerm(name)
@@ -216,15 +216,16 @@ def check_taps(block):
         counts = {"north": 0, "south": 0, "other": 0}
         loose = 0
         for pin in (term.getBPins() if term else []):
+            edges = set()
             for shape in pin.getBoxes():
                 if shape.getTechLayer().getName() != "TopMetal2":
-                    counts["other"] += 1
+                    edges.add("other")
                     continue
-                edge = "north" if shape.yMax() == die.yMax() else "south" if shape.yMin() == die.yMin() else "other"
-                counts[edge] += 1
-                if not any(strap.xMin() <= shape.xMin() and strap.xMax() >= shape.xMax() and
+                edges.add("north" if shape.yMax() == die.yMax() else "south" if shape.yMin() == die.yMin() else "other")
+                if not any(strap.xMin() < shape.xMax() and strap.xMax() > shape.xMin() and
                            strap.yMin() <= die.yMin() and strap.yMax() >= die.yMax() for strap in straps):
                     loose += 1
+            counts[edges.pop() if len(edges) == 1 else "other"] += 1
         for edge in ("north", "south"):
             expect(counts[edge] == TAPS_PER_EDGE, f"{name}: {counts[edge]} taps on the {edge} edge, {TAPS_PER_EDGE} required")
         expect(counts["other"] == 0, f"{name}: no supply pin off the north and south edges or off TopMetal2 ({counts['other']})")
