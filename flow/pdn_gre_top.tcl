@@ -89,11 +89,14 @@ utl::report "Metal5 stripes: $spread"
 # it feeds the spine's west end and the mask store.
 # A strap is 80 um across, in three fingers of 23 um with 5.5 um between
 # them, because TopMetal2 wider than 30 um needs slits. The fingers join in
-# a 10 um bar at each end, where the tap is.
+# a 10 um bar at each end, where the tap is, and in one every 100 um between,
+# so that the outer fingers carry current too. Without the bars between, the
+# spine's VSS drop rose from 0.98% to 1.14% (route-12's database, own IR map).
 set strap_width [expr {round(80.0 * $unit)}]
 set finger_width [expr {round(23.0 * $unit)}]
 set finger_offsets [list 0 [expr {($strap_width - $finger_width) / 2}] [expr {$strap_width - $finger_width}]]
 set tap_length [expr {round(10.0 * $unit)}]
+set bar_pitch [expr {round(100.0 * $unit)}]
 set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
 set top_metal2 [[ord::get_db_tech] findLayer TopMetal2]
 foreach name {VDD VSS} {
@@ -146,7 +149,11 @@ foreach name {VDD VSS} {
         incr vias [fill_vias $block $name TopVia2EWNS $finger $target]
       }
     }
-    foreach y1 [list [$die yMin] [expr {[$die yMax] - $tap_length}]] {
+    set bars [list [$die yMin] [expr {[$die yMax] - $tap_length}]]
+    for {set y1 [expr {[$die yMin] + $bar_pitch}]} {$y1 < [$die yMax] - $tap_length - $bar_pitch / 2} {incr y1 $bar_pitch} {
+      lappend bars $y1
+    }
+    foreach y1 $bars {
       odb::dbSBox_create $swire $top_metal2 $x1 $y1 [expr {$x1 + $strap_width}] [expr {$y1 + $tap_length}] STRIPE
     }
   }

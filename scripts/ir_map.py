@@ -72,10 +72,19 @@ def solve(level, odb, watts, out, args):
     matched = [MATCHED.match(line) for line in lines if MATCHED.match(line)]
     if not matched or matched[0][1] != matched[0][2]:
         raise MapError(f"{level}: {matched[0][2] if matched else 'no'} of {len(watts)} instances found in {odb}")
-    drops = [float(match[1]) for match in map(WORST.match, lines) if match]
-    if len(drops) != len(RAILS):
-        raise MapError(f"{level}: {len(drops)} drop figures in {log}, expected {len(RAILS)}")
-    return {"watts": float(matched[0][3]), "drop_v": dict(zip(RAILS, drops)), "seconds": time.time() - started}
+    printed = [match[1] for match in map(WORST.match, lines) if match]
+    if len(printed) != len(RAILS):
+        raise MapError(f"{level}: {len(printed)} drop figures in {log}, expected {len(RAILS)}")
+    return {"watts": float(matched[0][3]), "drop_v": dict(zip(RAILS, map(float, printed))),
+            "resolution_v": dict(zip(RAILS, map(print_resolution, printed))), "seconds": time.time() - started}
+
+
+def print_resolution(text):
+    """Half a unit in the last digit that the solver printed: 1.17e-02 is 0.0117 to within 5e-05."""
+    match = re.fullmatch(r"[-+]?\d+(?:\.(\d*))?(?:[eE]([-+]?\d+))?", text)
+    if not match:
+        raise MapError(f"unreadable drop figure {text!r}")
+    return 0.5 * 10.0 ** (int(match[2] or 0) - len(match[1] or ""))
 
 
 def picture(level, rail, out, title, args):
@@ -145,8 +154,9 @@ def main():
             for rail in RAILS:
                 title = f"{level} {rail} static drop at full load, {load}"
                 worst[(level, rail)] = picture(level, rail, out / level, title, args)
+                # The solver prints three digits, so the map's worst must lie within that rounding of it.
                 solver_mv = 1e3 * result["drop_v"][rail]
-                if abs(worst[(level, rail)][0] - solver_mv) > 0.01 + 0.001 * solver_mv:
+                if abs(worst[(level, rail)][0] - solver_mv) > 0.001 + 1e3 * result["resolution_v"][rail]:
                     raise MapError(f"{level} {rail}: map worst {worst[(level, rail)][0]:.3f} mV, solver {solver_mv:.3f} mV")
     except (MapError, OSError, ValueError, KeyError) as error:
         print(f"IR FAIL: {error}")
