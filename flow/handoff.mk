@@ -52,9 +52,11 @@ handoff-gre_lane: $(gre_lane_HANDOFF_COMMON) abstract-gre_lane
 	cp $(gre_lane_DIR)/views/*.lef $(gre_lane_DIR)/views/*.lib $(gre_lane_HANDOFF)/
 
 # TOP VIEWS
-# One timing model a corner, each in its own session with the lanes' views of that corner.
+# One timing model a mode and corner, each in its own session with the lanes' views of that mode and corner.
+top_view_name = gre_top_$(if $(filter func,$(1)),,$(1)_)$(2)
 gre_top_HANDOFF_VIEWS := $(gre_top_HANDOFF)/gre_top.lef \
-                         $(foreach corner,$(HANDOFF_CORNERS),$(gre_top_HANDOFF)/gre_top_$(corner).lib)
+                         $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                           $(gre_top_HANDOFF)/$(call top_view_name,$(mode),$(corner)).lib))
 
 # The abstract comes from the lane's own script: every layer obstructed over the outline, the signal pins notched out
 # of it, and each signal pin's antenna areas.
@@ -64,14 +66,16 @@ $(gre_top_HANDOFF)/gre_top.lef: $(gre_top_DIR)/final.odb flow/abstract.tcl | abs
 	cp $(gre_top_DIR)/views/gre_top.lef $@
 
 define TOP_LIBERTY_RULE
-$(gre_top_HANDOFF)/gre_top_$(1).lib: $(gre_top_DIR)/final.odb $(gre_top_DIR)/scripts/parasitics/$(SPEF_OF_$(1)).spef \
-  $(gre_top_SDC) scripts/handoff_views.tcl | abstract-gre_lane
+$(gre_top_HANDOFF)/$(call top_view_name,$(1),$(2)).lib: $(gre_top_DIR)/final.odb \
+  $(gre_top_DIR)/scripts/parasitics/$(SPEF_OF_$(2)).spef constraints/gre_top.$(1).sdc scripts/handoff_views.tcl \
+  | abstract-gre_lane
 	mkdir -p $$(dir $$@) $(HANDOFF_WORK)
-	$$(gre_top_ENV) THREADS=$(THREADS) HANDOFF_VIEW=lib HANDOFF_CORNER=$(1) HANDOFF_TARGET=$$@ HANDOFF_SDC=$(gre_top_SDC) \
-	  HANDOFF_SPEF=$(gre_top_DIR)/scripts/parasitics/$(SPEF_OF_$(1)).spef $(OPENROAD) -exit -no_splash \
-	  -log $(HANDOFF_WORK)/gre_top_$(1)_lib.log scripts/handoff_views.tcl
+	$$(gre_top_ENV) MACRO_LIBS="$$(gre_top_SRAM_LIBS) $(gre_lane_DIR)/views/$$(call view_name,$(1),$(CORNER)).lib" \
+	  THREADS=$(THREADS) HANDOFF_VIEW=lib HANDOFF_CORNER=$(2) HANDOFF_TARGET=$$@ HANDOFF_SDC=constraints/gre_top.$(1).sdc \
+	  HANDOFF_SPEF=$(gre_top_DIR)/scripts/parasitics/$(SPEF_OF_$(2)).spef $(OPENROAD) -exit -no_splash \
+	  -log $(HANDOFF_WORK)/$(call top_view_name,$(1),$(2))_lib.log scripts/handoff_views.tcl
 endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call TOP_LIBERTY_RULE,$(corner))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call TOP_LIBERTY_RULE,$(mode),$(corner)))))
 
 handoff-gre_top: $(gre_top_HANDOFF_COMMON) $(gre_top_HANDOFF_VIEWS)
 

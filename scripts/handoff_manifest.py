@@ -88,9 +88,7 @@ def main():
         needed = {("gds", "", ""), ("lef", "", ""), ("v", "", "")}
         needed |= {("spef", corner, "") for corner in args.corners}
         needed |= {("sdc", "", mode) for mode in args.modes}
-        # The lane's timing views serve the top in each of its modes, the top's only the chip's function.
-        lib_modes = args.modes if level == "gre_lane" else ["func"]
-        needed |= {("lib", corner, mode) for corner in args.corners for mode in lib_modes}
+        needed |= {("lib", corner, mode) for corner in args.corners for mode in args.modes}
         for kind, corner, mode in sorted(needed - found):
             problems.append(f"{level}: no {kind} view" + "".join(f" for {name}" for name in (corner, mode) if name))
 

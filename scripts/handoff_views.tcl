@@ -34,7 +34,7 @@ set_propagated_clock [all_clocks]
 read_spef $::env(HANDOFF_SPEF)
 
 if {$view eq "lib"} {
-  write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $target
+  write_timing_model -library_name [file rootname [file tail $target]] -cell_name $::env(DESIGN) $target
   file delete $sdc
 } else {
   write_sdc -no_timestamp -digits 4 $target
