@@ -41,8 +41,8 @@
       "+test=idle",
       "+test=worst",
       "+test=load",
-      "+test=reset +seed=3",
-      "+test=reset_length +seed=4",
+      "+test=reset +seed=3 +random_start +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_length +seed=4 +random_start +verilator+rand+reset+2 +verilator+seed+4",
       "+test=bist_reset",
       "+test=bist"
     ]

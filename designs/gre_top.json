@@ -61,7 +61,8 @@
       "+test=registers",
       "+test=mbist",
       "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=order_change"
     ]
   },
   "spec": "doc/plan.rst",

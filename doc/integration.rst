@@ -15,7 +15,9 @@ block continues each of them north to south over the whole die with a TopMetal2 
 its grid hangs from those ten straps. No supply pin stands on the west or east edge.
 
 - Each strap is 80 um wide and runs the full height of the die. It ends in a tap at each end, a TopMetal2 pin of
-  80 x 10 um at the die edge, so each rail has ten taps and the block twenty.
+  80 x 10 um at the die edge, so each rail has ten taps and the block twenty. Inside the block a strap is three
+  fingers of 23 um with 5.5 um gaps, joined by a 10 um bar every 100 um, because TopMetal2 wider than 30 um needs
+  slits. The chip's strap may be slotted the same way where it meets the tap.
 - The strap positions follow the lanes. flow/pdn_gre_top.tcl finds the TopMetal1 supply pins of the four lanes by
   query, groups pins of one net whose centres lie closer than a strap width into one column, and centres a strap on
   each column. The two inner VDD pins of a row face each other across the channel and share one strap. That gives

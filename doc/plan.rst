@@ -588,13 +588,16 @@ Power grid
 The chip's TopMetal2 straps meet the block at five places per rail on the north edge and five on the south edge.
 The top continues each of them north to south over the whole die, and everything below hangs from those ten straps.
 
-- **Top.** Ten TopMetal2 straps of 80 um, five for each rail, with a 10 um supply pin (tap) at each end. Each strap
-  covers the lanes' TopMetal1 pins of its column and is joined to them by a column of TopVia2 cuts along the pin's
-  whole length. Below them, Metal1 rails in the spine, the margins and the channel, TopMetal1 stripes of 2.2 um in
-  pairs every 75.6 um where the lanes leave room, one wider pair up the channel, and Metal5 stripes of 2 um over
-  every fourth rail of each net, which carry the spine's current east and west to the stripes that a strap covers.
-  Metal5 stripes over each spine SRAM join its Metal4 supply pins to TopMetal1. Top signals stay on Metal5 and
-  below.
+- **Top.** Ten TopMetal2 straps of 80 um, five for each rail, with a 10 um supply pin (tap) at each end. TopMetal2
+  wider than 30 um needs slits, so each strap is three fingers of 23 um with 5.5 um between them, joined by 10 um
+  bars at both ends and every 100 um between. Each strap covers the lanes' TopMetal1 pins of its column under one
+  finger, joined to them by a column of TopVia2 cuts along the pin's whole length. Below them, Metal1 rails in the
+  spine, the margins and the channel, TopMetal1 stripes of 2.2 um in pairs every 75.6 um where the lanes leave
+  room, one wider pair up the channel, and Metal5 stripes of 2 um over every fourth rail of each net, which carry
+  the spine's current east and west to the stripes that a strap covers. The spine's centre lies under the
+  channel's VDD strap, about 600 um from the VSS straps on either side, so between those two straps VSS has a
+  second Metal5 stripe in every 30.24 um. Metal5 stripes over each spine SRAM join its Metal4 supply pins to
+  TopMetal1. Top signals stay on Metal5 and below.
 - **Lane.** Metal1 rails, joined by stacked vias to TopMetal1 stripes of 2.2 um every 37.8 um (VSS and VDD in turn),
   and Metal5 stripes of 2 um over every fourth rail of each net (one of each net every 30.24 um), which spread the
   current east and west. A Metal5 stripe lies over a rail of its own net, where that rail's via stacks already join it to TopMetal1,
@@ -726,11 +729,13 @@ cycle after the reset ends.
    * - ``gre_lane_tb +test=load``
      - the first 40 bins of the top's workload case, input always valid and output always ready; the lane's power
        workload
-   * - ``gre_lane_tb +test=reset_length``
-     - seven resets of exactly 200 ns at random points of the cycle, from traffic and from MBIST, with ``test_mode``
-       alternating; the next bin's first chirp is taken in the first cycle of ``in_ready``. Every lane run checks
-       that outputs fall with ``rst_n`` before any clock edge, stay low in reset and rise only after the lane's
-       release (the third edge, the first in ``test_mode``)
+   * - ``gre_lane_tb +test=reset``, ``+test=reset_length``
+     - short resets in random traffic, then seven resets of exactly 200 ns at random points of the cycle, from
+       traffic and from MBIST, with ``test_mode`` alternating; the next bin's first chirp is taken in the first
+       cycle of ``in_ready``. Both runs start from random register contents. Every lane run checks that outputs
+       fall with ``rst_n`` before any clock edge, stay low in reset and rise only after the lane's release (the
+       third edge, the first in ``test_mode``). The first reset of a run from random contents is judged from the
+       third edge, because a synchroniser that starts low gives the simulator no falling reset
    * - ``gre_lane_tb +test=bist``
      - MBIST from idle, ``bist_done`` held and released, a request withdrawn mid-run, traffic afterwards
    * - ``gre_top_tb +test=workload``, ``+test=rate``
@@ -747,9 +752,18 @@ cycle after the reset ends.
        512th beat
    * - ``gre_top_tb +test=resets``
      - each reset alone and both together in mid-traffic, with an access in flight, and the reset bypass in
-       ``test_mode`` (``s_axis_tready`` rises two cycles sooner)
+       ``test_mode`` (``s_axis_tready`` rises two cycles sooner). Each reset again with a beat waiting on
+       ``m_axis`` and on ``s_axis``: ``rst_n`` withdraws the egress beat and a sink made ready in the reset sees
+       none, ``reg_rst_n`` alone leaves it on offer unchanged, the ingress beat kept on offer becomes the first beat
+       of a tile, ``s_axis_tready`` rises within 5 cycles and a register access starts in the first ``reg_clk``
+       cycle after the reset
    * - ``gre_top_tb +test=reset_sweep``
      - each reset alone at its minimum length in every core cycle of a register write and read
+   * - ``gre_top_tb +test=order_change``
+     - ORDER written with bins in the lanes and in the dealer, from 8 to 3, 3 to 0, 0 to 8, 8 to 0, 0 to 1, 1 to 0,
+       0 to 3, 3 to 8 and 8 to 15: a bin that has begun to leave keeps the old value, every bin of a tile whose
+       first beat follows ``reg_ack`` takes the new one, every other bin one of the two throughout, and no lane
+       returns to the old value
 
 Clock tree, routing and ECO
 ---------------------------

@@ -325,6 +325,21 @@ def lane_cases():
     assert all(b[3].repaired for b in case.bins)
     cases.append(case)
 
+    # the same bins at two order limits, for an ORDER write in traffic
+    rng = random.Random("lane change")
+    chosen = []
+    while len(chosen) < 12:
+        size = 256 if len(chosen) % 4 == 3 else 128
+        corrupt = random_gaps(rng, size, size // 4)
+        samples = interference(rng, radar_bin(rng, size, targets=rng.randint(2, 4)), corrupt)
+        if lane_bin(samples, corrupt).order > 3:
+            chosen.append((samples, corrupt, tag()))
+    for limit in (3, 8):
+        case = LaneCase(f"change{limit}", order_max=limit)
+        for samples, corrupt, bin_tag in chosen:
+            case.add(samples, corrupt, bin_tag)
+        cases.append(case)
+
     return cases
 
 

@@ -606,6 +606,26 @@ module gre_lane_tb;
     reset_held = 1;
   endtask
 
+  // From a random start the lane's synchroniser may hold its output low already. The simulator then sees no falling
+  // reset and clears the registers at their clock edges only, the gated ones after the root gate has opened, so
+  // the first reset of such a run is judged from the third rising edge on.
+  bit random_start = $test$plusargs("random_start");
+
+  task automatic assert_first_reset();
+    if (!random_start) begin
+      assert_reset();
+      return;
+    end
+    abort = 1;
+    armed = 0;
+    rst_n = 1'b0;
+    repeat (RELEASE_EDGES + 1) @(posedge clk);
+    @(negedge clk);
+    if (in_ready || out_valid || sts_busy || sts_clamped || bist_done || bist_fail)
+      fail("lane outputs not cleared by rst_n from a random start");
+    reset_held = 1;
+  endtask
+
   // Ends on the falling edge after in_ready has risen, so a chirp left on the inputs is taken at the next edge.
   task automatic release_reset();
     int release_edge;
@@ -717,6 +737,7 @@ module gre_lane_tb;
     longint longest;
     longint first_out;
     longint period;
+    realtime power_on;
 
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
@@ -729,8 +750,9 @@ module gre_lane_tb;
     // edge even when the gated clocks do not run.
     idle_inputs();
     #(period_ns / 4.0);
-    assert_reset();
-    #(RESET_MIN_NS - 0.05);
+    power_on = $realtime;
+    assert_first_reset();
+    #(RESET_MIN_NS - ($realtime - power_on));
     release_reset();
     repeat (20) @(negedge clk);
     if (sts_busy || out_valid || bist_done)

@@ -176,6 +176,7 @@ module gre_top_tb;
   bit           library_clamped  [LIBRARY_SIZE];
   int           library_order    [LIBRARY_SIZE];   // order limit the outcome was computed for, -1 if it needs none
   int           library_index    [LIBRARY_SIZE];   // model's egress index when replayed in its own case, else -1
+  int           library_twin     [LIBRARY_SIZE];   // the same bin computed for another order limit, else -1
   int           library_count;
 
   function automatic int new_entry(int chirps);
@@ -193,6 +194,7 @@ module gre_top_tb;
     library_clamped[entry] = 1'b0;
     library_order[entry] = -1;
     library_index[entry] = -1;
+    library_twin[entry] = -1;
     return entry;
   endfunction
 
@@ -471,6 +473,9 @@ module gre_top_tb;
     logic [9:0]  index;
     logic        first;
     logic        order_zero;   // ORDER was 0: every bin with a corrupted chirp leaves unchanged and flagged
+    logic [10:0] entry_new;    // entry and order_zero for the value of an ORDER write in flight
+    logic        order_zero_new;
+    logic [1:0]  lane;
     logic        tile_last;
     logic [31:0] tile;
   } expected_t;
@@ -500,6 +505,46 @@ module gre_top_tb;
     return order > 8 ? 8 : int'(order);
   endfunction
 
+  // ORDER WRITE IN TRAFFIC
+
+  // Between the request and reg_ack of an ORDER write, a bin that has not begun to leave may use the old or the
+  // new value. The outcome for the new value is the unchanged, flagged bin if the new value is 0, and otherwise
+  // the model's result for the bin itself or for its twin, the same bin computed for the new value.
+  bit         order_pending;
+  logic [3:0] order_new;
+  bit         order_lane_new [4];   // a bin of the lane has left with the new value
+  int         order_either_bins;    // bins that could leave either way and whose two outcomes differ
+  int         order_old_bins;
+  int         order_new_bins;
+
+  function automatic bit order_judged(int entry, logic [3:0] order);
+    return order == 0 || library_order[entry] < 0 || library_order[entry] == effective_order(order);
+  endfunction
+
+  function automatic expected_t order_either(expected_t item);
+    int entry;
+    entry = int'(item.entry);
+    if (!order_judged(entry, order_new) && library_twin[entry] >= 0)
+      entry = library_twin[entry];
+    if (!order_judged(entry, order_new))
+      report_error($sformatf("bench: bin computed for order %0d cannot be judged across a write of ORDER %0d",
+                             library_order[entry], order_new));
+    item.entry_new = entry[10:0];
+    item.order_zero_new = order_new == 0 && library_mask[entry] != '0;
+    return item;
+  endfunction
+
+  // Links the bins of two cases that hold the same inputs for different order limits.
+  function automatic void link_twins(int first, int other, int count);
+    for (int j = 0; j < count; j++) begin
+      if (library_chirps[first + j] != library_chirps[other + j] || library_input[first + j] != library_input[other + j]
+          || library_mask[first + j] != library_mask[other + j])
+        report_error($sformatf("bench: bin %0d of two twin cases differs in its input", j));
+      library_twin[first + j] = other + j;
+      library_twin[other + j] = first + j;
+    end
+  endfunction
+
   // The tile's shape and bin indices are taken at its first beat, as the specification samples them.
   function automatic void tile_started(tile_t tile);
     int bin_count;
@@ -516,6 +561,8 @@ module gre_top_tb;
     for (int b = 0; b < bin_count; b++) begin
       int entry;
       entry = int'(tile.bin_entry[b]);
+      if (!order_judged(entry, model_order) && library_twin[entry] >= 0)
+        entry = library_twin[entry];
       if (library_chirps[entry] != (tile.shape ? 256 : 128))
         report_error($sformatf("bench: bin of %0d chirps in a tile of shape %0d", library_chirps[entry], tile.shape));
       if (model_order != 0 && library_order[entry] >= 0 && library_order[entry] != effective_order(model_order))
@@ -525,6 +572,11 @@ module gre_top_tb;
       item.index = 10'((model_bin_counter + b) % frame);
       item.first = item.index == 0;
       item.order_zero = model_order == 0 && library_mask[entry] != '0;
+      item.entry_new = item.entry;
+      item.order_zero_new = item.order_zero;
+      item.lane = 2'(b % 4);
+      if (order_pending)
+        item = order_either(item);
       item.tile_last = b == bin_count - 1;
       item.tile = tile_serial;
       if (compare_model_index && library_index[entry] >= 0 && library_index[entry] != int'(item.index))
@@ -544,6 +596,10 @@ module gre_top_tb;
   bit     source_paused;
   longint source_release_cycle;
   bit     source_active;
+  bit     source_keep_offer;    // a core reset leaves the beat on offer, as the source keeps it
+  bit     source_kept;
+  tile_t  source_kept_tile;
+  int     source_kept_beat;
   longint beats_sent;
   longint tile_accept_cycle [TILE_LIMIT];
 
@@ -597,6 +653,12 @@ module gre_top_tb;
       s_axis_tlast <= #(DRIVE_SKEW) last;
       do begin
         @(posedge clk);
+        if (!rst_n && source_keep_offer) begin
+          source_kept_tile = tile;
+          source_kept_beat = beat;
+          source_kept = 1'b1;
+          return;
+        end
         if (!rst_n) begin
           s_axis_tvalid <= #(DRIVE_SKEW) 1'b0;
           return;
@@ -646,6 +708,7 @@ module gre_top_tb;
   int          beat_in_bin;
   logic [12:0] bin_first_user;
   int          bin_mismatches;
+  int          bin_new_mismatches;   // against the outcome with the value of an ORDER write in flight
   int          bin_user_changes;
   string       bin_first_mismatch;
 
@@ -666,15 +729,35 @@ module gre_top_tb;
     end
   end
 
+  function automatic void expected_beat(input expected_t item, input int entry, input bit zero, output logic [63:0] data,
+                                        output logic [12:0] user, output logic repaired, output logic flagged);
+    if (zero) begin
+      data = {library_input[entry][2 * beat_in_bin + 1], library_input[entry][2 * beat_in_bin]};
+      repaired = 1'b0;
+      flagged = 1'b1;
+    end else begin
+      data = {library_output[entry][2 * beat_in_bin + 1], library_output[entry][2 * beat_in_bin]};
+      repaired = library_repaired[entry];
+      flagged = library_flagged[entry];
+    end
+    user = {item.first, flagged, repaired, item.index};
+  endfunction
+
   function automatic void check_egress_beat(logic [63:0] data, logic [12:0] user, logic last);
     expected_t item;
     int entry;
     int chirps;
+    bit either;
+    bit took_new;
     logic [63:0] want_data;
     logic [12:0] want_user;
     logic        want_last;
     logic        repaired;
     logic        flagged;
+    logic [63:0] new_data;
+    logic [12:0] new_user;
+    logic        new_repaired;
+    logic        new_flagged;
     if (expected_queue.size() == 0) begin
       report_error($sformatf("egress beat with no bin outstanding: tdata %h tuser %h tlast %b", data, user, last));
       return;
@@ -682,17 +765,10 @@ module gre_top_tb;
     item = expected_queue[0];
     entry = int'(item.entry);
     chirps = library_chirps[entry];
-    if (item.order_zero) begin
-      want_data = {library_input[entry][2 * beat_in_bin + 1], library_input[entry][2 * beat_in_bin]};
-      repaired = 1'b0;
-      flagged = 1'b1;
-    end else begin
-      want_data = {library_output[entry][2 * beat_in_bin + 1], library_output[entry][2 * beat_in_bin]};
-      repaired = library_repaired[entry];
-      flagged = library_flagged[entry];
-    end
-    want_user = {item.first, flagged, repaired, item.index};
+    either = item.entry_new != item.entry || item.order_zero_new != item.order_zero;
     want_last = beat_in_bin == chirps / 2 - 1;
+    expected_beat(item, entry, item.order_zero, want_data, want_user, repaired, flagged);
+    expected_beat(item, int'(item.entry_new), item.order_zero_new, new_data, new_user, new_repaired, new_flagged);
 
     if (data !== want_data || user !== want_user || last !== want_last) begin
       if (bin_mismatches == 0)
@@ -700,6 +776,8 @@ module gre_top_tb;
                                        beat_in_bin, want_data, want_user, want_last, data, user, last);
       bin_mismatches++;
     end
+    if (either && (data !== new_data || user !== new_user || last !== want_last))
+      bin_new_mismatches++;
     if (beat_in_bin == 0)
       bin_first_user = user;
     else if (user[12:10] !== bin_first_user[12:10] || user[9:0] !== bin_first_user[9:0])
@@ -708,13 +786,35 @@ module gre_top_tb;
     beat_in_bin++;
 
     if (want_last) begin
-      if (bin_mismatches > 0)
-        report_error($sformatf("tile %0d bin %0d index %0d (%0d chirps, expected repaired %b flagged %b): %0d of %0d beats differ, first at %s",
-                               item.tile, bin_in_tile(item), item.index, chirps, repaired, flagged, bin_mismatches, chirps / 2,
-                               bin_first_mismatch));
+      took_new = either && bin_mismatches > 0 && bin_new_mismatches == 0;
+      if (bin_mismatches > 0 && !took_new)
+        report_error($sformatf("tile %0d bin %0d index %0d (%0d chirps, expected repaired %b flagged %b%s): %0d of %0d beats differ, first at %s",
+                               item.tile, bin_in_tile(item), item.index, chirps, repaired, flagged,
+                               either ? $sformatf(", or with the new ORDER repaired %b flagged %b", new_repaired, new_flagged) : "",
+                               bin_mismatches, chirps / 2, bin_first_mismatch));
       if (bin_user_changes > 0)
         report_error($sformatf("tile %0d index %0d: tuser changed within the bin on %0d beats", item.tile, item.index, bin_user_changes));
+
+      if (either && (bin_mismatches > 0 || bin_new_mismatches > 0))
+        order_either_bins++;
+
+      // A lane keeps the new value once it holds it, so none of its later bins may use the old one
+      if (took_new) begin
+        order_lane_new[item.lane] = 1'b1;
+        order_new_bins++;
+      end else if (either && bin_mismatches == 0 && bin_new_mismatches > 0) begin
+        if (order_lane_new[item.lane])
+          report_error($sformatf("tile %0d index %0d: lane %0d used the ORDER value from before the write after an earlier bin of the lane used the new one",
+                                 item.tile, item.index, item.lane));
+        order_old_bins++;
+      end
+      if (took_new) begin
+        repaired = new_repaired;
+        flagged = new_flagged;
+      end
+
       bin_mismatches = 0;
+      bin_new_mismatches = 0;
       bin_user_changes = 0;
       void'(expected_queue.pop_front());
       beat_in_bin = 0;
@@ -724,7 +824,7 @@ module gre_top_tb;
         model_repaired++;
       if (flagged)
         model_flagged++;
-      if (library_clamped[entry] && !item.order_zero)
+      if (took_new ? library_clamped[item.entry_new] && !item.order_zero_new : library_clamped[entry] && !item.order_zero)
         model_clamps++;
       if (item.tile_last && item.tile < TILE_LIMIT)
         tile_done_cycle[item.tile] = cycle;
@@ -794,6 +894,7 @@ module gre_top_tb;
     expected_queue.delete();
     beat_in_bin = 0;
     bin_mismatches = 0;
+    bin_new_mismatches = 0;
     bin_user_changes = 0;
     model_reset();
     #1;
@@ -1066,6 +1167,46 @@ module gre_top_tb;
     return generated_tile(shape, kinds);
   endfunction
 
+  // Bins whose outcome survives any rotation of their chirps (clean, under half clean, zero energy, alternating
+  // mask), so that the tile can restart at any of its beats.
+  function automatic tile_t rotatable_tile();
+    int kinds [8];
+    int choice [4];
+    choice = '{BIN_CLEAN, BIN_UNDER_HALF, BIN_ZERO, BIN_ALTERNATE};
+    for (int b = 0; b < 8; b++)
+      kinds[b] = choice[random_below(STREAM_MAIN, 4)];
+    return generated_tile(1'b0, kinds);
+  endfunction
+
+  // The 8 x 128 tile whose beat i is beat (first + i) mod 512 of a rotatable tile. Its bin b holds the chirps of
+  // one bin of that tile, turned by (first + b / 2) / 4.
+  function automatic tile_t restarted_tile(tile_t tile, int first);
+    tile_t restarted;
+    restarted = '0;
+    for (int b = 0; b < 8; b++) begin
+      int entry;
+      int source;
+      int turn;
+      entry = new_entry(128);
+      source = int'(tile.bin_entry[2 * ((first + b / 2) % 4) + b % 2]);
+      turn = (first + b / 2) / 4;
+      for (int n = 0; n < 128; n++) begin
+        library_input[entry][n] = library_input[source][(n + turn) % 128];
+        library_mask[entry][n] = library_mask[source][(n + turn) % 128];
+        library_output[entry][n] = library_input[entry][n];
+      end
+      library_flagged[entry] = library_flagged[source];
+      restarted.bin_entry[b] = entry[10:0];
+    end
+
+    // The beat that carried the old tile's tlast keeps it, as an early tlast
+    if (first == 511) begin
+      restarted.framing = FRAMING_EARLY;
+      restarted.early_beat = 9'd0;
+    end
+    return restarted;
+  endfunction
+
   function automatic tile_t clean_tile(logic shape);
     int kinds [8];
     for (int b = 0; b < 8; b++)
@@ -1111,6 +1252,7 @@ module gre_top_tb;
   localparam int TILE_MIXED = 1;
   localparam int TILE_SLOW  = 2;
   localparam int TILE_CLEAN = 3;
+  localparam int TILE_ROTATABLE = 4;
 
   bit    builder_busy = 1'b0;
   int    builder_kind;
@@ -1137,6 +1279,7 @@ module gre_top_tb;
         TILE_MIXED: builder_tile = mixed_tile(builder_shape, builder_first, builder_count);
         TILE_SLOW: builder_tile = slow_lane_tile(builder_lane, builder_first, builder_count);
         TILE_CLEAN: builder_tile = clean_tile(builder_shape);
+        TILE_ROTATABLE: builder_tile = rotatable_tile();
         default: builder_tile = rule_tile(builder_shape);
       endcase
       builder_busy = 1'b0;
@@ -1325,6 +1468,113 @@ module gre_top_tb;
     order_segment(4'd15, lane_first, lane_count, 3);
     order_segment(4'd8, lane_first, lane_count, 2);
     check_counters("shapes");
+  endtask
+
+  // RUN: ORDER WRITES IN TRAFFIC
+
+  // Three tiles go in, and the source waits at the first beat of a fourth while the lanes work on the first ones.
+  // ORDER is then written with bins in the lanes and in the dealer. A bin that has begun to leave when the request
+  // rises was started with the old value. The fourth tile is released either as the request rises or as reg_ack
+  // rises, and each tile whose first beat is taken after reg_ack has risen must use the new value throughout.
+  task automatic order_trial(input logic [3:0] order, input logic shape, input int first, input int count,
+                             input bit release_at_request, input int sink_percent);
+    logic [31:0] status;
+    logic [3:0] order_before;
+    int serial;
+    int either_before;
+    int old_before;
+    int new_before;
+    wait_drained(60000);
+    sink_ready_percent = sink_percent;
+    if (shape != model_shape)
+      set_shape(shape);
+    for (int lane = 0; lane < 4; lane++)
+      order_lane_new[lane] = 1'b0;
+    order_before = model_order;
+    either_before = order_either_bins;
+    old_before = order_old_bins;
+    new_before = order_new_bins;
+
+    serial = tile_serial;
+    for (int t = 0; t < 3; t++)
+      queue_mixed_tile(shape, first, count);
+    while (tile_serial < serial + 3)
+      @(posedge clk);
+    source_pause_beat = 0;
+    queue_mixed_tile(shape, first, count);
+    while (!source_paused)
+      @(posedge clk);
+    wait_cycles(random_below(STREAM_MAIN, 1200));
+
+    reg_read(ADDR_STATUS, status);
+    if (status[4:1] == 4'b0 || !status[0])
+      report_error($sformatf("ORDER %0d to %0d: STATUS %h before the write, expected busy lanes and a tile in a buffer",
+                             order_before, order, status));
+    fork
+      reg_write(ADDR_ORDER, {28'b0, order});
+      begin
+        @(posedge reg_req);
+        order_new = order;
+        order_pending = 1'b1;
+        foreach (expected_queue[i])
+          if (i > 0 || beat_in_bin == 0)
+            expected_queue[i] = order_either(expected_queue[i]);
+        if (release_at_request)
+          source_pause_beat = -1;
+        @(posedge reg_ack);
+        order_pending = 1'b0;
+        model_order = order;
+        source_pause_beat = -1;
+      end
+    join
+    reg_expect(ADDR_ORDER, {28'b0, order}, "ORDER read back after a write in traffic");
+    queue_mixed_tile(shape, first, count);
+    wait_drained(40000);
+    check_counters($sformatf("ORDER %0d to %0d in traffic", order_before, order));
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after the tiles of an ORDER write");
+    note($sformatf("ORDER %0d to %0d written with %0d bins in flight that could tell the values apart: %0d left with the old value and %0d with the new one",
+                   order_before, order, order_either_bins - either_before, order_old_bins - old_before,
+                   order_new_bins - new_before));
+    if (effective_order(order) != effective_order(order_before) && order_either_bins == either_before)
+      report_error($sformatf("ORDER %0d to %0d: no bin in flight could tell the two values apart", order_before, order));
+  endtask
+
+  task automatic run_order_change();
+    int model_first;
+    int model_count;
+    int order3_first;
+    int order3_count;
+    int order1_first;
+    int order1_count;
+    int change3_first;
+    int change3_count;
+    int change8_first;
+    int change8_count;
+    int junk;
+    model_first = library_count;
+    load_lane_case("random", junk, model_count);
+    load_lane_case("worst", junk, model_count);
+    model_count = library_count - model_first;
+    load_lane_case("order3", order3_first, order3_count);
+    load_lane_case("order1", order1_first, order1_count);
+    load_lane_case("change3", change3_first, change3_count);
+    load_lane_case("change8", change8_first, change8_count);
+    if (change3_count != change8_count || change3_count == 0)
+      report_error("bench: the twin cases for an ORDER change hold different numbers of bins");
+    else
+      link_twins(change3_first, change8_first, change3_count);
+
+    order_trial(4'd3, 1'b0, change8_first, change8_count, 1'b0, 100);
+    order_trial(4'd0, 1'b0, change3_first, change3_count, 1'b1, 60);
+    order_trial(4'd8, 1'b1, change8_first, change8_count, 1'b0, 40);
+    order_trial(4'd0, 1'b0, model_first, model_count, 1'b1, 80);
+    order_trial(4'd1, 1'b0, order1_first, order1_count, 1'b0, 100);
+    order_trial(4'd0, 1'b0, order1_first, order1_count, 1'b1, 70);
+    order_trial(4'd3, 1'b0, order3_first, order3_count, 1'b0, 50);
+    order_trial(4'd8, 1'b0, change3_first, change3_count, 1'b1, 90);
+    order_trial(4'd15, 1'b0, model_first, model_count, 1'b0, 60);
+    if (order_old_bins == 0 || order_new_bins == 0)
+      note("every bin in flight took the same value of ORDER");
   endtask
 
   // RUN: STRESS
@@ -1842,6 +2092,99 @@ module gre_top_tb;
       reg_write(ADDR_FRAME_BINS, 32'd40);
   endtask
 
+  // RUN: RESETS WITH BEATS ON OFFER
+
+  // The egress is held in the middle of a bin until the block is full, so that a beat waits on m_axis and another
+  // on s_axis, and the reset then falls between clock edges. The sink turns ready during a core reset and must not
+  // see a beat. After the reset a register access starts in the first reg_clk cycle, and the source keeps its beat
+  // on offer, which a core reset makes the first beat of a tile.
+  task automatic offered_reset(input bit core, input bit register, input string what);
+    longint start;
+    longint beats_before;
+    int stalled;
+    int latency;
+    bit early_tlast;
+    logic [31:0] data;
+    logic [9:0] frame_before;
+    wait_drained(80000);
+    sink_ready_percent = 100;
+    source_gap_percent = 0;
+    frame_before = model_frame_bins;
+    beats_before = beats_checked;
+    for (int t = 0; t < 6; t++) begin
+      tile_t tile;
+      build_tile(TILE_ROTATABLE, 1'b0, 0, 0, tile);
+      tile_queue.push_back(tile);
+    end
+
+    // both streams stalled with a beat on offer
+    while (beats_checked == beats_before)
+      @(posedge clk);
+    wait_cycles(random_below(STREAM_MAIN, 100));
+    sink_stop = 1'b1;
+    stalled = 0;
+    start = cycle;
+    while (stalled < 16 && cycle - start < 40000) begin
+      @(posedge clk);
+      stalled = m_axis_tvalid && !m_axis_tready && s_axis_tvalid && !s_axis_tready ? stalled + 1 : 0;
+    end
+    if (stalled < 16)
+      report_error($sformatf("%s: the streams did not stall with a beat on offer on each", what));
+    note($sformatf("%s: beat on m_axis with tuser %h, %0d bins outstanding", what, m_axis_tuser, expected_queue.size()));
+
+    source_keep_offer = core;
+    source_kept = 1'b0;
+    early_tlast = 1'b0;
+    #(1.0 + random_below(STREAM_MAIN, 400) / 100.0);
+    fork
+      pulse_resets(core, register);
+      if (core) begin
+        wait_cycles(2);
+        sink_stop = 1'b0;
+        if (!source_kept) begin
+          report_error($sformatf("%s: no beat on offer on s_axis at the reset", what));
+        end else begin
+          early_tlast = source_kept_beat == 511;
+          tile_queue.push_front(restarted_tile(source_kept_tile, source_kept_beat));
+        end
+      end
+    join
+
+    // first register access and ingress beat after the release
+    fork
+      begin
+        reg_read(ADDR_FRAME_BINS, data);
+        if (data !== (core ? 32'd256 : {22'b0, frame_before}))
+          report_error($sformatf("%s: FRAME_BINS %h in the first access after the reset, expected %h", what, data,
+                                 core ? 32'd256 : {22'b0, frame_before}));
+      end
+      if (core) begin
+        latency = 0;
+        while (!s_axis_tready && latency < 40) begin
+          @(posedge clk);
+          latency++;
+        end
+        if (latency > 5)
+          report_error($sformatf("%s: s_axis_tready rose %0d cycles after rst_n, expected at most 5", what, latency));
+      end
+    join
+    if (!core) begin
+      if (!m_axis_tvalid)
+        report_error($sformatf("%s: the beat on m_axis was withdrawn", what));
+      sink_stop = 1'b0;
+    end
+    source_keep_offer = 1'b0;
+
+    wait_drained(80000);
+    check_counters(what);
+    reg_expect(ADDR_ERRORS, {31'b0, early_tlast}, {what, ", ERRORS"});
+    if (early_tlast)
+      reg_write(ADDR_ERRORS, 32'h1);
+    reg_expect(ADDR_STATUS, 32'h0, {what, ", STATUS"});
+    if (core)
+      reg_write(ADDR_FRAME_BINS, 32'd40);
+  endtask
+
   // Cycles from the end of a core reset to s_axis_tready, with the reset released 1 ns after a clk edge
   task automatic release_latency(input bit mode, output int latency);
     test_mode = mode;
@@ -1871,6 +2214,9 @@ module gre_top_tb;
       traffic_reset(1'b0, 1'b1, "reg_rst_n alone");
       traffic_reset(1'b1, 1'b1, "both resets");
     end
+    offered_reset(1'b1, 1'b0, "rst_n with beats on offer");
+    offered_reset(1'b0, 1'b1, "reg_rst_n with beats on offer");
+    offered_reset(1'b1, 1'b1, "both resets with beats on offer");
 
     // In test mode the synchronised reset follows its pin, so the two release flops drop out
     wait_drained(20000);
@@ -2040,7 +2386,16 @@ module gre_top_tb;
     beat_in_bin = 0;
     bin_first_user = '0;
     bin_mismatches = 0;
+    bin_new_mismatches = 0;
     bin_user_changes = 0;
+    order_pending = 1'b0;
+    order_new = 4'd8;
+    order_either_bins = 0;
+    order_old_bins = 0;
+    order_new_bins = 0;
+    source_keep_offer = 1'b0;
+    source_kept = 1'b0;
+    source_kept_beat = 0;
     ready_seen = 1'b0;
     ready_fall_cycle = -1;
     ready_watch_from = 0;
@@ -2082,9 +2437,11 @@ module gre_top_tb;
     case (run)
       "idle", "one_lane": watchdog_cycles = 40000;
       "workload", "rate": watchdog_cycles = 70000;
-      "resets", "reset_sweep", "registers": watchdog_cycles = 120000;
+      "reset_sweep", "registers": watchdog_cycles = 120000;
+      "resets": watchdog_cycles = 150000;
       "stress": watchdog_cycles = 250000;
       "shapes": watchdog_cycles = 220000;
+      "order_change": watchdog_cycles = 180000;
       "mbist": watchdog_cycles = 560000;
       default: watchdog_cycles = 100000;
     endcase
@@ -2116,6 +2473,7 @@ module gre_top_tb;
       "mbist": run_mbist();
       "resets": run_resets();
       "reset_sweep": run_reset_sweep();
+      "order_change": run_order_change();
       default: report_error($sformatf("unknown test %s", run));
     endcase
 
