@@ -136,12 +136,13 @@ running anything. Each finding names its failing case; the closure work covers e
        dropped 8.3%, since nothing of the top's carried current north to south.
      - high
      - Ten TopMetal2 straps of 80 um continue the chip's straps north to south over the whole die, with a tap at
-       each end. The lanes' supply pins are five TopMetal1 stripes each, laid under the straps' columns, and the
-       lanes and the spine spread current east and west on Metal5 stripes over the rails.
+       each end. Each strap is three fingers of 23 um joined by bars every 100 um, within TopMetal2's slit rule.
+       The lanes' supply pins are five TopMetal1 stripes each, laid under the straps' fingers, and the lanes and
+       the spine spread current east and west on Metal5 stripes over the rails, with a second VSS stripe across
+       the spine's centre.
      - The floorplan check counts five taps per rail on each of the north and south edges (and fails on a copy of
-       the grid with one north VDD tap removed, ``make taps-fault``). Run route-12: sign-off IR drop 0.98% (VSS)
-       at the top and 0.36% in the lane at full-load power, IR maps in runs/. Open: the 80 um straps break
-       TopMetal2's 30 um slit rule (10 DRC markers) and must become fingers
+       the grid with one north VDD tap removed, ``make taps-fault``). Run route-13: sign-off DRC clean at the top,
+       IR drop 0.82% (VSS) at the top and 0.36% (VSS) in the lane at full-load power, IR maps in runs/
    * - P2
      - One synchroniser in the top drove the reset pins of all four lanes, while the lane's constraints budgeted
        ``rst_n`` as a registered port. Flat timing failed recovery by 0.294 ns on 248 lane registers, which the
@@ -158,8 +159,9 @@ running anything. Each finding names its failing case; the closure work covers e
      - Views are written for each mode and corner, one session each. The ``scan_in`` setup and hold arcs are
        present in both, since the scan flops' checks carry no scan-enable condition.
      - The view rules of the Makefile. Sign-off cannot give each top mode its own macro view (a mode's variables
-       do not reach a macro's path), so the top's sign-off reads the functional views in both modes; the shift
-       views differ from them only by the reset pin's arcs, which shift holds by case analysis
+       do not reach a macro's path, tried again with signoff 1.6d), so the top's sign-off reads the functional
+       views in both modes; the shift views differ from them only by the reset pin's arcs, which shift holds by
+       case analysis. The hand-off writes the top's own views for both modes, each on the lanes' views of its mode
    * - P4
      - Flat timing read hold -0.012 ns at the fast corner from the lanes' ``out_data`` into the top's port
        registers, which the top's sign-off on the lane views passed.
@@ -183,9 +185,11 @@ running anything. Each finding names its failing case; the closure work covers e
        itself better than its result.
      - medium
      - Placement estimates are loaded under the extracted SPEF in every ECO round, so every net that a repair
-       changes is estimated from its placement.
-     - Run route-12: no EST-0027 in any ECO log; the top's setup went from -0.880 ns before the first round to
-       +0.034 ns at sign-off, hold +0.021 ns
+       changes is estimated from its placement. The ECO session also removes the chains of rebuffer cells that the
+       global route stage's setup repair strings on side paths (177 in the lane), before its own global route.
+     - Run route-12: no EST-0027 in any ECO log. Run route-13: the lane's setup went from -0.285 ns before the first
+       round to +0.010 ns at sign-off (route-12, with the chains left in: -0.044 ns), the top's from -1.249 ns to
+       +0.031 ns, and flat timing of the hierarchy passes (setup +0.010 ns, hold +0.016 ns)
    * - P7
      - The top's global route could give signals TopMetal1, kept off only by a capacity adjustment, and detailed
        routing and the ECO's reroutes were not bound by it.

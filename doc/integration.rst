@@ -35,7 +35,8 @@ What the chip must line up:
 - Route nothing of the chip over the block. The block uses every layer up to TopMetal2, its signals stay on Metal5
   and below, and its LEF obstructs each layer that it uses over its whole extent.
 
-Tap centres, north and south edges alike (um from the west edge): figure from the release run.
+Tap centres, north and south edges alike, in um from the west edge (run route-13): VDD at 421.0, 1,328.2,
+2,260.3, 3,192.4 and 4,099.6; VSS at 40.0, 610.0, 1,668.4, 2,852.2 and 3,910.6.
 
 The block's limit is a static drop of 2% per rail at 1.25 times full-load power (all four lanes busy, a quarter of
 the chirps corrupted), measured from its taps. Drop is linear in current, so this is 1.6% at full load. It is
@@ -52,13 +53,14 @@ and belongs to the chip's budget.
      - measured
    * - full-load power, ``workload`` run, typical corner
      - reference
-     - 378.0 mW, an estimate from run route-11. Release value: figure from the release run
+     - 229.3 mW at sign-off, with each lane at its load run (51.8 mW); 214.0 mW gate-level on the final netlists
+       (run route-13)
    * - static IR drop, top level, VDD and VSS
      - 1.0% at full load
-     - figure from the release run
+     - 0.37% and 0.82% (run route-13)
    * - static IR drop, inside a lane, VDD and VSS
      - 0.6% at full load
-     - figure from the release run
+     - 0.28% and 0.36% (run route-13)
 
 Clocks
 ======
@@ -87,8 +89,8 @@ Clocks
 - The chip's clock tree ends at the clock pin, and the block's own trees carry the clock to its registers. The
   port budgets count from the mean clock arrival at the block's registers, so the chip must clock its own flops on
   these interfaces in step with that arrival, not with the pin. The Liberty view folds the block's insertion delay
-  into its arcs. Insertion delay at the slow corner: figure from the release run (run route-11 read 6.08 to
-  7.69 ns at the top's registers and 5.94 to 6.70 ns at the lanes').
+  into its arcs. Insertion delay at the slow corner (run route-13): 6.10 to 6.81 ns at the
+  top's registers and 5.53 to 6.37 ns at the lanes'.
 - Timing is closed at ``slow_1p08V_125C`` with 5% OCV, hold also at ``fast_1p32V_m40C``. The setup uncertainty is
   0.21 ns on ``clk`` and 0.6 ns on ``reg_clk``, and the hold uncertainty 0.05 ns on both.
 
@@ -303,7 +305,7 @@ A chip-level run reads the views as follows.
 Measured figures
 ================
 
-The sign-off run of the release fills this table.
+The sign-off runs of release 1.0 (run route-13, commit bab256d) give these figures.
 
 .. list-table::
    :header-rows: 1
@@ -314,37 +316,38 @@ The sign-off run of the release fills this table.
      - measured
    * - die size
      - 2:1, at most 10,270,000 um2
-     - figure from the release run
+     - 4,520.88 x 2,260.44 um, 10,219,178 um2
    * - placed cells, ``gre_top`` with lanes
      - about 84,000 (the requirements' estimate)
-     - figure from the release run
+     - 16,884 in the top and 78,587 in each lane, 331,232 in all (logic cells without buffers and ties: 8,682
+       and 60,221, 249,566 in all)
    * - setup slack, ``slow_1p08V_125C``, ``func`` and ``shift``
      - at least 0
-     - figure from the release run
+     - func +0.031 ns (top), +0.010 ns (lane); shift +1.254 ns (top)
    * - hold slack, ``fast_1p32V_m40C``, ``func`` and ``shift``
      - at least 0
-     - figure from the release run
+     - func +0.024 ns (top), +0.021 ns (lane); shift +0.024 ns (top)
    * - full-load power (``workload`` run)
      - reference
-     - figure from the release run
+     - 229.3 mW at sign-off; 214.0 mW gate-level
    * - idle standard-cell power
      - at most 15% of full load
-     - figure from the release run
+     - 10.5% (gate-level)
    * - one lane busy
      - at most 40% of full load
-     - figure from the release run
+     - 35.2% (gate-level)
    * - MBIST run power
      - below full load
-     - figure from the release run
+     - 19.0% of full load (gate-level)
    * - static IR drop, top and lane
      - 1.0% and 0.6% at full load
-     - figure from the release run
+     - top 0.82% (VSS), lane 0.36% (VSS)
    * - flops behind clock gates
      - at least 92%
-     - figure from the release run
+     - 99.6% of 35,222 flops
    * - ``FIGURE tile_cycles``
      - at most 3,072
-     - figure from the release run
+     - 2,531
    * - ``FIGURE bin128_cycles``
      - at most 1,536
-     - figure from the release run
+     - 1,491

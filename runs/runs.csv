@@ -27,3 +27,5 @@ eco-2,gre_top,final,,-0.043,-0.062,0.022,0,0,,,third ECO round by hand on route-
 route-12,gre_lane,final,4fa35b5..000bd43,-0.044,-0.044,0.021,0,0,1333208,65,supply pins on five TopMetal1 stripes under the top's straps; own reset synchroniser; two ECO rounds on estimates under the SPEF; 57.8% at placement; full signoff OPEN (slack: one path through 35 rebuffer cells); IR 0.36% at 51.8 mW; DRC and LVS clean
 route-12,gre_top,final,4fa35b5..000bd43,0.034,0.0,0.021,0,10,8965008,88,five TopMetal2 taps per rail on the north and south edges; three ECO rounds; setup hold and port skew (0.462 ns) pass; full signoff FAIL on DRC (ten 80 um TopMetal2 straps over the 30 um slit rule) and OPEN on the lane's level; IR 0.98% on VSS at 229.3 mW
 eco-3,gre_lane,final,,0.010,0.0,0.021,0,0,,,route-12's lane ECO rounds again with every rebuffer chain removed ahead of the session's global route; full signoff passes slack DRC LVS IR; not in the flow
+route-13,gre_lane,final,5025cd9..bab256d,0.010,0.0,0.021,0,0,1331878,65,make signoff from a clean clone; rebuffer chains removed in the ECO; full signoff PASS and PASS with the release bars; IR 0.36% at 51.8 mW; DRC and LVS clean
+route-13,gre_top,final,5025cd9..bab256d,0.031,0.0,0.024,0,0,8964982,88,TopMetal2 straps as three 23 um fingers joined every 100 um; second spine VSS stripes; three ECO rounds; signoff PASS with the release bars; IR 0.82% on VSS at 229.3 mW; port skew 0.330 ns; flat timing passes

@@ -7,42 +7,40 @@ is implemented on IHP SG13G2 at 140 MHz: four hardened lanes (`gre_lane`, two 25
 (`gre_top`, four 256x64 and one 256x16 SRAM), from hand-written SystemVerilog through our own OpenROAD Tcl stages
 under make.
 
-![Routed top, run route-12: four lanes, the spine with its SRAMs, and the ten TopMetal2 straps from the north and south taps](runs/gre_top_routed.png)
+![Routed top, run route-13: four lanes, the spine with its SRAMs, and the ten slotted TopMetal2 straps from the north and south taps](runs/gre_top_routed.png)
 
-The design is **not signed off**. `make signoff`'s stages and both sign-off runs were run for this state in a clone brought to
-each commit in turn (run route-12, commits 4fa35b5 to 000bd43; runs/route-12.rst says which stages ran with which
-commit and why the later changes leave their results as they are). The lane's full `signoff run` is OPEN: every check
-passes but setup, -0.044 ns on one path through a chain of 35 rebuffer cells. The top's full `signoff run` is FAIL on
-DRC (its ten 80 um TopMetal2 straps break the 30 um slit rule) and OPEN on the lane's level; its setup (+0.034 ns),
-hold (+0.021 ns), port skew (0.462 ns), routing, LVS, antennas, IR drop and power pass. See "Open" below.
+Both levels are **signed off** at commit bab256d (release 1.0, doc/release.rst): `signoff run --release` gives
+SIGNOFF PASS at `gre_lane` and at `gre_top`. The stages of `make signoff` ran from a clean clone (run route-13;
+runs/route-13.rst says which commit each stage ran at, and why both sign-off runs were made again by hand). Own
+scripts and the hand-off checks pass on the same databases, with the misses listed under "Open" below.
 
 ## Targets and results
 
-Figures from run route-12 (records in runs/route-12.rst; earlier runs in runs/) unless stated. Sign-off figures are
-from `signoff run`; "own" marks the project's scripts.
+Figures from run route-13 at commit bab256d (records in runs/route-13.rst and runs/route-13-handoff.rst; earlier
+runs in runs/) unless stated. Sign-off figures are from `signoff run`; "own" marks the project's scripts.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | lane cycles, worst repairable 128-chirp bin | at most 1,536 | 1,491 (`FIGURE bin128_cycles`); 2,316 at `CMACS` = 1, 1,414 at 3 | lane bench, RTL and netlists |
 | mean cycles per tile, full load | at most 3,072 | 2,531 (`FIGURE tile_cycles`) | `gre_top_tb +test=workload` |
 | mean cycles per tile, worst repairable bins | at most 3,072 | 2,919 on the RTL and on the synthesised and final top netlists | `gre_top_tb +test=rate`, route-12 gate-level |
-| lane cells | estimate 18,000; planned size corrected to about 60,000; at most 120,000 | 60,221 (buffers and ties aside) | route-12 sign-off |
-| top cells | estimate 12,000 | 8,682 | route-12 sign-off |
-| lane utilization, placed cells and SRAMs | 56% within 2 points | 57.8% at placement (65.2% after the tree and repairs) | route-12, own floorplan check |
-| die area | lane at most 2,045,000 um2, die at most 10,270,000 um2 | lane 2,216.16 x 922.32 um (2,044,009 um2), die 4,520.88 x 2,260.44 um (10,219,178 um2) | route-12 sign-off goals |
-| channel between lanes | at most 30 um | 29.76 um | route-12 |
-| supply taps | five per rail on the north and five on the south edge, TopMetal2 | five per rail and edge, 80 um straps north to south over the die | own floorplan check |
-| lane setup / hold, every mode and corner | not negative | setup -0.044 ns func slow (1 endpoint), hold +0.021 ns fast | route-12 sign-off |
-| top setup / hold, every mode and corner | not negative | setup +0.034 ns func slow, +1.136 ns shift slow; hold +0.021 ns fast | route-12 sign-off |
-| top port skew | at most 0.5 ns | 0.462 ns at slow | route-12 sign-off |
-| flat timing of the hierarchy, every mode and corner | not negative | setup -0.044 ns (the lane's path in each lane copy), hold +0.021 ns | route-12, own |
-| lane DRC, LVS, antennas, routing | clean | all pass | route-12 sign-off |
-| top DRC, LVS, antennas, routing | clean | LVS, antennas and routing pass; DRC 10 markers of Slt.c.TM2 (strap width) | route-12 sign-off |
-| static IR drop at full load | top 1.0%, lane 0.6% (2% per rail at 1.25 times full load) | top 0.98% VSS, 0.35% VDD at 229.3 mW; lane 0.36% VSS, 0.28% VDD at 51.8 mW; together 1.65% at 1.25 times | route-12 sign-off; maps runs/route-12_ir_*.png |
-| power, full load | estimate | sign-off 229.3 mW (lanes at their load run, 51.8 mW each); gate-level 214.0 mW | route-12 |
-| idle, one lane, MBIST against full load | 15% (standard cells), 40%, below full load | 10.5%, 35.2%, 18.9% (gate-level, 99.5% of pins annotated) | route-12, `make power-gates` |
-| flops behind clock gates | at least 92% | 99.6% of 35,222, a root gate in each lane | route-12, own |
-| scan, reset state, SRAM enables | every chain shifts, no unknown control output | 9 chains shift; no unknown output after a 200 ns reset; no idle SRAM enable | route-12, own |
+| lane cells | estimate 18,000; planned size corrected to about 60,000; at most 120,000 | 60,221 (buffers and ties aside) | route-13 sign-off |
+| top cells | estimate 12,000 | 8,682 | route-13 sign-off |
+| lane utilization, placed cells and SRAMs | 56% within 2 points | 57.9% at placement (65.2% after the tree and repairs) | route-13, own floorplan check |
+| die area | lane at most 2,045,000 um2, die at most 10,270,000 um2 | lane 2,216.16 x 922.32 um (2,044,009 um2), die 4,520.88 x 2,260.44 um (10,219,178 um2) | route-13 sign-off goals |
+| channel between lanes | at most 30 um | 29.76 um | route-13 |
+| supply taps | five per rail on the north and five on the south edge, TopMetal2 | five per rail and edge, 80 um straps north to south over the die, in three 23 um fingers | own floorplan check |
+| lane setup / hold, every mode and corner | not negative | setup +0.010 ns func slow, hold +0.021 ns fast | route-13 sign-off |
+| top setup / hold, every mode and corner | not negative | setup +0.031 ns func slow, +1.254 ns shift slow; hold +0.024 ns fast | route-13 sign-off |
+| port skew | at most 0.5 ns | top 0.330 ns, lane 0.327 ns at slow | route-13 sign-off |
+| flat timing of the hierarchy, every mode and corner | not negative | setup +0.010 ns (the lane's own path), hold +0.016 ns (inside a lane, fast), over func and shift at slow and fast; no boundary path under +0.016 ns | route-13, own |
+| DRC, LVS, antennas, routing, both levels | clean | all pass | route-13 sign-off |
+| static IR drop at full load | top 1.0%, lane 0.6% (2% per rail at 1.25 times full load) | top 0.82% VSS (9.89 mV), 0.37% VDD (4.47 mV) at 229.3 mW; lane 0.36% VSS, 0.28% VDD at 51.8 mW; together 1.45% on VSS at 1.25 times (own map) | route-13 sign-off; maps runs/route-13_ir_*.png |
+| power, full load | estimate | sign-off 229.3 mW (lanes at their load run, 51.8 mW each); gate-level 214.0 mW | route-13 |
+| idle, one lane, MBIST against full load | 15% (standard cells), 40%, below full load | 10.5%, 35.2%, 19.0% (gate-level, 99.6% of pins annotated) | route-13, `make power-gates` |
+| flops behind clock gates | at least 92% | 99.6% of 35,222 (99.9% of 7,991 in a lane), a root gate in each lane | route-13, own |
+| scan, reset state, SRAM enables | every chain shifts, no unknown control output | 9 chains shift; no unknown output after a 200 ns reset; no idle SRAM enable | route-13, own |
+| MBIST on the final netlists | all 13 SRAMs pass, a fault is found | pass; a stuck bit is reported in its own SRAM | route-13, `make mbist-gates` |
 
 ## Closed and open
 
@@ -50,39 +48,42 @@ Closed:
 - Specification (doc/plan.rst), ports and registers (doc/interface.rst), review table with the findings of the first
   full pass (doc/design_review.rst), integration notes (doc/integration.rst).
 - Bit-exact model (model/gre_model.py) and its generated vectors (tests/cases/, written by model/gen_cases.py).
-- RTL of both levels. The lane now releases its reset through its own synchroniser with the `test_mode` bypass,
-  the one RTL change since the freeze, for flat timing's recovery miss of route-11.
+- RTL of both levels. The lane releases its reset through its own synchroniser with the `test_mode` bypass.
 - In CI (`make -j3 ci`): `signoff run --only lock,design,bench,mutants,coverage` at both levels (coverage 100% of
   lines and branches with the listed exclusions), the lane bench at `CMACS` = 1 and 3, `signoff run --early` on both
   levels, the lane flow through global placement, the floorplan check and the lane's clock-gate share.
-- Supply: five TopMetal2 taps per rail on the north and south edges, the lanes fed through TopMetal1 pins under the
-  straps, Metal5 spreading in lanes and spine; IR drop within both levels' shares (the top's VSS at 0.98% of 1.0%).
-- Top timing and clocks: setup, hold and port skew pass at sign-off, and flat timing agrees with the top's sign-off
-  on hold and on the lane boundary.
-- Own scripts on route-12's final files: scan shift, reset state, clock-gate share, SRAM enables, power ratios
-  (RTL-mapped and gate-level), clock tree and floorplan (taps, utilization at placement) pass. Each own check fails
-  on its planted fault (`make signoff-scripts-faults timing-scripts-faults taps-fault handoff-checks-faults`).
+- Sign-off: SIGNOFF PASS at both levels, also with the release bars.
+- Supply: five TopMetal2 taps per rail on the north and south edges; the straps slotted into fingers within the slit
+  rule; IR drop within both levels' shares.
+- Own scripts on route-13's final files: flat timing of the hierarchy, scan shift (9 chains), reset state,
+  clock-gate share, SRAM enables, power ratios (RTL activity mapped onto the netlists: idle 6.5%, one lane 25.8%,
+  MBIST 12.0%; gate-level in the hand-off: 10.5%, 35.2%, 19.0%), clock tree and floorplan (taps, utilization at
+  placement, channels, routing layers). Each own check fails on its planted fault (`make signoff-scripts-faults
+  timing-scripts-faults handoff-checks-faults CHECK_STAGE=final FAULT_VIEWS=FINAL` and `make taps-fault`, on
+  route-13's files).
+- Hand-off (`make handoff`, 28 files with a manifest): GDS, LEF, Liberty for each mode and corner, netlist, SPEF for
+  each corner and SDC for each mode, at both levels. Gate-level power of the three workloads and MBIST, IR maps of
+  both levels, MBIST and scan shift on the final netlists.
+- Benches: an ORDER write with bins in the lanes and in the dealer, and each reset with a beat waiting on both
+  streams, are tested as the interface specifies.
 
 Open:
-- Lane setup: -0.044 ns on one path, u_levinson.re_larger to smaller_half[8], through 35 rebuffer cells that the
-  global route stage's setup repair strings and no later stage removes (remove_buffers crashes once a global route
-  exists in the session). Removing every rebuffer chain in the ECO session before its global route closes the lane
-  (run eco-3: +0.010 ns, full lane sign-off passing slack, DRC, LVS and IR), but changes the lane's views, so the top
-  must be built again on them. This also leaves flat timing and the top's level open.
-- Top DRC: the TopMetal2 straps are 80 um wide and the rule allows 30 um without slits. They must become fingers,
-  each over a lane pin column, and a VSS strap near the die's centre line would lower the spine's VSS drop (0.98%).
-- Lane views per mode: written for both modes, but `signoff` reads one Liberty per corner for a macro in every mode,
-  so the top's shift mode is signed off on the functional views (tool: a mode's variables do not reach a macro's
-  path). The shift views differ from them only by the reset pin's arcs.
-- The IR map script failed its own consistency check on the top's VSS (0.045 mV between map and solver) and did
-  not draw the lane's maps; they were drawn by hand with its picture script.
-- Hand-off on route-12's databases (runs/route-12-handoff.rst): `make handoff` passes with 25 files and a manifest,
-  MBIST through the register port passes on the final netlists and reports a planted stuck bit in its own SRAM, and
-  the scan shift passes. The top's Liberty is written for the functional mode only. No release has been made:
-  `signoff run --release` and doc/release.rst wait for a signed-off state.
-- The top bench writes ORDER only while the block is idle, so the specified outcome of a write in mid-traffic has no
-  test; neither has `rst_n` with a beat offered on the egress.
-- Lane mutants: three survive (29 of 30 by the bar, 18 of 20 in control); no reachable test was found for them.
+- `make signoff` itself did not end clean in route-13. Its stages ran once from a clean clone and its own scripts
+  passed, but both of its sign-off runs were stopped and made again by hand on the same databases. The lane's was
+  stopped when its pending row for setup turned out to fail under nothing. The top's was stopped after its LVS
+  check found no passing lane run while the lane's was being redone. runs/route-13.rst gives the order.
+- Lane views per mode (tool): the lane's views are written for both modes, but `signoff` reads one Liberty per
+  corner for a macro in every mode, so the top's shift mode is signed off on the functional views. A mode's
+  variables do not reach a macro's path, tried again with signoff 1.6d. The shift views differ from them only by
+  the reset pin's arcs, and the hand-off writes the top's own views for both modes.
+- Lane mutants: three survive sign-off's draw (29 of 30 by the bar, 18 of 20 in control). Two are equivalent at the
+  ports (runs/route-13.rst gives the reasoning and the monitors run). The third, a reset left off the CMAC issue
+  register, shows only from a random power-up state. The lane's reset runs now start from one, and catch a
+  hand-made copy of it, but sign-off's own mutant run still lets it through. The top keeps one survivor (20 of 20
+  in control, 29 of 30 by the bar), a stuck select in a port's chirp queue, which was not worked through.
+- The placed netlist and SPEF that the own scripts take before routing (their default) have a reset-tree buffer and a
+  net of one name, so Verilator and the timer refuse them. The planted-fault runs therefore fail there for that
+  reason and not on their fault, and are run on the final files (`CHECK_STAGE=final FAULT_VIEWS=FINAL`).
 
 ## Use
 
@@ -100,8 +101,9 @@ read_slang, Verilator, KLayout and Python 3 with the IHP SG13G2 kit in `$PDK_ROO
 - Full sign-off from a clean checkout (hours, outside CI): `make signoff` (`RECORD=--record` renews
   runs/signoff.csv), which runs `signoff run` at both levels and the own scripts (`make signoff-scripts-gre_lane`,
   `signoff-scripts-gre_top`, `timing-scripts`); their planted-fault runs: `make signoff-scripts-faults
-  timing-scripts-faults taps-fault`. The stamps hold the paths of their inputs, so a build folder keeps the `BUILD`
-  it was made with.
+  timing-scripts-faults CHECK_STAGE=final FAULT_VIEWS=FINAL taps-fault`. The stamps hold the paths of their
+  inputs, so a build folder keeps the `BUILD` it was made with. Release runs: `signoff run signoff/NAME.toml
+  --release` at each level, the lane first.
 - Hand-off on the final databases: `make handoff HANDOFF_RUN=NAME` (views of both levels and a manifest),
   `make handoff-checks` (gate-level power of the three workloads and MBIST, IR maps, MBIST and scan shift on the
   final netlists), `make handoff-checks-faults`.
