@@ -49,8 +49,8 @@ Closed:
   full pass (doc/design_review.rst), integration notes (doc/integration.rst).
 - Bit-exact model (model/gre_model.py) and its generated vectors (tests/cases/, written by model/gen_cases.py).
 - RTL of both levels. The lane releases its reset through its own synchroniser with the `test_mode` bypass.
-- In CI (`make -j3 ci`): `signoff run --only lock,design,bench,mutants,coverage` at both levels (coverage 100% of
-  lines and branches with the listed exclusions), the lane bench at `CMACS` = 1 and 3, `signoff run --early` on both
+- In CI (`make -j3 ci`): `signoff run --only lock,design,bench,mutants,coverage` at both levels (with the listed
+  exclusions, 100% of lines at both levels and of branches in the lane, 99.9% of branches at the top), the lane bench at `CMACS` = 1 and 3, `signoff run --early` on both
   levels, the lane flow through global placement, the floorplan check and the lane's clock-gate share.
 - Sign-off: SIGNOFF PASS at both levels, also with the release bars.
 - Supply: five TopMetal2 taps per rail on the north and south edges; the straps slotted into fingers within the slit
