@@ -54,6 +54,7 @@ Known misses
 
 - ``make signoff`` from the clean clone did not end clean. Its stages ran once and its own scripts passed, but both
   of its sign-off runs were stopped and made again by hand on the same databases and commit (runs/route-13.rst).
+  Run again on the built clone, with no stage to redo, ``make signoff`` gave SIGNOFF PASS at both levels.
 - The top's shift mode is signed off on the lanes' functional views, because ``signoff`` reads one Liberty per
   corner for a macro in every mode (tool, tried again with signoff 1.6d). The shift views differ from them only by
   the reset pin's arcs, which the shift mode holds by case analysis.

@@ -190,7 +190,9 @@ Own scripts
   placed cells fill 57.9% of its core; five taps per rail on each of the north and south edges.
 - Power ratios (RTL activity mapped onto the netlists, 374 mW at full load): idle 6.5%, one lane 25.8%, MBIST
   12.0%: PASS. Gate-level on the final netlists: runs/route-13-handoff.rst.
-- ``make signoff`` ended with an error status, from its two stopped sign-off runs only.
+- ``make signoff`` ended with an error status, from its two stopped sign-off runs only. Run again on the built
+  clone at bab256d (``make signoff THREADS=8``, no stage redone), it gave SIGNOFF PASS at gre_lane (30 checks) and
+  at gre_top (31 checks).
 - Planted faults, on route-13's final files (``CHECK_STAGE=final FAULT_VIEWS=FINAL``): scan shift with a chain
   input tied low, reset state without resets, clock gating with the gates as buffers, SRAM enables always on, flat
   timing on a lane SPEF without its first 50 nets, power with the workload as idle, the floorplan with a lane moved

@@ -68,10 +68,11 @@ Closed:
   streams, are tested as the interface specifies.
 
 Open:
-- `make signoff` itself did not end clean in route-13. Its stages ran once from a clean clone and its own scripts
+- `make signoff` from the clean clone did not end clean in route-13. Its stages ran once and its own scripts
   passed, but both of its sign-off runs were stopped and made again by hand on the same databases. The lane's was
   stopped when its pending row for setup turned out to fail under nothing. The top's was stopped after its LVS
-  check found no passing lane run while the lane's was being redone. runs/route-13.rst gives the order.
+  check found no passing lane run while the lane's was being redone. `make signoff` run again on the built clone at
+  bab256d, with no stage to redo, gave SIGNOFF PASS at both levels. runs/route-13.rst gives the order.
 - Lane views per mode (tool): the lane's views are written for both modes, but `signoff` reads one Liberty per
   corner for a macro in every mode, so the top's shift mode is signed off on the functional views. A mode's
   variables do not reach a macro's path, tried again with signoff 1.6d. The shift views differ from them only by
