@@ -153,8 +153,9 @@ $(gre_lane_DIR)/cmacs%/synth_cells.txt: FORCE
 
 # SIGN-OFF
 # Every level from its RTL to GDS, the sign-off command at each level and the own scripts on the final files. The
-# lane's sign-off run starts once its files and views are written, beside the top's build. A failing step does not
-# stop the others, and the target fails if any of them failed. RECORD=--record renews runs/signoff.csv.
+# lane's sign-off run starts once its files and views are written, beside the top's build, and the top's beside the
+# own scripts. A failing step does not stop the others, and the target fails if any of them failed. RECORD=--record
+# renews runs/signoff.csv.
 RECORD :=
 .PHONY: signoff
 signoff:
@@ -164,9 +165,11 @@ signoff:
 	  > $(BUILD)/signoff/gre_lane.log 2>&1 & lane=$$!; \
 	$(MAKE) final-gre_top || status=1; \
 	wait $$lane || status=1; tail -n 40 $(BUILD)/signoff/gre_lane.log; \
-	signoff run signoff/gre_top.toml -j $(THREADS) $(RECORD) --out $(BUILD)/signoff/gre_top || status=1; \
+	signoff run signoff/gre_top.toml -j $(THREADS) $(RECORD) --out $(BUILD)/signoff/gre_top \
+	  > $(BUILD)/signoff/gre_top.log 2>&1 & top=$$!; \
 	$(MAKE) -k signoff-scripts-gre_lane signoff-scripts-gre_top CHECK_STAGE=final || status=1; \
 	$(MAKE) -k timing-scripts || status=1; \
+	wait $$top || status=1; tail -n 40 $(BUILD)/signoff/gre_top.log; \
 	exit $$status
 
 # CI
@@ -175,8 +178,8 @@ signoff:
 # reject a copy of the placed lane with one SRAM turned away from the logic. The parts are independent, so
 # `make -j3 ci` runs them side by side.
 CI_DIR := $(BUILD)/signoff_ci
-.PHONY: ci ci-function-gre_lane ci-function-gre_top ci-flow ci-cmacs-gre_lane
-ci: ci-function-gre_lane ci-function-gre_top ci-flow ci-cmacs-gre_lane
+.PHONY: ci ci-function-gre_lane ci-function-gre_top ci-flow ci-cmacs-gre_lane ci-mutant-proofs
+ci: ci-function-gre_lane ci-function-gre_top ci-flow ci-cmacs-gre_lane ci-mutant-proofs
 
 ci-function-gre_lane:
 	signoff run signoff/gre_lane.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI_DIR)/gre_lane
@@ -211,6 +214,29 @@ ci-cmacs%-gre_lane: FORCE
 	    || { grep -E '^ERROR|BENCH|%Error' $$log | head -n 20; echo "CMACS = $*: run $$run failed"; exit 1; }; \
 	  echo "CMACS = $*: run $$run passed $$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
 	done
+
+# MUTANT PROOFS
+# The top's surviving mutant 20, a lane port's chirp queue entry 3 loaded on every pop, is proved to change no output
+# of the queue. The same change at the head entry shows at the output, so the proof must fail there.
+ci-mutant-proofs:
+	rm -rf $(CI_DIR)/shift_fifo
+	$(PYTHON) scripts/shift_fifo_equivalence.py --work $(CI_DIR)/shift_fifo/entry3
+	! $(PYTHON) scripts/shift_fifo_equivalence.py --entry 0 --work $(CI_DIR)/shift_fifo/entry0 \
+	  > $(CI_DIR)/shift_fifo/entry0.log 2>&1
+	grep '^FAIL shift FIFO equivalence: entry 0.s pop load forced to 1 is not proved equivalent' \
+	  $(CI_DIR)/shift_fifo/entry0.log
+
+# The bench on a copy of rtl/ in which each chirp queue keeps a shadow of entry 3 loaded as the mutant loads it. The
+# shadow may differ from the entry only while the queue holds three words or fewer, so the watch stays silent at
+# that bound and must fire at a bound of two. Not in CI: each build takes about a minute.
+.PHONY: monitor-fifo
+monitor-fifo:
+	$(PYTHON) scripts/fifo_monitor.py --patch tests/monitors/top_shift_fifo_entry3.patch --bound 3 \
+	  --sram-models $(SRAM_DIR)/verilog --work $(BUILD)/monitor_fifo/bound3 --jobs $(THREADS)
+	! $(PYTHON) scripts/fifo_monitor.py --patch tests/monitors/top_shift_fifo_entry3.patch --bound 2 \
+	  --sram-models $(SRAM_DIR)/verilog --work $(BUILD)/monitor_fifo/bound2 --jobs $(THREADS) \
+	  > $(BUILD)/monitor_fifo/bound2.log 2>&1
+	grep '^FAIL FIFO monitor at bound 2: [1-9][0-9]* firings' $(BUILD)/monitor_fifo/bound2.log
 
 ci-flow:
 	$(MAKE) global_place-gre_lane synth-gre_top

@@ -60,9 +60,16 @@ proc build_reset_tree {net leaf_cell trunk_cell span} {
     set inputs {}
     set index 0
     foreach group [cluster_pins $sinks $span 8] {
+      # A module declares its cells and wires in one name space, so the
+      # buffer and its output net take distinct names. The net's is the one
+      # that the extraction's renaming gave it before (flow/parasitics.tcl),
+      # so the routed and final views keep route-13's names.
       set name "reset_tree_${base}_${level}_$index"
       set buffer [odb::dbInst_create $block $master $name]
-      set branch [odb::dbNet_create $block $name]
+      set branch [odb::dbNet_create $block "${name}_net"]
+      if {$buffer == "NULL" || $branch == "NULL"} {
+        utl::error FLW 63 "reset tree: the name $name or ${name}_net is taken"
+      }
       foreach iterm $group {
         $iterm disconnect
         $iterm connect $branch
