@@ -220,3 +220,70 @@ running anything. Each finding names its failing case; the closure work covers e
        estimated with Metal4's RC after the tree, which put the gated registers 0.57 ns late with the platform's
        clock wire RC.
      - Run route-12: sign-off port skew 0.462 ns at slow
+
+Review of release 1.0
+=====================
+
+Release 1.0 was rebuilt from a clean clone of commit 890ae30 with ``make signoff THREADS=8``. The run ended with
+status 0 after 306 minutes, with SIGNOFF PASS at both levels and every own script passing, and every figure came out
+as the README gives it. Its reports were then read again. C1 and C2 belong to the clock-network power job that
+follows release 1.0.1, with the testbench held fixed. C3 to C5 are closed or listed in release 1.0.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The clock network draws about half of the block's power. Every clock buffer is ``sg13g2_buf_16``, and the
+       free-running registers are balanced to the gated tree by chains of them (34 in series in a lane).
+     - medium
+     - Open. Buffers sized to their loads, no delay chains of ``buf_16`` and shallower gated branches, in the
+       clock-network job.
+     - Not covered yet
+   * - C2
+     - The top's registers are clocked 6.1 to 6.8 ns after the pin in a 7.142 ns period, balanced to the lanes'
+       own insertion, so the chip must clock the port interfaces about 6.5 ns late.
+     - medium
+     - Open. A designed trunk and a shallower lane tree, in the clock-network job, with the integration notes
+       renewed.
+     - Not covered yet
+   * - C3
+     - The top's mutant 20 (``u_port3.u_chirps.g_entry[3].load_popped`` stuck at 1) survived the top bench and was
+       not worked through.
+     - low
+     - Worked through: it is equivalent. It differs from the queue only on a pop that leaves three words or fewer,
+       and then writes entry 3 while that entry lies beyond the occupancy. The count rises by one a cycle, and the
+       only way past three words is a push at three, which writes entry 3 in both designs. So entry 3 is never read
+       while the two differ. It stays a survivor of sign-off's draw.
+     - ``make ci-mutant-proofs`` (in CI): a proof of the queue against its mutated copy from reset with free
+       inputs, which must fail for the same change at the head entry and for entry 3's held load. ``make
+       monitor-fifo``: a shadow of entry 3 in a copy of the RTL stays silent over all 12 top bench runs at a
+       bound of three words and fires in both stress runs at two
+   * - C4
+     - The lane's mutant 22 (``u_levinson.cmac_issue`` without its reset) was caught by a hand-made copy from a
+       random start, but not in sign-off's own mutant run.
+     - low
+     - Worked through: sign-off's mutant takes the reset off one field of the issue register, its ``first``
+       flag, since synthesis keeps a register cell for each field. The hand-made copy left the whole register
+       unreset, and its stale operands corrupt the next autocorrelation. A ``first`` left at 1 cannot change an
+       output. The CMAC's issue slots are ORed, the Levinson stage's first issue of a bin sets ``first`` itself,
+       and the autocorrelation and scaling slots carry it set already. Forward prediction comes first only after
+       an order-1 clamp, whose taps restart the sum over coefficients that the stage cleared at its start, so only
+       zero products are dropped. It stays a survivor of sign-off's draw.
+     - Runs on scratch copies, not kept in the project: sign-off's own mutant build with the ``reset`` run from
+       random starts (seeds 3, 5 and 7) and from all ones, and a copy of the bench that places each reset while the
+       register holds a valid slot with ``first`` set, followed by a bin that clamps at order 1. The stale flag
+       reached 112 issue slots and every beat matched. That bench reaches inside the lane, so it cannot be a
+       project test
+   * - C5
+     - The placement stage's reset trees named each buffer and its output net alike, so Verilator and the timer
+       refused the placed netlist and SPEF, and the own scripts' planted faults ran only on the final files.
+     - medium
+     - Each buffer's output net takes the buffer's name with ``_net``, the name that the extraction's renaming had
+       given it before. Placement, the tree and global routing of both levels came out as in run route-13.
+     - Run route-14: the own scripts and their planted faults on the placed files, their default

@@ -51,7 +51,8 @@ Closed:
 - RTL of both levels. The lane releases its reset through its own synchroniser with the `test_mode` bypass.
 - In CI (`make -j3 ci`): `signoff run --only lock,design,bench,mutants,coverage` at both levels (with the listed
   exclusions, 100% of lines at both levels and of branches in the lane, 99.9% of branches at the top), the lane bench at `CMACS` = 1 and 3, `signoff run --early` on both
-  levels, the lane flow through global placement, the floorplan check and the lane's clock-gate share.
+  levels, the lane flow through global placement, the floorplan check, the lane's clock-gate share and the proof
+  that the top's surviving mutant changes no output.
 - Sign-off: SIGNOFF PASS at both levels, also with the release bars.
 - Supply: five TopMetal2 taps per rail on the north and south edges; the straps slotted into fingers within the slit
   rule; IR drop within both levels' shares.
@@ -59,8 +60,7 @@ Closed:
   clock-gate share, SRAM enables, power ratios (RTL activity mapped onto the netlists: idle 6.5%, one lane 25.8%,
   MBIST 12.0%; gate-level in the hand-off: 10.5%, 35.2%, 19.0%), clock tree and floorplan (taps, utilization at
   placement, channels, routing layers). Each own check fails on its planted fault (`make signoff-scripts-faults
-  timing-scripts-faults handoff-checks-faults CHECK_STAGE=final FAULT_VIEWS=FINAL` and `make taps-fault`, on
-  route-13's files).
+  timing-scripts-faults handoff-checks-faults` and `make taps-fault`, on the placed files by default).
 - Hand-off (`make handoff`, 28 files with a manifest): GDS, LEF, Liberty for each mode and corner, netlist, SPEF for
   each corner and SDC for each mode, at both levels. Gate-level power of the three workloads and MBIST, IR maps of
   both levels, MBIST and scan shift on the final netlists.
@@ -77,14 +77,12 @@ Open:
   corner for a macro in every mode, so the top's shift mode is signed off on the functional views. A mode's
   variables do not reach a macro's path, tried again with signoff 1.6d. The shift views differ from them only by
   the reset pin's arcs, and the hand-off writes the top's own views for both modes.
-- Lane mutants: three survive sign-off's draw (29 of 30 by the bar, 18 of 20 in control). Two are equivalent at the
-  ports (runs/route-13.rst gives the reasoning and the monitors run). The third, a reset left off the CMAC issue
-  register, shows only from a random power-up state. The lane's reset runs now start from one, and catch a
-  hand-made copy of it, but sign-off's own mutant run still lets it through. The top keeps one survivor (20 of 20
-  in control, 29 of 30 by the bar), a stuck select in a port's chirp queue, which was not worked through.
-- The placed netlist and SPEF that the own scripts take before routing (their default) have a reset-tree buffer and a
-  net of one name, so Verilator and the timer refuse them. The planted-fault runs therefore fail there for that
-  reason and not on their fault, and are run on the final files (`CHECK_STAGE=final FAULT_VIEWS=FINAL`).
+- Surviving mutants, all worked through and equivalent at the ports, so no test can kill them (doc/design_review.rst,
+  C3 and C4). Sign-off's draw still lists them (lane 29 of 30 by the bar and 18 of 20 in control, top 29 of 30 and
+  20 of 20). Lane 22 takes the reset off the `first` flag of the CMAC issue register, which the stage sets itself
+  before it matters. Lane 97 and 99 are a position bit that stays 0 and a term enable whose extra terms are zero
+  (runs/route-13.rst). Top 20 loads a chirp queue's inner entry on pops that leave it beyond the occupancy, and is
+  proved equivalent in CI (`make ci-mutant-proofs`), with a monitor on a copy of the RTL (`make monitor-fifo`).
 
 ## Use
 
@@ -102,7 +100,7 @@ read_slang, Verilator, KLayout and Python 3 with the IHP SG13G2 kit in `$PDK_ROO
 - Full sign-off from a clean checkout (hours, outside CI): `make signoff` (`RECORD=--record` renews
   runs/signoff.csv), which runs `signoff run` at both levels and the own scripts (`make signoff-scripts-gre_lane`,
   `signoff-scripts-gre_top`, `timing-scripts`); their planted-fault runs: `make signoff-scripts-faults
-  timing-scripts-faults CHECK_STAGE=final FAULT_VIEWS=FINAL taps-fault`. The stamps hold the paths of their
+  timing-scripts-faults taps-fault` (on the placed files; `CHECK_STAGE=final FAULT_VIEWS=FINAL` for the final ones). The stamps hold the paths of their
   inputs, so a build folder keeps the `BUILD` it was made with. Release runs: `signoff run signoff/NAME.toml
   --release` at each level, the lane first.
 - Hand-off on the final databases: `make handoff HANDOFF_RUN=NAME` (views of both levels and a manifest),
