@@ -263,7 +263,7 @@ follows release 1.0.1, with the testbench held fixed. C3 to C5 are closed or lis
      - ``make ci-mutant-proofs`` (in CI): a proof of the queue against its mutated copy from reset with free
        inputs, which must fail for the same change at the head entry and for entry 3's held load. ``make
        monitor-fifo``: a shadow of entry 3 in a copy of the RTL stays silent over all 12 top bench runs at a
-       bound of three words and fires in both stress runs at two
+       bound of three words and fires 8 times in the two stress runs at two
    * - C4
      - The lane's mutant 22 (``u_levinson.cmac_issue`` without its reset) was caught by a hand-made copy from a
        random start, but not in sign-off's own mutant run.
@@ -286,4 +286,6 @@ follows release 1.0.1, with the testbench held fixed. C3 to C5 are closed or lis
      - medium
      - Each buffer's output net takes the buffer's name with ``_net``, the name that the extraction's renaming had
        given it before. Placement, the tree and global routing of both levels came out as in run route-13.
-     - Run route-14: the own scripts and their planted faults on the placed files, their default
+     - Run route-14: scan shift, reset state, clock gating and SRAM enables pass on the placed files, their
+       default, and every planted fault fails its script there and on the final files. The final netlists and SPEF
+       of both levels are the same files as route-13's

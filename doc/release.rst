@@ -1,4 +1,79 @@
-===========
+========
+Releases
+========
+
+Release 1.0.1
+=============
+
+Release 1.0.1 of Zittau-GRE is commit c2f3889, tagged ``release-1.0.1``. It works through what release 1.0 left open. The
+RTL, the constraints, the locked limits and the benches are those of release 1.0, and every result of the flow is
+the same. After this release the testbench is held fixed for the clock-network power job.
+
+What changed
+------------
+
+- The placement stage's reset trees give each buffer's output net its own name (the buffer's name with ``_net``),
+  so the placed netlist and SPEF are legal Verilog and SPEF. The own scripts and their planted faults now run on the
+  placed files, their default, as well as on the final ones.
+- ``make signoff`` runs the own scripts beside the top's sign-off run. From a clean clone it took 2 h 16 min on 15
+  cores, unattended.
+- The top's surviving mutant 20 is proved equivalent in CI (``make ci-mutant-proofs``) and watched by a monitor on
+  a copy of the RTL (``make monitor-fifo``). The lane's survivor 22 was worked through and is equivalent too
+  (doc/design_review.rst, C3 and C4).
+- The placed layout picture of the top is drawn again. Its DEF held supply wires without shapes, which KLayout
+  refuses. This fix to the picture script came after the tag and does not touch the flow's databases.
+
+Verdicts
+--------
+
+Run route-14 (runs/route-14.rst) built both levels from a clean clone of c2f3889 with ``make signoff THREADS=8
+RECORD=--record``, which ended with status 0. The release runs were then made on the same databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``make signoff``
+     - ``--release``
+     - setup, func, slow
+     - hold, fast
+     - IR drop at full load (VSS, VDD)
+     - DRC, LVS
+   * - ``gre_lane``
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
+     - +0.010 ns
+     - +0.021 ns
+     - 0.36%, 0.28% (limit 0.6%)
+     - clean, clean
+   * - ``gre_top``
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 31 passed
+     - +0.031 ns
+     - +0.024 ns
+     - 0.82%, 0.37% (limit 1.0%)
+     - clean, clean
+
+Every own script passed on the final files in the same run: flat timing (setup +0.010 ns, hold +0.016 ns), scan
+shift through all nine chains, reset state, clock-gate share (99.6%), SRAM enables, power ratios and the clock tree
+and floorplan check. Scan shift, reset state, clock gating and SRAM enables passed on the placed files too, and
+every planted fault failed its script on the placed and on the final files. The hand-off (``make handoff
+HANDOFF_RUN=route-14``, 28 files) and its checks passed: gate-level power 214.0 mW at full load with idle at 10.5%,
+one lane at 35.2% and MBIST at 19.0%, IR drop of top and lane together 1.451% on VSS at 1.25 times full load, and
+MBIST and the scan shift on the final netlists.
+
+Known misses
+------------
+
+- The top's shift mode is signed off on the lanes' functional views, because ``signoff`` reads one Liberty per
+  corner for a macro in every mode (tool, tried again with signoff 1.6d and a variable set by each mode). The shift
+  views differ from them only by the reset pin's arcs, which the shift mode holds by case analysis.
+- Four mutants survive sign-off's draw, within its bars: lane 22, 97 and 99 and top 20. All four are equivalent at
+  the ports, so no test can kill them.
+- Setup slack is thin at both levels: +0.010 ns in the lane and +0.031 ns at the top, at the slow corner.
+- The clock network (C1 and C2 of the design review) is left to the next job: it draws about half of the block's
+  power, and the top's registers are clocked 6.1 to 6.8 ns after the pin.
+
 Release 1.0
 ===========
 
@@ -8,7 +83,7 @@ from synthesis to GDS under make, the sign-off configurations, and the hand-off 
 from the final databases.
 
 Verdicts
-========
+--------
 
 Both sign-off runs of the release were made on commit bab256d, on the databases of run route-13, with the release
 bars (``signoff run signoff/NAME.toml --release``), in which an open item fails.
@@ -40,7 +115,7 @@ with ``--record`` on the checks whose figures are recorded, then in full with th
 has the run's records, runs/route-13-handoff.rst the hand-off's.
 
 Contents
-========
+--------
 
 - GDS, LEF, Liberty for each mode (func, shift) and corner (slow, typical, fast), netlist, SPEF for each corner and
   SDC for each mode, at both levels, with a manifest (``make handoff HANDOFF_RUN=route-13``).
@@ -50,7 +125,7 @@ Contents
   doc/integration.rst (what the chip must provide and what it gets), doc/design_review.rst.
 
 Known misses
-============
+------------
 
 - ``make signoff`` from the clean clone did not end clean. Its stages ran once and its own scripts passed, but both
   of its sign-off runs were stopped and made again by hand on the same databases and commit (runs/route-13.rst).

@@ -29,3 +29,5 @@ route-12,gre_top,final,4fa35b5..000bd43,0.034,0.0,0.021,0,10,8965008,88,five Top
 eco-3,gre_lane,final,,0.010,0.0,0.021,0,0,,,route-12's lane ECO rounds again with every rebuffer chain removed ahead of the session's global route; full signoff passes slack DRC LVS IR; not in the flow
 route-13,gre_lane,final,5025cd9..bab256d,0.010,0.0,0.021,0,0,1331878,65,make signoff from a clean clone; rebuffer chains removed in the ECO; full signoff PASS and PASS with the release bars; IR 0.36% at 51.8 mW; DRC and LVS clean
 route-13,gre_top,final,5025cd9..bab256d,0.031,0.0,0.024,0,0,8964982,88,TopMetal2 straps as three 23 um fingers joined every 100 um; second spine VSS stripes; three ECO rounds; signoff PASS with the release bars; IR 0.82% on VSS at 229.3 mW; port skew 0.330 ns; flat timing passes
+route-14,gre_lane,final,c2f3889,0.010,0.0,0.021,0,0,1331878,65,release 1.0.1: make signoff from a clean clone unattended in 2 h 16 min; reset-tree nets named apart from their buffers; every stage and figure as route-13; signoff PASS and PASS with the release bars
+route-14,gre_top,final,c2f3889,0.031,0.0,0.024,0,0,8964982,88,release 1.0.1: same run; signoff PASS and PASS with the release bars; own scripts and planted faults pass and fail as they must on the placed and the final files
