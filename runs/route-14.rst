@@ -268,5 +268,9 @@ Not done or not clean
 - ``make monitor-fifo`` and ``make ci-mutant-proofs`` were run on a clone of c2f3889 beside this run, not in it.
 - The placed picture of the top needed a fix to the picture script (supply wires without shapes), made after the
   tag. It does not touch the databases. The routed pictures and the IR maps are the same files as route-13's.
-- Not run: the timing scripts on the placed stand-ins (``make timing-scripts-placed``), which judge nothing with
-  ideal clocks, and the lane-alone timing scripts.
+- The timing scripts on the placed stand-ins (``make timing-scripts-placed``, 495 s) give what a design before its
+  clock tree gives, and judge nothing there: flat timing FAIL (setup -0.143 ns at func slow, hold -0.396 ns before
+  hold repair), power PASS (idle 1.5%, one lane 21.4%, MBIST 6.4%), clock tree and floorplan FAIL (no tree, so the
+  clock nets have no parasitics and the latency spread is 28.7 ns; every floorplan item passes). The timing scripts
+  judge the hierarchy on the final files only.
+- Not run: the lane-alone timing scripts.
