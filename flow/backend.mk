@@ -18,7 +18,7 @@ gds-$(1): $$($(1)_DIR)/final.gds
 
 # CLOCK TREE
 $$($(1)_DIR)/6_cts.stamp: $$($(1)_DIR)/5_place.odb FORCE
-	@$(STAMP) $$@ --files $$($(1)_DIR)/5_place.odb $$($(1)_SDC) flow/cts.tcl flow/repair.tcl flow/clock_balance.tcl \
+	@$(STAMP) $$@ --files $$($(1)_DIR)/5_place.odb $$($(1)_SDC) flow/cts.tcl flow/repair.tcl flow/locations.tcl flow/clock_network.tcl \
 	  flow/corners.tcl flow/open.tcl $$($(1)_MACRO_LIBS) --values 'env=$$($(1)_FLOW_ENV)'
 $$($(1)_DIR)/6_cts.odb: $$($(1)_DIR)/6_cts.stamp $$($(1)_DIR)/5_place.odb
 	$$($(1)_ENV) $(OPENROAD) -exit -no_splash -threads $(THREADS) -log $$($(1)_DIR)/logs/6_cts.log flow/cts.tcl

@@ -15,42 +15,33 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
-# CLOCK TREE
-# The cells' fanout limit of 8 binds the tree too, so leaves are clustered by
-# eight and the trunk is buffered every 100 um (200 at the top). The clock gates stay where
-# synthesis put them, the root gate first. Each gated branch gets its own
-# tree, and the builder's delay buffers balance the branches.
-set buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set distance 100
-if {[info exists ::env(CTS_BUFFERS)]} {
-  set buffers $::env(CTS_BUFFERS)
-  set distance $::env(CTS_DISTANCE)
+# CLOCK NETWORK
+# Our own tree in place of the tree builder, whose trees were all buf_16 with
+# chains of them for balance (release 1.0.1). Clock wires are estimated with
+# Metal4's RC from here on, which came within 0.1 ns of route-11's extracted
+# arrivals at the top.
+source flow/locations.tcl
+source flow/clock_network.tcl
+if {$::env(CLOCK_NETWORK) eq "top"} {
+  build_top_clock_network clk 3 64 600.0
+  build_clock_network reg_clk "" 3 64
+} else {
+  build_clock_network clk $::env(CLOCK_ROOT_GATE) 3 64
 }
-clock_tree_synthesis -buf_list $buffers -root_buf sg13g2_buf_16 \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers $distance
 set_propagated_clock [all_clocks]
-split_clock_fanout 8
-
-# CLOCK WIRE PARASITICS
-# From here on, clock nets are estimated with the RC of a routing layer where
-# the level names one. With the platform's clock wire RC, the top's gated
-# registers read 0.57 ns later on average than in route-11's extraction and
-# the delay cells of the free-running ones read right, so the registers
-# balanced here came up to 0.8 ns after the gated ones once extracted, and
-# hold repair buffered paths that met hold by far. With Metal4's RC the gated
-# registers read 0.10 ns early on average, the free-running ones within
-# 0.03 ns.
-if {[info exists ::env(CLOCK_WIRE_LAYER)]} {
-  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set_wire_rc -clock -layer Metal4
+if {$::env(CLOCK_NETWORK) eq "top"} {
+  pad_own_tree clk [lsearch -inline -glob $::env(MACRO_LIBS) *gre_lane_slow_*] 0.1 6
+} else {
+  pad_free_side clk $::env(CLOCK_ROOT_GATE) sg13g2_dlygate4sd3_1 0.1 6
 }
-if {[info exists ::env(BALANCE_FREE_REGISTERS)]} {
-  source flow/clock_balance.tcl
-  repair_clock_wires 250.0 sg13g2_buf_8
-  balance_free_registers $::env(BALANCE_FREE_REGISTERS) sg13g2_buf_4 sg13g2_dlygate4sd1_1 0.1 6
+detailed_placement
+estimate_parasitics -placement
+report_clock_network $::env(OUT_DIR)/reports/6_cts.network.rpt
+if {[info exists ::env(CLOCK_TREE_ONLY)]} {
+  save_stage 6_tree
+  exit
 }
-report_cts
-report_cts -out_file $::env(OUT_DIR)/reports/6_cts.cts.rpt
 
 # PORT BUDGETS
 # The budgets count from the registers' mean clock arrival, which exists only

@@ -15,4 +15,4 @@ gre_lane_FINAL_FROM       := 8_eco2
 # The lane's reset leaves its synchroniser for 7,989 reset pins. repair_design
 # gave it five levels of buf_1 behind a mux2_1, and recovery read -0.405 ns
 # after the clock tree; the tree of flow/reset_tree.tcl replaces them.
-gre_lane_FLOW_ENV := RESET_TREE_PINS=64
+gre_lane_FLOW_ENV := RESET_TREE_PINS=64 CLOCK_NETWORK=lane CLOCK_ROOT_GATE=u_root_gate.u_cell

@@ -9,28 +9,17 @@ gre_top_PLACE_DENSITY := 0.45
 gre_top_FILES = $(gre_lane_FILES) rtl/gre_top.sv $(wildcard rtl/top_*.sv) rtl/gre_sram_256x64.sv rtl/gre_sram_256x16.sv \
                 rtl/gre_sync2.sv
 
-# The tree builder counts a clock gate as a sink, which leaves the top's
-# free-running registers early by the gate and its own tree. Its trunks cross
-# the die, and buffers every 200 um gave 130 fewer clock buffers and a fifth
-# less clock buffer area. The builder keeps buf_16 for most of them even when
-# the list leaves it out.
-#
 # The core reset's 1,578 reset pins get a tree of their own at placement
 # (flow/reset_tree.tcl). After the clock tree stage its worst recovery slack
 # was -0.31 ns without it (route-7, eight levels of buf_1) and +2.31 ns with
 # it (route-8).
-#
-# After the tree is built, clock wires are estimated with Metal4's RC, which
-# came within 0.1 ns of route-11's extracted arrivals on average, where the
-# platform's clock wire RC read the gated registers 0.57 ns late.
 #
 # Hold is first repaired at the global route stage. The tree stage's hold
 # repair put delay cells on the outputs of free-running registers that fan
 # out widely, such as u_egress.lane and bist_hold, where hold was met by 0.1
 # to 1.1 ns at global route, and cost up to 0.26 ns of setup there (route-11's
 # placed database, with and without: -0.263 and -0.015 ns at global route).
-gre_top_FLOW_ENV := BALANCE_FREE_REGISTERS=clk CTS_BUFFERS="sg13g2_buf_4 sg13g2_buf_8" CTS_DISTANCE=200 \
-                    RESET_TREE_PINS=64 CLOCK_WIRE_LAYER=Metal4 HOLD_REPAIR_AT_GLOBAL_ROUTE=1
+gre_top_FLOW_ENV := RESET_TREE_PINS=64 HOLD_REPAIR_AT_GLOBAL_ROUTE=1 CLOCK_NETWORK=top
 
 # The detailed route came down to 5 violations in 46 passes and then took
 # eight minutes a pass without gaining (run route-6). It stops at 48 passes,

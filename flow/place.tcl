@@ -13,7 +13,7 @@ buffer_macro_outputs RM_IHPSG13_* sg13g2_buf_4
 # Reset nets with more reset pins than RESET_TREE_PINS get a tree of their
 # own ahead of repair_design (flow/reset_tree.tcl).
 if {[info exists ::env(RESET_TREE_PINS)]} {
-  source flow/clock_balance.tcl
+  source flow/locations.tcl
   source flow/reset_tree.tcl
   build_reset_trees $::env(RESET_TREE_PINS) sg13g2_buf_4 sg13g2_buf_8 60.0
 }

@@ -8,7 +8,7 @@
 # buffer at its centre; then those buffers are grouped the same way over a
 # span three times as wide, until the driver has eight loads or fewer.
 # Buffers that placement already put on such a net are removed first.
-# Procedures from flow/clock_balance.tcl place the groups.
+# Procedures from flow/locations.tcl place the groups.
 
 proc is_buffer {inst} {
   return [string match sg13g2_buf_* [[$inst getMaster] getName]]
