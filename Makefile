@@ -74,7 +74,7 @@ $$($(1)_DIR)/4_global_place.odb: $$($(1)_DIR)/4_global_place.stamp $$($(1)_DIR)/
 # PLACEMENT REPAIR AND DETAILED PLACEMENT
 $$($(1)_DIR)/5_place.stamp: $$($(1)_DIR)/4_global_place.odb FORCE
 	@$(STAMP) $$@ --files $$($(1)_DIR)/4_global_place.odb $$($(1)_SDC) flow/place.tcl flow/repair.tcl flow/open.tcl \
-	  flow/reset_tree.tcl flow/clock_balance.tcl $$($(1)_MACRO_LIBS) --values 'env=$$($(1)_FLOW_ENV)'
+	  flow/reset_tree.tcl flow/locations.tcl $$($(1)_MACRO_LIBS) --values 'env=$$($(1)_FLOW_ENV)'
 $$($(1)_DIR)/5_place.odb: $$($(1)_DIR)/5_place.stamp $$($(1)_DIR)/4_global_place.odb
 	$$($(1)_ENV) $(OPENROAD) -exit -no_splash -threads $(THREADS) -log $$($(1)_DIR)/logs/5_place.log flow/place.tcl
 
@@ -95,6 +95,7 @@ $(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))
 include flow/backend.mk
 include flow/scripts.mk
 include flow/scripts_timing.mk
+include flow/cts_power.mk
 include flow/handoff.mk
 
 # LANE VIEWS FOR THE TOP
