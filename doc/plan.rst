@@ -875,8 +875,12 @@ in the final files rather than the placed ones.
      - idle standard-cell power is at most 15% of full load, ``one_lane`` at most 40%, the first MBIST run below full
        load, and at least 95% of registers carry activity
    * - ``clock-tree``
-     - every register clock pin at both levels has a clock arrival, and the floorplan check passes on both final
-       databases; insertion delay and skew are reported per clock and per lane
+     - every register clock pin at both levels has a clock arrival, the late ``clk`` arrival at the slow corner
+       (derates included) is at most 2.5 ns at every register and SRAM clock pin of a lane alone and at most 4.5 ns
+       from the top's pin across the hierarchy, and the floorplan check passes on both final databases; skew, the
+       insertion of ``reg_clk`` and the clock network's cells are reported per level and per lane without a bar
+       (buffers and inverters, dummy loads, delay cells and clock gates by cell name with their area, and the
+       ``sg13g2_buf_16`` among them)
 
 Power uses the activity of the RTL bench runs, mapped by name onto the final netlist's registers and propagated
 through the logic by the timer, at the typical corner. The power figures are therefore estimates. We set no skew

@@ -112,8 +112,9 @@ timing-scripts-placed: placed-views $(ACTIVITY_SIM)
 
 # BAD INPUTS
 # Each script must reject a known bad input: a lane SPEF that lacks the first 50 nets, the workload run standing in
-# for idle, and the top with its north-east lane moved 10 um east, which widens the north channel past 30 um. They
-# run on the placed stand-ins, or with FAULT_VIEWS=FINAL on the final views.
+# for idle, the top with its north-east lane moved 10 um east, which widens the north channel past 30 um, and a lane
+# whose clk reaches its tree through five delay cells. They run on the placed stand-ins, or with FAULT_VIEWS=FINAL on
+# the final views.
 FAULT_VIEWS ?= PLACED
 FAULTS_DIR  := $(SCRIPTS_DIR)/faults
 gre_lane_PLACED_ODB = $(gre_lane_DIR)/5_place.odb
@@ -147,7 +148,7 @@ timing-scripts-faults: $(FAULT_INPUTS) $(ACTIVITY_SIM)
 	  --lane-odb $(gre_lane_$(FAULT_VIEWS)_ODB) --threads $(THREADS) --out $(FAULTS_DIR)/clock_tree \
 	  > $(FAULTS_DIR)/clock_tree.log 2>&1
 	grep 'FAIL  channel between u_lane0 and u_lane1 is 39.76 um' $(FAULTS_DIR)/clock_tree.log
-	$(MAKE) taps-fault
+	$(MAKE) taps-fault insertion-fault
 
 # The top's grid with one VDD tap taken off the north edge
 .PHONY: taps-fault
@@ -161,6 +162,27 @@ taps-fault: $(gre_top_DIR)/3_pdn.odb
 	! $(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py gre_top $(FAULTS_DIR)/missing_tap.odb \
 	  > $(FAULTS_DIR)/missing_tap.log 2>&1
 	grep '^FAIL  VDD: 4 taps on the north edge, 5 required' $(FAULTS_DIR)/missing_tap.log
+
+# The lane alone with five sg13g2_dlygate4sd3_1 in series between its clk port and the loads of that port, at least
+# 3 ns at slow whatever the tree. The SPEF copies give the port's old net to the new net behind the chain, so that
+# they still match the netlist. The chain's own nets have no parasitics and are reported as such.
+.PHONY: insertion-fault
+insertion-fault: $(if $(filter PLACED,$(FAULT_VIEWS)),$(gre_lane_PLACED_NETLIST),$(gre_lane_CORNER_SPEFS))
+	mkdir -p $(FAULTS_DIR)
+	awk '/^ *input clk;$$/ { print; print " wire clock_delay_1, clock_delay_2, clock_delay_3, clock_delay_4, clk_late;"; next } \
+	  /^endmodule/ { for (stage = 1; stage <= 5; stage++) printf " sg13g2_dlygate4sd3_1 clock_delay_cell_%d (.A(%s), .X(%s));\n", \
+	    stage, stage == 1 ? "clk" : "clock_delay_" (stage - 1), stage == 5 ? "clk_late" : "clock_delay_" stage } \
+	  { gsub(/\(clk\)/, "(clk_late)"); print }' $(gre_lane_$(FAULT_VIEWS)_NETLIST) > $(FAULTS_DIR)/delayed_clock.v
+	$(foreach corner,slow fast,awk '/^\*[0-9]+ clk$$/ { net = $$1; $$2 = "clk_late" } \
+	  /^\*D_NET / { inside = $$2 == net || $$2 == "clk"; if ($$2 == "clk") $$2 = "clk_late" } \
+	  inside && $$1 == "*P" && $$2 == "clk" { $$0 = "*I clock_delay_cell_5:X O" } \
+	  inside && /^[0-9]+ / { for (field = 2; field <= NF; field++) if ($$field == "clk") $$field = "clock_delay_cell_5:X" } \
+	  { print }' $(subst {corner},$(corner),$(gre_lane_$(FAULT_VIEWS)_SPEF)) > $(FAULTS_DIR)/delayed_clock.$(corner).spef &&) true
+	! $(PYTHON) scripts/clock_tree.py --lane-netlist $(FAULTS_DIR)/delayed_clock.v \
+	  --lane-spef '$(FAULTS_DIR)/delayed_clock.{corner}.spef' --lane-odb $(gre_lane_$(FAULT_VIEWS)_ODB) \
+	  --lane-placed-odb $(gre_lane_PLACED_ODB) --threads $(THREADS) --out $(FAULTS_DIR)/delayed_clock \
+	  > $(FAULTS_DIR)/delayed_clock.log 2>&1
+	grep '^FAIL  clk insertion of gre_lane alone at most 2.50 ns at slow' $(FAULTS_DIR)/delayed_clock.log
 
 # The lane alone: its slow-corner SPEF without the first 50 nets, for timing and for power, and a copy of its final
 # database with one SRAM turned away from the logic.

@@ -47,4 +47,48 @@ foreach side {setup hold} {
     }
   }
 }
+
+# CLOCK NETWORK CELLS
+# A cell belongs to the network when the timer carries a clock to its outputs. Dummy loads of the tree drive no
+# pin but still switch, so they are counted apart from the buffers and inverters that drive the tree.
+set census {}
+foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+  if {[sta::is_clock $pin]} {
+    dict set census [get_full_name [get_cells -of_objects $pin]] {}
+  }
+}
+set tally {}
+foreach name [dict keys $census] {
+  set cell [get_cells $name]
+  set master [get_lib_cells -of_objects $cell]
+  set reference [get_name $master]
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  set clocked 0
+  set loaded 0
+  foreach pin $outputs {
+    incr clocked [sta::is_clock $pin]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+      incr loaded
+    }
+  }
+  if {[string match sg13g2_*lgcp* $reference]} {
+    set kind gate
+  } elseif {$clocked < [llength $outputs]} {
+    set kind partial
+  } elseif {[string match sg13g2_dlygate* $reference]} {
+    set kind delay
+  } elseif {$loaded == 0} {
+    set kind load
+  } else {
+    set kind buffer
+  }
+  set owner [expr {[regexp {^(u_lane\d+)/} $name -> lane] ? $lane : "own"}]
+  dict incr tally "$owner $kind $reference"
+  dict set cell_area $reference [get_property $master area]
+}
+foreach key [lsort [dict keys $tally]] {
+  set count [dict get $tally $key]
+  puts [format "CELLS %s %d %.2f" $key $count [expr {$count * [dict get $cell_area [lindex $key end]]}]]
+}
 puts "CLOCK done"
