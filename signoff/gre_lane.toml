@@ -50,6 +50,11 @@ reason = "the flow replaces the flops with scan flops and stitches both chains a
 [power]
 workload = "test=load"
 
+# Clock-network power recovery of release 1.1 (release 1.0.1 drew 51.8 mW)
+[[goal]]
+figure = "power_mw"
+max = 40
+
 # COVERAGE
 # Default arms of state machines whose codes are not all used, and waits that the processing order never makes.
 [[coverage.exclude]]

@@ -111,6 +111,11 @@ reason = "read data is stable while the completion is high, and is captured only
 [power]
 workload = "test=workload"
 
+# Clock-network power recovery of release 1.1 (release 1.0.1 drew 229.3 mW)
+[[goal]]
+figure = "power_mw"
+max = 175
+
 # COVERAGE
 # Default arms of state machines whose codes are not all used, and waits that the processing order never makes.
 [[coverage.exclude]]
