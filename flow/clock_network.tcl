@@ -17,7 +17,9 @@ set ::clock_cells {
 }
 set ::clock_wire_cap 0.17e-3 ;# pF/um, Metal4 as set_wire_rc -clock reads it
 set ::clock_chain_cell sg13g2_dlygate4sd1_1
+set ::clock_leaf_span 250.0 ;# um
 set ::clock_trunk_span 1000.0 ;# um, half-perimeter of a group above the trunk's leaves
+set ::clock_leaf_scale 0.8 ;# of the loads above, for routed leaves longer than their estimate
 set ::clock_upper_scale 0.6
 
 proc clock_cell_for {load scale} {
@@ -109,9 +111,21 @@ proc new_clock_cell {name cell x y} {
 # buffer, which the driver net then feeds.
 proc build_levels {driver_net loads depth prefix {span 0}} {
   set points [lmap iterm $loads {list {*}[pin_xy $iterm] $iterm}]
+
+  # A leaf group wider than the leaf span is split too, where the levels
+  # above still come to one buffer. A far register on a leaf read 0.226 ns
+  # of slew at the slow corner without it.
+  set leaf_span $::clock_leaf_span
+  set count [llength [partition_points $points 8 $leaf_span]]
+  for {set level [expr {$depth - 1}]} {$level >= 1} {incr level -1} {
+    set count [expr {($count + 7) / 8}]
+  }
+  if {$count > 1} {
+    set leaf_span 0
+  }
   for {set level $depth} {$level >= 1} {incr level -1} {
     # Upper levels of a trunk split a group whose box is wider than the span
-    set groups [partition_points $points 8 [expr {$level < $depth && $level > 1 ? $span : 0}]]
+    set groups [partition_points $points 8 [expr {$level == $depth ? $leaf_span : $level > 1 ? $span : 0}]]
     if {$level == 1 && [llength $groups] > 1} {
       utl::error FLW 71 "clock network: $prefix needs more than $depth levels for [llength $loads] loads"
     }
@@ -195,7 +209,7 @@ proc size_clock_network {nets} {
         set leaf 0
       }
     }
-    set cell [clock_cell_for [net_load [[$inst findITerm X] getNet]] [expr {$leaf ? 1.0 : $::clock_upper_scale}]]
+    set cell [clock_cell_for [net_load [[$inst findITerm X] getNet]] [expr {$leaf ? $::clock_leaf_scale : $::clock_upper_scale}]]
     if {$cell ne [[$inst getMaster] getName]} {
       $inst swapMaster [[ord::get_db] findMaster $cell]
     }
