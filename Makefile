@@ -84,6 +84,12 @@ $$($(1)_DIR)/placed.png: $$($(1)_DIR)/5_place.odb flow/picture.py
 	$(KLAYOUT) -zz -r flow/picture.py -rd source=$$($(1)_DIR)/5_place.def -rd out=$$@ \
 	  -rd lefs="$$(abspath $(TECH_LEF) $(CELL_LEF) $$($(1)_MACRO_LEFS))"
 
+# The clock network from the pin to the leaf buffers, at the clock tree stage
+$$($(1)_DIR)/clock.png: $$($(1)_DIR)/6_cts.odb flow/clock_segments.tcl flow/clock_picture.py
+	$$($(1)_ENV) ODB=$$($(1)_DIR)/6_cts.odb SEGMENTS=$$($(1)_DIR)/clock_segments.txt $(OPENROAD) -exit -no_splash \
+	  -log $$($(1)_DIR)/logs/clock_picture.log flow/clock_segments.tcl
+	$(KLAYOUT) -zz -r flow/clock_picture.py -rd segments=$$($(1)_DIR)/clock_segments.txt -rd out=$$@
+
 $$($(1)_DIR)/routed.png: $$($(1)_DIR)/final.odb flow/picture.py
 	$(KLAYOUT) -zz -r flow/picture.py -rd source=$$($(1)_DIR)/final.def -rd out=$$@ \
 	  -rd lefs="$$(abspath $(TECH_LEF) $(CELL_LEF) $$($(1)_MACRO_LEFS))"

@@ -765,21 +765,131 @@ cycle after the reset ends.
        first beat follows ``reg_ack`` takes the new one, every other bin one of the two throughout, and no lane
        returns to the old value
 
+Clock network
+-------------
+
+Release 1.0.1 left the clock tree to the tool's tree builder. Every one of the lane's 2,701 clock buffers was a
+``sg13g2_buf_16``, 205 of them delay buffers that balanced branches against each other, and the clock network drew
+25.1 of the lane's 51.8 mW. Insertion was 3.45 to 4.05 ns in a lane and up to 6.8 ns from the top's pin. From
+release 1.1 each level's network is built by flow/clock_network.tcl as drawn below. Cells, loads and slews are the
+Liberty's; delays are at the slow corner with the 5% derates and placement parasitics (Metal4 RC on clock wires).
+
+Lane
+~~~~
+
+The ``clk`` pin lies at the east end of the spine (south) edge, at x = 2,196 um, beside the other ports. The root
+gate (``u_root_gate``) is placed by the placer about 450 um west of it, next to the wake logic. The network has
+three parts:
+
+- **Free side.** The pin's net splits ahead of the root gate into the root gate, the free-running registers (the
+  wake logic, ``in_ready``, the reset synchroniser, eight flops) and the input gate with its 46 input registers.
+  Each of the two free branches starts with delay cells beside the pin, ``sg13g2_dlygate4sd3_1`` while the lag is
+  over 0.6 ns and ``sg13g2_dlygate4sd1_1`` after that, until its registers' mean arrival is within 0.1 ns of the gated
+  registers' mean. This takes two or three cells a branch. A wake flop never sits behind the root gate, so
+  ``bist_start`` and ``in_valid`` reach it while the lane is idle.
+- **Trunk.** The root gate drives one buffer beside it, the top of a trunk built by medians over the 185 trunk loads
+  (the clock pins of 164 gates and of 21 stand-ins, below). The trunk has three levels: the top, five buffers (a
+  group wider than 1,000 um in half-perimeter is split), and 24 buffers that each drive at most eight loads.
+- **Branches.** Every gate below the root gate moves to the centre of its registers and gets a branch of exactly
+  three levels: one buffer beside the gate, at most eight below it, and leaves with at most eight registers each
+  (up to 512 registers; the largest branch has 368). A leaf group wider than 250 um is split where the branch keeps
+  its depth. A level that has a single buffer feeding a single buffer takes a ``sg13g2_dlygate4sd1_1`` instead, so
+  a branch of three registers is as deep in time as one of 300. The 1,296 registers without a gate of their own sit
+  in 21 groups of at most 64 by location, each behind a buffer that stands in for a gate and then the same three
+  levels. The input gate's branch is built the same way.
+
+Every register below the root gate is therefore seven cells from the root gate: three trunk buffers, a gate or its
+stand-in, and three branch levels.
+
+Cells
+~~~~~
+
+Each buffer is the smallest of ``buf_1``, ``buf_2``, ``buf_4``, ``buf_8`` and ``buf_16`` whose load stays within 30,
+60, 120, 240 and 480 fF. Those loads give about 0.2 ns of output slew at the slow corner (0.13 ns at typical). The
+load is the input pins plus the half-perimeter of the net's pins at 0.17 fF/um, widened by 10% for each pin past
+three. Leaves take 80% of those loads, since a routed leaf is longer than its estimate; a far register on a leaf read
+0.226 ns of slew at the slow corner before the wide leaf groups were split, against sign-off's 150 ps at typical (about
+0.23 ns at slow). Buffers above the leaves take 60%, as there are few of them and their edges set the insertion.
+``sg13g2_slgcp_1`` holds 150 ps at typical only up to about 27 fF, so every gate drives exactly one buffer beside
+it. The root gate's is the trunk's top (17 fF), every other gate's is the first branch level (2 to 17 fF).
+
+With the cells' fanout limit of eight, the lane's 7,993 register and SRAM clock pins need at least 1,000 leaves and
+1,144 buffers in all. The network has 1,436 buffers and 210 delay cells at the clock-tree stage. The surplus comes
+from rounding each of the 186 branches to whole leaves, the one-buffer first level of each branch, and the delay
+cells that stand in for levels of small branches (207) and pad the free side (3).
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - segment (lane alone, slow corner)
+     - budget (ns)
+     - at the tree stage (ns)
+   * - pin net, with the sign-off's ``buf_4`` driver
+     - 0.20
+     - 0.16
+   * - root gate
+     - 0.30
+     - 0.28
+   * - trunk, three levels
+     - 0.85
+     - 0.70 to 0.83
+   * - gate or stand-in
+     - 0.30
+     - 0.20 to 0.26
+   * - branch, three levels
+     - 0.85
+     - 0.55 to 0.80
+   * - total, against 2.5
+     - 2.50
+     - 1.88 to 2.30
+
+The free side arrives within 0.1 ns of the gated mean (2.13 ns at the tree stage). At the fast corner the lane's
+registers see 0.77 to 1.02 ns.
+
+Top
+~~~
+
+The top's ``clk`` pin stays where release 1.0.1 put it, on the west edge at the spine centre. The lanes' clock pins
+sit within about 150 um of the die's centre line, where each lane's ports face the spine. The network has four
+parts:
+
+- **Spine trunk.** Four repeaters at equal steps carry the clock 2,348 um from the pin to the split, the centre of
+  the four lane clock pins. Each is sized by the rule above.
+- **Lanes.** Each lane's clock pin gets a buffer of its own next to it, fed from the split. The pin's Liberty load
+  (0.15 pF) takes a ``buf_8``. The lanes' pins are reached about 1.35 ns after the top's pin.
+- **Own tree.** The top's 113 gates and 2 groups of free-running registers and SRAM clock pins are built as in the
+  lane (three branch levels, a trunk by medians) and hang from one buffer at the split. A shared delay of
+  ``dlygate4sd3_1`` and ``dlygate4sd1_1`` cells heads it, added until the top's own registers' mean arrival is within
+  0.1 ns of the lane pins' mean arrival plus the lane view's clock tree path (the mean of its minimum and maximum).
+  The top's registers that face a lane are then clocked with the lane's port registers, so boundary hold at the fast
+  corner needs no delay buffers on the top's leaves.
+- **Register clock.** ``reg_clk`` drives its two gates and one group through a tree of its own, built the same way.
+
+From the top's pin, a lane's registers see about 1.35 + 2.3 ns, within the 4.5 ns that the clock-tree script
+allows. The lane views change with the tree: the mean arrival at the port registers falls by about 1.5 ns, so the
+release notes list the Liberty as a changed view and the integration notes give the new arrival at each corner.
+
+Power
+~~~~~
+
+The clock network's power is estimated at the clock-tree stage by ``make cts-power-gre_lane`` (typical Liberty,
+placement parasitics, the workload's activity for one lane mapped by register name, gates' outputs at the clock rate
+times their enable's duty). It read 25.4 mW for release 1.0.1's network, as sign-off did, and 6.6 mW for this one.
+At the lane's sign-off figure of 51.8 mW that gives about 33 mW, against the goal of 40 mW. The top's own network
+reads 2.3 mW against 15.7 mW, so the top should come to about 4 x 33 + 9 = 141 mW, against 175 mW. Every figure
+of this section is an estimate until the routed levels are signed off.
+
 Clock tree, routing and ECO
 ---------------------------
 
 Each level goes through the same stages under make, one database each: clock tree (6_cts), global route
 (7_global_route), detailed route (7_route), two ECO rounds (8_eco, 8_eco2) and the final files.
 
-- The tree builder clusters leaves by eight (the cells' fanout limit) and leaves the clock gates where synthesis put
-  them. A tree buffer that still drives more than eight loads is cloned beside itself. By default the builder
-  counts the lane views' insertion delay, so the top's registers are clocked in step with the lanes' registers.
-- The builder counts a clock gate as a sink, so registers behind a gate are clocked later, by the gate and its own
-  tree, than the free-running registers beside them (0.9 ns at the top's slow corner). At the top, the free-running
-  registers of each leaf get a driver of their own with delay cells ahead of it until they are within 0.1 ns of the
-  gated registers' median, and a sink more than 250 um from its buffer gets a buffer beside it. The balance holds at
-  the slow corner; at the fast one the gated registers still arrive up to 0.85 ns later, which costs delay cells on
-  the reset synchroniser's output (runs/route-6-7.rst).
+- The clock network is built at the clock tree stage as drawn above.
 - Reset nets are buffered at placement, ahead of the general repair. Left to it, the top's core reset (1,578 reset
   pins) became eight levels of ``buf_1`` with seven loads each, 3.3 ns at the slow corner, and its recovery checks
   failed. A net that drives more than 64 reset pins now gets a tree by location instead: ``buf_4`` cells for groups
