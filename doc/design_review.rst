@@ -289,3 +289,127 @@ follows release 1.0.1, with the testbench held fixed. C3 to C5 are closed or lis
      - Run route-14: scan shift, reset state, clock gating and SRAM enables pass on the placed files, their
        default, and every planted fault fails its script there and on the final files. The final netlists and SPEF
        of both levels are the same files as route-13's
+
+Review of the clock network
+===========================
+
+The clock network of release 1.1 (doc/plan.rst, section Clock network) was reviewed before any routed run by one
+reviewer who had no part in it and was given only the requirements, the plan and the kit's Liberty and technology
+files. It worked cases against the budgets by calculation from the tables, and its figures are estimates. It found
+the buffer slews of the load rule, a leaf of eight registers over the 250 um span, the root gate's load, the buffer
+floor of 1,144, the fanout, the balance of small and large branches at both corners, the spine trunk, the wake
+timing, the power arithmetic, the idle and one-lane shares and the gating share sound. K1 to K5 are the cases that
+the job set out with. R1 to R9 are the reviewer's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The top's registers that face a lane sit about 0.2 mm from the split, and a lane's port registers are
+       clocked about 1.3 to 1.8 ns after its pin. Balanced by topology alone, boundary hold at the fast corner
+       misses by about 0.27 ns on every lane input bit and on the shift crossings.
+     - serious
+     - One shared delay heads the top's own tree at the split, added cell by cell until the top's registers' mean
+       arrival matches the lane pins' arrival plus the lane view's clock tree path. No delay buffers on the top's
+       leaves.
+     - Flat timing of the hierarchy, hold at the fast corner on the boundary paths, and sign-off's hold at the
+       top (run route-15)
+   * - K2
+     - With every register at 4.5 ns or less, the ``clk`` outputs change 1.5 to 2 ns earlier, and a chip that still
+       clocks its interface flops about 6.5 ns after the pin misses hold.
+     - serious
+     - The release notes list the Liberty as a changed view, and *Integration notes* give the new mean clock
+       arrival of the port registers at each corner.
+     - The hand-off views and the integration notes of release 1.1 (run route-15)
+   * - K3
+     - A tap at the gated registers' depth lies behind the root gate. An idle lane with its gate closed would see no
+       edge at its wake flops when ``bist_start`` rises, and MBIST would time out. With ``in_valid``, ``in_ready``
+       would stay high and the next chirp overwrite the first.
+     - serious
+     - The free-running registers and the input gate take the clock at the pin, ahead of the root gate, on
+       branches of their own padded to the gated mean with delay cells (two ``dlygate4sd3_1`` and one
+       ``dlygate4sd1_1`` at the tree stage). Hold is repaired at the fast corner.
+     - The locked benches' idle-to-busy and MBIST runs on the final netlists (sign-off's gate simulation) and hold
+       at the fast corner (run route-15)
+   * - K4
+     - ``sg13g2_slgcp_1`` holds 150 ps of slew at typical only up to about 27 fF.
+     - minor
+     - Every gate drives one buffer beside it: the root gate the trunk's top (about 18 fF), every other gate its
+       branch's first level.
+     - Sign-off's electrical and clock slew checks (run route-15)
+   * - K5
+     - Most of release 1.0.1's 205 delay buffers balanced gated branches against each other.
+     - minor
+     - Every branch is built to one depth of three levels. A level of one buffer that feeds one buffer takes a
+       ``dlygate4sd1_1``, so a small branch has a full branch's delay without delay buffers.
+     - The tree report per branch (build/gre_lane/reports/6_cts.network.rpt) and the clock-tree script's cell
+       report (runs clock-1 and route-15)
+   * - R1
+     - Sign-off drives the lane's ``clk`` with a ``buf_4``, and the pin's load in the release 1.0.1 view (0.15 pF)
+       gives 0.25 ns of slew at slow. At the top, 0.15 pF breaks the plan's own rule for a ``buf_8``.
+     - serious
+     - Answered by measurement. The new lane's pin net holds the wire to the root gate and two delay cells, 0.096
+       pF, with 0.162 ns of slew at slow (about 0.105 ns at typical) at the tree stage. The top's lane buffers are
+       sized by the rule from the view's pin load; the plan's text named a cell and now names the rule.
+     - Sign-off's electrical check of the lane alone and of the top, and the lane view's pin capacitance (run
+       route-15)
+   * - R2
+     - The trunk's top sits beside the root gate at the lane's east end, and its wire to the west end (about 1,450
+       um) carries about 0.12 ns of Elmore delay that the load rule does not see.
+     - serious
+     - Measured at the tree stage: the west trunk buffer's stage took 0.54 ns, and trunk groups wider than 1,000 um
+       are now split (run clock-1, b1). A trunk started at the centre needs a buffer beside the root gate and
+       gained nothing in version a2 (0.80 ns against 0.67 ns over the same stages). Kept, with the insertion
+       limit as the check.
+     - The clock-tree script's insertion limit and sign-off's slew checks on the routed lane (run route-15)
+   * - R3
+     - If the root gate closes the cycle after ``bist_start`` falls, the MBIST engine never sees it fall,
+       ``bist_done`` stays high and the top's run never ends.
+     - serious
+     - The RTL already keeps the root gate open while ``bist_done`` is high (``core_active``), and the request is
+       sampled by a free-running flop. The plan's section Lane wake now says so.
+     - The locked benches' MBIST runs, on the RTL and on the final netlists (sign-off's bench and gate
+       simulation, run route-15)
+   * - R4
+     - A scan shift hop from a branch at 0.77 ns to one at 1.02 ns at the fast corner misses hold by about 0.14 ns,
+       and the plan did not say that hold repair covers the shift paths.
+     - serious
+     - The tree stage repairs hold with the scan enable released, so the shift paths are repaired with the
+       functional ones, and the ECO rounds repair what the extraction shows.
+     - Sign-off's hold in the shift mode at the fast corner (run route-15)
+   * - R5
+     - With the SRAM clock at 2.30 ns and its capture flop at 1.88 ns, about 0.05 ns of setup is left on the SRAM
+       read path at slow; the multipliers lose 0.56 ns at the extremes.
+     - minor
+     - Left to setup repair; the tree stage ends at -0.089 ns before routing.
+     - Sign-off's setup at slow (run route-15)
+   * - R6
+     - Matching the means leaves the worst boundary pairs at the fast corner about 0.15 ns short of hold, so the
+       claim that the top needs no hold cells for them was too strong.
+     - minor
+     - The claim is withdrawn; the top's hold repair covers the spread.
+     - Flat timing of the hierarchy, hold at the fast corner (run route-15)
+   * - R7
+     - 2.30 ns at the tree stage leaves 0.2 ns to the 2.5 ns limit for extraction's scaling and routing detours.
+     - minor
+     - Kept and watched.
+     - The clock-tree script on the routed lane (run route-15)
+   * - R8
+     - If the top's port delays counted from its pin, the egress would miss setup by about 0.8 ns with its
+       registers at 3.44 ns.
+     - serious
+     - They do not: the port budgets of both levels count from the mean arrival at the port registers, and the
+       integration notes give that arrival. The plan's clock section now says so.
+     - Sign-off's port budget and skew checks at the top (run route-15)
+   * - R9
+     - Figures that disagree: a named cell against the rule, the count of pad cells, the lane's scan chains given
+       as about 1,750 flops each, 25.1 against 25.4 mW, and an SRAM output said to go straight into a flop.
+     - minor
+     - Corrected in the plan. The lane's chains hold 3,996 and 3,995 flops.
+     - Reading

@@ -322,7 +322,9 @@ enabled by ``in_valid`` at the pin, and ``in_ready`` comes from an ungated flop.
 - ``in_ready`` is high whenever a bank is free to load and the lane is not in reset. Once a bin has started, it
   stays high until that bin's ``in_last`` is taken, so a bin is never stalled halfway.
 - ``bist_start`` is a level, so a lane that wakes on it misses nothing.
-- The root gate stays open while ``sts_busy`` is high. An output register that still holds a beat counts as busy,
+- The root gate stays open while ``sts_busy`` or ``bist_done`` is high, so the MBIST engine sees ``bist_start`` fall
+  after its run. The request itself is sampled by a free-running flop. An output register that still holds a beat
+  counts as busy,
   so a lane never stops with a beat waiting under back-pressure.
 
 MBIST
@@ -370,8 +372,8 @@ Timing is closed at ``slow_1p08V_125C`` with 5% OCV. Hold is also closed at ``fa
 their fast view, which the kit characterises at -55 C. The setup
 uncertainty is 0.21 ns on ``clk`` and 0.6 ns on ``reg_clk``, and the hold uncertainty is 0.05 ns.
 
-- SRAM clock-to-output is 5.15 to 5.45 ns at the slow corner. Every SRAM output goes straight into a flop next to the
-  macro pins, with no logic before it.
+- SRAM clock-to-output is 5.15 to 5.45 ns at the slow corner. Every SRAM output goes into a flop next to the macro
+  pins, with no logic before it but the buffer that the flow puts at the pin.
 - A 16x16 multiply takes nearly a full period, so multiplier inputs and outputs are registered and the partial
   products are summed in the next stage.
 - Every lane port is registered inside the lane, and every signal to or from a lane is registered at the top next
@@ -453,7 +455,7 @@ Full scan. The flow inserts and stitches the chains. The RTL ties ``scan_out`` t
      - composition
    * - ``gre_lane``
      - 2 (``clk``)
-     - the lane's flops split evenly, about 1,750 each
+     - the lane's flops split evenly, about 4,000 each
    * - ``gre_top``, chains 0 to 7
      - 8 (``clk``)
      - chain c is a top segment followed by chain c mod 2 of lane c/2 (integer division)
@@ -770,7 +772,7 @@ Clock network
 
 Release 1.0.1 left the clock tree to the tool's tree builder. Every one of the lane's 2,701 clock buffers was a
 ``sg13g2_buf_16``, 205 of them delay buffers that balanced branches against each other, and the clock network drew
-25.1 of the lane's 51.8 mW. Insertion was 3.45 to 4.05 ns in a lane and up to 6.8 ns from the top's pin. From
+25.1 of the lane's 51.8 mW (25.4 mW with its dummy loads and gates' buffers counted as clock network). Insertion was 3.45 to 4.05 ns in a lane and up to 6.8 ns from the top's pin. From
 release 1.1 each level's network is built by flow/clock_network.tcl as drawn below. Cells, loads and slews are the
 Liberty's; delays are at the slow corner with the 5% derates and placement parasitics (Metal4 RC on clock wires).
 
@@ -785,7 +787,8 @@ three parts:
   wake logic, ``in_ready``, the reset synchroniser, eight flops) and the input gate with its 46 input registers.
   Each of the two free branches starts with delay cells beside the pin, ``sg13g2_dlygate4sd3_1`` while the lag is
   over 0.6 ns and ``sg13g2_dlygate4sd1_1`` after that, until its registers' mean arrival is within 0.1 ns of the gated
-  registers' mean. This takes two or three cells a branch. A wake flop never sits behind the root gate, so
+  registers' mean. Each branch has its own leaf buffers ahead of the registers, so this takes one to three cells a
+  branch (three in all at the tree stage). A wake flop never sits behind the root gate, so
   ``bist_start`` and ``in_valid`` reach it while the lane is idle.
 - **Trunk.** The root gate drives one buffer beside it, the top of a trunk built by medians over the 185 trunk loads
   (the clock pins of 164 gates and of 21 stand-ins, below). The trunk has three levels: the top, five buffers (a
@@ -859,19 +862,21 @@ parts:
 
 - **Spine trunk.** Four repeaters at equal steps carry the clock 2,348 um from the pin to the split, the centre of
   the four lane clock pins. Each is sized by the rule above.
-- **Lanes.** Each lane's clock pin gets a buffer of its own next to it, fed from the split. The pin's Liberty load
-  (0.15 pF) takes a ``buf_8``. The lanes' pins are reached about 1.35 ns after the top's pin.
+- **Lanes.** Each lane's clock pin gets a buffer of its own next to it, fed from the split and sized by the rule for
+  upper levels from the pin's Liberty load. The lanes' pins are reached about 1.35 ns after the top's pin.
 - **Own tree.** The top's 113 gates and 2 groups of free-running registers and SRAM clock pins are built as in the
   lane (three branch levels, a trunk by medians) and hang from one buffer at the split. A shared delay of
   ``dlygate4sd3_1`` and ``dlygate4sd1_1`` cells heads it, added until the top's own registers' mean arrival is within
   0.1 ns of the lane pins' mean arrival plus the lane view's clock tree path (the mean of its minimum and maximum).
-  The top's registers that face a lane are then clocked with the lane's port registers, so boundary hold at the fast
-  corner needs no delay buffers on the top's leaves.
+  The top's registers that face a lane are then clocked with the lane's port registers on average. The spread of
+  both sides is left to the top's hold repair, which is far smaller than 386 ``buf_16`` on the top's leaves.
 - **Register clock.** ``reg_clk`` drives its two gates and one group through a tree of its own, built the same way.
 
 From the top's pin, a lane's registers see about 1.35 + 2.3 ns, within the 4.5 ns that the clock-tree script
-allows. The lane views change with the tree: the mean arrival at the port registers falls by about 1.5 ns, so the
-release notes list the Liberty as a changed view and the integration notes give the new arrival at each corner.
+allows. The port budgets of both levels count from the mean arrival at their port registers, as before, so a
+shorter tree moves the port timing of the block as a whole (*Integration notes*, section Clocks). The lane views
+change with the tree: the mean arrival at the port registers falls by about 1.5 ns, so the release notes list the
+Liberty as a changed view and the integration notes give the new arrival at each corner.
 
 Power
 ~~~~~
