@@ -17,14 +17,13 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # LANE PARTITION
-# The lane's views are written for each mode, but every mode here reads the functional ones: a [[mode]] entry's vars
-# do not reach a [[macro]] path, and [vars] hold one value for the whole run. The shift views differ from these only
-# by the reset pin's arcs, and the shift mode holds that pin by case analysis.
+# The lane's views differ by mode (the shift views time the reset pin as shift holds it). Each mode reads its own
+# through corners of its own below, which take the kit's cells and the lane's views for that mode.
 [[macro]]
 name = "gre_lane"
 lef = "build/gre_lane/views/gre_lane.lef"
 gds = "build/gre_lane/final.gds"
-lib = { slow = "build/gre_lane/views/gre_lane_slow_1p08V_125C.lib", typical = "build/gre_lane/views/gre_lane_typ_1p20V_25C.lib", fast = "build/gre_lane/views/gre_lane_fast_1p32V_m40C.lib" }
+lib = { slow_1p08V_125C = "build/gre_lane/views/gre_lane_slow_1p08V_125C.lib", typ_1p20V_25C = "build/gre_lane/views/gre_lane_typ_1p20V_25C.lib", fast_1p32V_m40C = "build/gre_lane/views/gre_lane_fast_1p32V_m40C.lib", shift_slow_1p08V_125C = "build/gre_lane/views/gre_lane_shift_slow_1p08V_125C.lib", shift_typ_1p20V_25C = "build/gre_lane/views/gre_lane_shift_typ_1p20V_25C.lib", shift_fast_1p32V_m40C = "build/gre_lane/views/gre_lane_shift_fast_1p32V_m40C.lib" }
 
 # PORT BUDGETS
 # The specification's budgets stand in the limits. These add the clock and reset drivers, and the tester's timing of
@@ -53,10 +52,44 @@ load_ff = 20
 [[mode]]
 name = "func"
 sdc = ["constraints/gre_top.func.sdc"]
+corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/gre_top.shift.sdc"]
+corners = ["shift_slow_1p08V_125C", "shift_typ_1p20V_25C", "shift_fast_1p32V_m40C"]
+
+# CORNERS
+# The kit's three, and the same three again for the shift mode with the lane's shift views
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+
+[[corner]]
+name = "shift_slow_1p08V_125C"
+role = "slow"
+rc = "max"
+lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+
+[[corner]]
+name = "shift_typ_1p20V_25C"
+role = "typical"
+rc = "nom"
+lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+
+[[corner]]
+name = "shift_fast_1p32V_m40C"
+role = "fast"
+rc = "min"
+lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
 
 # SCAN
 [[inserted]]
