@@ -637,3 +637,60 @@ proc pad_own_tree {port lane_view tolerance rounds} {
   }
   return $added
 }
+
+# USEFUL SKEW
+# A register whose setup misses the margin after repair takes its clock
+# through a delay cell of its own, where the paths that it launches have room
+# for the delay and it faces no port. The endpoints of a leaf that need it
+# share a cell.
+proc delay_capture_clocks {margin delay_cell delay limit prefix} {
+  set block [ord::get_db_block]
+  set ports [dict create]
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    dict set ports [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1000] {
+    dict set ports [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
+  }
+  set leaves [dict create]
+  set skipped 0
+  # A new search frees the paths of the last one, so the endpoints are named
+  # first
+  set endpoints [lmap path [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 \
+                              -slack_max $margin] {get_full_name [get_property $path endpoint]}]
+  foreach endpoint $endpoints {
+    set cell [get_cells -of_objects [get_pins $endpoint]]
+    set name [get_full_name $cell]
+    if {[dict exists $ports $name] || ![string match sg13g2_sdf* [get_property $cell ref_name]]} {
+      incr skipped
+      continue
+    }
+    set launched [find_timing_paths -from $cell -path_delay max -group_path_count 1]
+    set room [expr {[llength $launched] > 0 ? [get_property [lindex $launched 0] slack] : 1.0}]
+    if {$room < $delay + $margin} {
+      incr skipped
+      continue
+    }
+    set pin [get_pins -of_objects $cell -filter "name == CLK"]
+    dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] [get_full_name $pin]
+  }
+  set added 0
+  set registers 0
+  # At most four registers to a cell, which keeps its edge within 150 ps at
+  # typical
+  dict for {net_name pins} $leaves {
+    for {set first 0} {$first < [llength $pins]} {incr first 4} {
+      set group [lrange $pins $first [expr {$first + 3}]]
+      set iterms [lmap pin $group {sta::sta_to_db_pin [get_pins $pin]}]
+      lassign [centre_of_points [lmap iterm $iterms {list {*}[pin_xy $iterm] $iterm}]] x y
+      insert_buffer -buffer_cell $delay_cell -net $net_name -load_pins $group \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
+      incr added
+      incr registers [llength $group]
+    }
+  }
+  utl::report "useful skew: $added delay cells ahead of $registers registers, $skipped endpoints left to repair"
+  return $added
+}

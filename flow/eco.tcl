@@ -145,7 +145,15 @@ utl::report "slew and load violators mended: $mended of [llength [lsort -unique 
 # here was sized for the estimate of its new net, drove 190 fF once routed
 # and cost 0.8 ns of recovery, so repair_design stays with the global route
 # stage, which repairs slew and load with margin.
+# USEFUL SKEW
+# As at the clock tree stage, judged on the extracted parasitics before any
+# repair: the sizing below reads its own changes on estimates, and route-15's
+# lane read setup met after it and 0.10 ns short once extracted again.
+source flow/locations.tcl
+source flow/clock_network.tcl
+delay_capture_clocks 0.05 sg13g2_dlygate4sd1_1 0.25 200 ${prefix}_skew
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering -skip_buffer_removal
+
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.02
 set_case_analysis 0 [get_ports scan_en]
