@@ -32,3 +32,5 @@ route-13,gre_top,final,5025cd9..bab256d,0.031,0.0,0.024,0,0,8964982,88,TopMetal2
 route-14,gre_lane,final,c2f3889,0.010,0.0,0.021,0,0,1331878,65,release 1.0.1: make signoff from a clean clone unattended in 2 h 16 min; reset-tree nets named apart from their buffers; every stage and figure as route-13; signoff PASS and PASS with the release bars
 route-14,gre_top,final,c2f3889,0.031,0.0,0.024,0,0,8964982,88,release 1.0.1: same run; signoff PASS and PASS with the release bars; own scripts and planted faults pass and fail as they must on the placed and the final files
 clock-1,gre_lane,6_cts,0dbc466,-0.089,-0.089,0.003,,,,,own clock network at the tree stage (version b6): 1436 buffers and 210 delay cells against 2701 buf_16; slow insertion 1.88 to 2.30 ns against 3.44 to 4.07; clock network 6.98 mW against 25.41 mW by the tree-stage estimate
+route-15,gre_lane,final,0dbc466,-0.101,-0.333,0.017,0,0,,,own clock network first full build: power 32.95 mW; signoff FAIL on setup only (seven endpoints launched late and captured early by the branch spread); clock slew 109 ps; port skew 0.140 ns; insertion 1.93 to 2.37 ns
+route-15,gre_top,final,0dbc466,0.052,0.0,0.023,0,0,,,on route-15 lane views: power 141.0 mW; signoff FAIL on levels only (the lane); hierarchy insertion 3.18 to 4.21 ns from the pin; mean port-register arrival 3.32 ns at slow
