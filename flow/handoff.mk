@@ -149,3 +149,20 @@ handoff-checks-faults: $(GATE_BENCH)
 	  --runs workload workload one_lane mbist --out $(GATE_FAULTS)/power > $(GATE_FAULTS)/power.log 2>&1
 	grep '^FAIL  idle standard-cell power at most 15% of full load: .* 100.0%' $(GATE_FAULTS)/power.log
 	@echo "PASS hand-off script faults: IR and power each failed on their bad input"
+
+# TOP OUTLINE AND PINS
+# The top's outline and pin shapes against a reference abstract, for example the one that release 1.0.1's flow
+# wrote: make lef-pins LEF_REFERENCE=path. The check must fail with the clk pin moved down by 0.42 um.
+LEF_REFERENCE ?=
+.PHONY: lef-pins lef-pins-fault
+lef-pins: $(HANDOFF_DIR)/gre_top/gre_top.lef
+	@test -n "$(LEF_REFERENCE)" || { echo "LEF PINS FAIL: no LEF_REFERENCE given"; exit 1; }
+	$(PYTHON) scripts/lef_pins.py $(LEF_REFERENCE) $<
+
+lef-pins-fault: $(HANDOFF_DIR)/gre_top/gre_top.lef
+	mkdir -p $(GATE_FAULTS)
+	awk '/^  PIN clk$$/ { pin = 1 } pin && $$1 == "RECT" { $$3 -= 0.42; $$5 -= 0.42; pin = 0 } { print }' $< \
+	  > $(GATE_FAULTS)/moved_clk.lef
+	! $(PYTHON) scripts/lef_pins.py $< $(GATE_FAULTS)/moved_clk.lef > $(GATE_FAULTS)/lef_pins.log 2>&1
+	grep '^  pin clk: shapes' $(GATE_FAULTS)/lef_pins.log
+	grep '^LEF PINS FAIL' $(GATE_FAULTS)/lef_pins.log
