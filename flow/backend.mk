@@ -67,6 +67,15 @@ $$($(1)_DIR)/8_eco3.odb: $$($(1)_DIR)/8_eco3.stamp $$($(1)_DIR)/8_eco2.odb
 	$$($(1)_ENV) ECO_FROM=8_eco2 ECO_TO=8_eco3 ROUTE_ITERATIONS=$$($(1)_ROUTE_ITERATIONS) $(OPENROAD) -exit -no_splash \
 	  -threads $(THREADS) -log $$($(1)_DIR)/logs/8_eco3.log flow/eco.tcl
 
+$$($(1)_DIR)/8_eco4.stamp: $$($(1)_DIR)/8_eco3.odb FORCE
+	@$(STAMP) $$@ --files $$($(1)_DIR)/8_eco3.odb $$($(1)_SDC) flow/extract.tcl flow/eco.tcl flow/route_resources.tcl flow/clock_network.tcl flow/locations.tcl \
+	  flow/repair.tcl flow/parasitics.tcl flow/corners.tcl flow/open.tcl --values "iterations=$$($(1)_ROUTE_ITERATIONS)"
+$$($(1)_DIR)/8_eco4.odb: $$($(1)_DIR)/8_eco4.stamp $$($(1)_DIR)/8_eco3.odb
+	$$($(1)_ENV) ECO_FROM=8_eco3 $(OPENROAD) -exit -no_splash -threads $(THREADS) -log $$($(1)_DIR)/logs/8_eco4_extract.log \
+	  flow/extract.tcl
+	$$($(1)_ENV) ECO_FROM=8_eco3 ECO_TO=8_eco4 ROUTE_ITERATIONS=$$($(1)_ROUTE_ITERATIONS) $(OPENROAD) -exit -no_splash \
+	  -threads $(THREADS) -log $$($(1)_DIR)/logs/8_eco4.log flow/eco.tcl
+
 # FILL, NETLIST, PARASITICS AND CONSTRAINTS
 $$($(1)_DIR)/final.stamp: $$($(1)_DIR)/$$($(1)_FINAL_FROM).odb FORCE
 	@$(STAMP) $$@ --files $$($(1)_DIR)/$$($(1)_FINAL_FROM).odb $$($(1)_SDC) flow/finish.tcl flow/parasitics.tcl \

@@ -37,4 +37,8 @@ gre_top_ANTENNA_ROUNDS   := 0
 # still read +0.002 ns after its repairs and -0.279 ns once extracted, and a
 # third round on route-11's second took setup from -0.201 to -0.108 ns and
 # hold from -0.011 to +0.022 ns at sign-off.
-gre_top_FINAL_FROM       := 8_eco3
+# With the own clock network and the ECO's useful skew (route-16), the third
+# round ended at -0.063 ns of hold at fast on two SRAM write-data inputs that
+# its own estimate read as met; a fourth round on route-16's databases read
+# +0.056 ns of setup and +0.020 ns of hold once extracted.
+gre_top_FINAL_FROM       := 8_eco4
