@@ -896,7 +896,7 @@ Each level goes through the same stages under make, one database each: clock tre
 
 - The clock network is built at the clock tree stage as drawn above.
 - Useful skew. Each ECO round first gives a register whose setup slack on the extracted parasitics is under 0.05 ns
-  a ``dlygate4sd1_1`` of its own ahead of its clock pin (about 0.25 ns, at most four registers to a cell), where the
+  a ``dlygate4sd1_1`` of its own ahead of its clock pin (about 0.25 ns, at most two registers to a cell), where the
   paths that it launches have 0.3 ns to spare and it faces no port. Without it, route-15's lane ended 0.10 ns short of
   setup on paths launched late and captured early by the spread of the branches (2.04 against 1.83 ns), which the
   rounds' sizing did not mend; a third round with it on route-15's databases put eight cells ahead of 11 registers

@@ -677,11 +677,12 @@ proc delay_capture_clocks {margin delay_cell delay limit prefix} {
   }
   set added 0
   set registers 0
-  # At most four registers to a cell, which keeps its edge within 150 ps at
-  # typical
+  # At most two registers to a cell. Four of them spread over a leaf gave
+  # 160 ps of clock slew at typical at the top (route-17), over sign-off's
+  # 150 ps.
   dict for {net_name pins} $leaves {
-    for {set first 0} {$first < [llength $pins]} {incr first 4} {
-      set group [lrange $pins $first [expr {$first + 3}]]
+    for {set first 0} {$first < [llength $pins]} {incr first 2} {
+      set group [lrange $pins $first [expr {$first + 1}]]
       set iterms [lmap pin $group {sta::sta_to_db_pin [get_pins $pin]}]
       lassign [centre_of_points [lmap iterm $iterms {list {*}[pin_xy $iterm] $iterm}]] x y
       insert_buffer -buffer_cell $delay_cell -net $net_name -load_pins $group \
