@@ -34,3 +34,6 @@ route-14,gre_top,final,c2f3889,0.031,0.0,0.024,0,0,8964982,88,release 1.0.1: sam
 clock-1,gre_lane,6_cts,0dbc466,-0.089,-0.089,0.003,,,,,own clock network at the tree stage (version b6): 1436 buffers and 210 delay cells against 2701 buf_16; slow insertion 1.88 to 2.30 ns against 3.44 to 4.07; clock network 6.98 mW against 25.41 mW by the tree-stage estimate
 route-15,gre_lane,final,0dbc466,-0.101,-0.333,0.017,0,0,,,own clock network first full build: power 32.95 mW; signoff FAIL on setup only (seven endpoints launched late and captured early by the branch spread); clock slew 109 ps; port skew 0.140 ns; insertion 1.93 to 2.37 ns
 route-15,gre_top,final,0dbc466,0.052,0.0,0.023,0,0,,,on route-15 lane views: power 141.0 mW; signoff FAIL on levels only (the lane); hierarchy insertion 3.18 to 4.21 ns from the pin; mean port-register arrival 3.32 ns at slow
+route-16,gre_lane,final,e8f7ec9,0.053,0.0,0.008,0,0,1123558,60,release 1.1 candidate from a clean clone: own clock network with useful skew in the ECO rounds; signoff PASS and PASS with the release bars; power 32.96 mW (51.8 before); port skew 0.139 ns; clock slew 109 ps
+route-16,gre_top,final,e8f7ec9,0.057,0.0,-0.063,0,,,,same clone: the third ECO round left two SRAM write-data inputs 0.063 ns short of hold at fast; make stopped before the top's sign-off ended
+route-17,gre_top,final,a99d33f,0.056,0.0,0.020,0,0,323616,87,route-16's build with a fourth top ECO round: signoff FAIL on clock slew only (160 ps at typical behind one useful-skew cell with four registers); power 141.1 mW (229.3 before); flat timing and every own script pass; hierarchy insertion 4.08 ns

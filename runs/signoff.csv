@@ -1,29 +1,29 @@
 name,figure,value
 gre_lane,bench_bin128_cycles,1491
 gre_lane,bench_bin128_period,1393
-gre_lane,cell_area_um2,1.2329e+06
+gre_lane,cell_area_um2,1.12356e+06
 gre_lane,core_area_um2,2.04401e+06
 gre_lane,die_area_um2,2.04401e+06
 gre_lane,excepted_endpoints,0
 gre_lane,exceptions,5
-gre_lane,hold_slack_ns,0.020991
+gre_lane,hold_slack_ns,0.008313
 gre_lane,period_ns,7.142
-gre_lane,power_mw,51.7977
-gre_lane,setup_slack_ns,0.010124
+gre_lane,power_mw,32.9557
+gre_lane,setup_slack_ns,0.05318
 gre_lane,synth_cells,126157
 gre_lane,timed_endpoints,33418
-gre_lane,wire_length_um,3.55606e+06
+gre_lane,wire_length_um,3.47566e+06
 gre_top,bench_tile_cycles,2531
-gre_top,cell_area_um2,388098
+gre_top,cell_area_um2,323616
 gre_top,core_area_um2,1.02186e+07
 gre_top,die_area_um2,1.02192e+07
 gre_top,excepted_endpoints,930
 gre_top,exceptions,15
-gre_top,hold_slack_ns,0.024327
+gre_top,hold_slack_ns,0.020379
 gre_top,max_delays_ns,7
 gre_top,period_ns,7.142
-gre_top,power_mw,229.348
-gre_top,setup_slack_ns,0.031008
+gre_top,power_mw,141.082
+gre_top,setup_slack_ns,0.05647
 gre_top,synth_cells,9412
 gre_top,timed_endpoints,16869
-gre_top,wire_length_um,1.91265e+06
+gre_top,wire_length_um,1.81235e+06
