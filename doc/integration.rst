@@ -89,8 +89,30 @@ Clocks
 - The chip's clock tree ends at the clock pin, and the block's own trees carry the clock to its registers. The
   port budgets count from the mean clock arrival at the block's registers, so the chip must clock its own flops on
   these interfaces in step with that arrival, not with the pin. The Liberty view folds the block's insertion delay
-  into its arcs. Insertion delay at the slow corner (run route-13): 6.10 to 6.81 ns at the
-  top's registers and 5.53 to 6.37 ns at the lanes'.
+  into its arcs.
+- Release 1.1 rebuilt the clock network, and the mean arrival at the port registers moved about 2.9 ns earlier at
+  the slow corner (table below). A chip that clocks its interface flops to the release 1.0.1 figures misses hold on
+  every ``clk`` output, so its own tree must be balanced to these, and the release 1.1 Liberty views must replace
+  the old ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - mean ``clk`` arrival at the port registers (ns)
+     - slow
+     - typical
+     - fast
+   * - release 1.1 (run route-17)
+     - 3.413
+     - 2.153
+     - 1.424
+   * - release 1.0.1 (run route-14)
+     - 6.218
+     - 3.930
+     - 2.690
+
+- Insertion delay at the slow corner: 3.169 to 4.082 ns from the pin at the registers of the hierarchy, 3.169 to 3.618 ns at the lanes' (run route-17).
 - Timing is closed at ``slow_1p08V_125C`` with 5% OCV, hold also at ``fast_1p32V_m40C``. The setup uncertainty is
   0.21 ns on ``clk`` and 0.6 ns on ``reg_clk``, and the hold uncertainty 0.05 ns on both.
 

@@ -2,6 +2,85 @@
 Releases
 ========
 
+Release 1.1 (not yet tagged)
+============================
+
+Release 1.1 of Zittau-GRE rebuilds the clock network of both levels for power. It is not tagged yet: its last
+commit is 899ab5d, and the clean-clone ``make signoff`` at that commit, the hand-off and the hand-off checks on its
+databases are still to run. The RTL, the benches and their vectors (locked), the constraints, the workloads, the
+corners and the top's outline and pins are those of release 1.0.1.
+
+What changed
+------------
+
+- **Clock network.** flow/clock_network.tcl builds each level's tree in place of the tool's tree builder
+  (doc/plan.rst, section Clock network). Every gated branch has one depth, every buffer is the smallest that holds
+  its load, the lane's free-running registers and input gate take the clock at the pin ahead of the root gate, and
+  the top's own tree hangs from a shared delay at the split between the lanes. A lane has 1,436 clock buffers (44
+  ``buf_16``) and 210 delay cells in its tree, where release 1.0.1 had 2,672 ``sg13g2_buf_16`` and 570 dummy loads.
+- **Useful skew.** Each ECO round gives a register short of setup on the extracted parasitics a delay cell ahead of
+  its clock pin where its own paths allow, at most two registers to a cell. The top has a fourth ECO round.
+- **Sign-off.** Goals of 40 mW for the lane and 175 mW for the top. The top's shift mode is signed off on the lanes'
+  shift views, through corners of its own, which closes the one pending item of release 1.0.1.
+- **Own scripts.** The clock-tree script fails over 2.5 ns of insertion in a lane alone and 4.5 ns from the top's pin,
+  and reports the clock network's cells. New: the clock-tree stage's power estimate (``make cts-power-gre_lane``)
+  and the check of the top's outline and pins against an earlier abstract (``make lef-pins``).
+
+Changed views
+-------------
+
+Every view of both levels changes with the tree. For chip integration the Liberty views matter most: the mean
+``clk`` arrival at the top's port registers (route-17) moved from 6.218 to 3.413 ns at the slow corner (typical 3.930 to
+2.153 ns, fast 2.690 to 1.424 ns), and the ``clk`` arcs of ``gre_top`` move with it. A chip must balance its
+interface flops to the new arrival (*Integration notes*, section Clocks). The LEF's outline and pin shapes are those
+of release 1.0.1 (checked against route-14's abstract with ``make lef-pins``: 254 pins and 272 shapes equal, outline 4,520.88 x 2,260.44 um); its antenna figures on ``clk`` change. The GDS, netlists, SPEF and constraints change
+with the layout.
+
+Verdicts so far
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - sign-off
+     - ``--release``
+     - setup, func, slow
+     - hold, fast
+     - power (goal)
+   * - ``gre_lane``
+     - route-16, ``make signoff`` from a clean clone of e8f7ec9 (the lane's flow is unchanged since)
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
+     - +0.053 ns
+     - +0.008 ns
+     - 32.96 mW (40)
+   * - ``gre_top``
+     - route-17 at a99d33f, on route-16's build
+     - SIGNOFF FAIL, 29 passed; clock slew 160 ps on six pins
+     - not run
+     - +0.056 ns
+     - +0.020 ns
+     - 141.1 mW (175)
+   * - ``gre_top``
+     - route-18 at 899ab5d, on route-17's build
+     - running when this was written
+     - not run
+     - 
+     - 
+     - 
+
+runs/route-16.rst holds route-16 to route-18.
+
+Known misses
+------------
+
+- No clean-clone ``make signoff`` at the final commit yet, and the hand-off and its checks (gate-level power, IR maps,
+  MBIST and scan on the final netlists) were not repeated for release 1.1.
+- Four mutants survive sign-off's draw, within its bars: lane 22, 97 and 99 and top 20, all equivalent at the ports.
+- Margins are thin: lane setup +0.053 ns and hold +0.008 ns; lane insertion 2.376 ns against 2.5 ns.
+
 Release 1.0.1
 =============
 

@@ -144,3 +144,29 @@ ended with status 2 after 4,043 s.
   the tree, 12 of useful skew) and 166 gates; the top's own has 674 buffers (22 ``buf_16``), 245 delay cells (142 of
   the tree, 103 of useful skew) and 115 gates. Release 1.0.1 had 2,672 buffers and 570 dummy loads in a lane, all
   of the buffers ``buf_16``, and 1,535 buffers (1,267 ``buf_16``) and 330 dummy loads at the top.
+- The top's abstract against the one that release 1.0.1's flow wrote (route-14's hand-off), ``make lef-pins``: LEF
+  PINS PASS, 254 pins and 272 pin shapes equal, outline 4,520.88 x 2,260.44 um, antenna figures different on 23 pins
+  (not compared). ``make lef-pins-fault`` fails as it must with the ``clk`` pin moved 0.42 um.
+- Not run on route-17: ``signoff run --release`` at the top, ``make handoff`` and ``make handoff-checks``.
+
+Route-18: two registers to a skew cell
+======================================
+
+Commit 899ab5d allows at most two registers to a useful-skew cell. The lane's cells of route-16 hold one or two
+registers each, so its rounds came out as before: on a copy of route-17's build, in a clone at 899ab5d, ``make
+final-gre_top`` redid the lane's tree stage and everything after it (its stamps hash the changed script, and the
+later stages follow their inputs' dates), and every lane database from ``6_cts`` to ``8_eco2`` and every view came
+out byte for byte as route-16's. The top is being rebuilt from its tree stage the same way, followed by ``signoff run
+--release``. That run had not ended when these records were written, so its result is not part of them.
+
+Pictures
+========
+
+.. figure:: route-16_gre_lane_clock.png
+
+   The lane's clock network at the tree stage (route-16; the same tree as run clock-1's b6).
+
+.. figure:: route-16_gre_top_clock.png
+
+   The top's clock network at the tree stage: the repeated trunk from the pin on the west edge to the split between
+   the lane pins, the lanes' buffers, and the own tree along the spine.
