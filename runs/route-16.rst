@@ -155,8 +155,9 @@ Route-18: two registers to a skew cell
 Commit 899ab5d allows at most two registers to a useful-skew cell. The lane's cells of route-16 hold one or two
 registers each, so its rounds came out as before: on a copy of route-17's build, in a clone at 899ab5d, ``make
 final-gre_top`` redid the lane's tree stage and everything after it (its stamps hash the changed script, and the
-later stages follow their inputs' dates), and every lane database from ``6_cts`` to ``8_eco2`` and every view came
-out byte for byte as route-16's. The top is being rebuilt from its tree stage the same way, followed by ``signoff run
+later stages follow their inputs' dates), and every lane database from ``6_cts`` to ``final``, the final netlist and
+every view came out byte for byte as route-16's. The lane's GDS was streamed again and differs as a file; it was not
+compared by shapes. The top is being rebuilt from its tree stage the same way, followed by ``signoff run
 --release``. That run had not ended when these records were written, so its result is not part of them.
 
 Pictures
