@@ -677,13 +677,26 @@ proc delay_capture_clocks {margin delay_cell delay limit prefix} {
   }
   set added 0
   set registers 0
-  # At most two registers to a cell. Four of them spread over a leaf gave
-  # 160 ps of clock slew at typical at the top (route-17), over sign-off's
-  # 150 ps.
+  # At most two registers to a cell, and two only where their clock pins lie
+  # within 60 um of each other. Four of them spread over a leaf gave 160 ps of
+  # clock slew at typical at the top (route-17), over sign-off's 150 ps; two
+  # of them about 150 um apart, with the cell between them, gave 171 ps
+  # (route-18), where pairs up to 50 um apart stayed under 0.16 ns at slow.
+  set pair_limit [expr {60 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   dict for {net_name pins} $leaves {
-    for {set first 0} {$first < [llength $pins]} {incr first 2} {
+    set first 0
+    while {$first < [llength $pins]} {
       set group [lrange $pins $first [expr {$first + 1}]]
       set iterms [lmap pin $group {sta::sta_to_db_pin [get_pins $pin]}]
+      if {[llength $iterms] == 2} {
+        lassign [pin_xy [lindex $iterms 0]] x0 y0
+        lassign [pin_xy [lindex $iterms 1]] x1 y1
+        if {abs($x1 - $x0) + abs($y1 - $y0) > $pair_limit} {
+          set group [lrange $group 0 0]
+          set iterms [lrange $iterms 0 0]
+        }
+      }
+      incr first [llength $group]
       lassign [centre_of_points [lmap iterm $iterms {list {*}[pin_xy $iterm] $iterm}]] x y
       insert_buffer -buffer_cell $delay_cell -net $net_name -load_pins $group \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
