@@ -157,8 +157,64 @@ registers each, so its rounds came out as before: on a copy of route-17's build,
 final-gre_top`` redid the lane's tree stage and everything after it (its stamps hash the changed script, and the
 later stages follow their inputs' dates), and every lane database from ``6_cts`` to ``final``, the final netlist and
 every view came out byte for byte as route-16's. The lane's GDS was streamed again and differs as a file; it was not
-compared by shapes. The top is being rebuilt from its tree stage the same way, followed by ``signoff run
---release``. That run had not ended when these records were written, so its result is not part of them.
+compared by shapes. The top was rebuilt from its tree stage the same way.
+
+.. list-table:: The top's ECO rounds in route-18 (flow's own extraction; slow setup, fast hold)
+   :header-rows: 1
+
+   * - round
+     - setup before, ns (TNS)
+     - hold before, ns
+     - useful skew
+   * - 1
+     - -0.101 (-0.18)
+     - -0.117
+     - 17 cells ahead of 23 registers
+   * - 2
+     - -0.406 (-49.3)
+     - -0.065
+     - 121 cells ahead of 200 registers
+   * - 3
+     - +0.037
+     - -0.063
+     - 1 cell
+   * - 4
+     - +0.044
+     - -0.063
+     - none
+   * - final
+     - +0.044
+     - +0.022
+     -
+
+**The second round's setup misses.** The weak spot of route-16 (569 endpoints at -0.551 ns before the second round)
+came back: 356 endpoints at -0.406 ns. Its cause was read from the first round's databases
+(``report_checks`` on ``7_route`` and ``8_eco`` with their extractions, and the pins of the nets on the worst path):
+
+- All 356 but one are launched by one register, ``u_dealer.select_tag[9]`` (``sdfrbpq_1``), and end in the four
+  ports' ``u_chirps`` entries and ``out_data``. The register stands at x = 925 um, and its loads, an inverter and a
+  buffer, at x = 1,832 um. After the route its Q net carried 0.219 pF with 1.13 ns of slew at slow, and it launched
+  all four endpoints that missed before the first round (worst -0.101 ns).
+- The first round's global route put four antenna diodes (``ANTENNA_86`` to ``ANTENNA_89``) on that net at its far
+  end, among the 120 that it inserted. The net rose to 0.290 pF and 1.50 ns of slew; the register's clock-to-Q grew
+  from 1.19 to 1.41 ns and the inverter behind it from 1.31 to 1.46 ns, and every path through it lost about 0.3 ns.
+- The second round met this with 121 useful-skew cells ahead of 200 capture registers, where one buffer on the long
+  net might have served. That was not tried. The skew cells cost clock power, and the long net stays in the layout.
+
+**Sign-off.** ``signoff run --release`` on route-18's top ran in route-17's build folder, where no lane run had judged
+the lane's newly streamed GDS. It gave SIGNOFF FAIL with 26 checks passed:
+
+- ``clocks``: clock slew 170.67 ps at typical (limit 150 ps) on four register clock pins, the worst
+  ``u_port3.u_chirps.out_data[3]``. They hang on cells of the second round. ``eco2_skew_438880`` drives two registers
+  about 150 um apart from a point between them; the flow's own estimate of its output slew at slow is 0.286 ns.
+  Pairs up to 50 um apart read at most 0.152 ns at slow. Commit d70891e pairs two registers only where their clock
+  pins lie within 60 um. Every pair of the lane's rounds lies within 46 um, so the lane's rounds stay as they were.
+- ``levels``, ``lvs`` (``inside/gre_lane``: nothing shows the macro clean), a fourth ``drc`` item that route-17's run
+  did not have (4,096 ``metal1_pin`` off-grid markers, all inside the lanes' area) and the record's power figure
+  (9.25 mW, the top's own cells) follow from the lane's GDS not being judged by a lane run in that folder. Route-19
+  judges both levels from a clean clone.
+- Passed, among others: slack (setup +0.044 ns, hold +0.022 ns), electrical, corners, gate simulation, IR, routing
+  and antennas.
 
 Pictures
 ========
