@@ -212,6 +212,26 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
+
+# FAR USEFUL-SKEW PAIRS
+# Split after legalization, and their new cells legalized with every other
+# cell held in place.
+set split_cells [split_far_skew_pairs ${prefix}_skew 50]
+if {[llength $split_cells] > 0} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getName] ni $split_cells && [$inst getPlacementStatus] == "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  lappend changed_cells {*}$split_cells
+}
 utl::report "cells added or resized: [llength $changed_cells]"
 
 # WIRES OF CHANGED NETS
