@@ -709,19 +709,20 @@ proc delay_capture_clocks {margin delay_cell delay limit prefix} {
   return $added
 }
 
-# FAR USEFUL-SKEW PAIRS
+# FAR USEFUL-SKEW CELLS
 # Legalization locks every cell that the round did not add, so a delay cell
 # whose registers sit in a full stretch of rows lands where a site is free. At
-# the top's spine two of route-18's pairs, their registers 3 and 35 um apart,
-# got their cell 50 um away, and read 171 ps of clock slew at typical, over
-# sign-off's 150 ps; single registers 65 um from their cell read 0.12 ns at
-# slow. After legalization, a cell of the round whose farther register lies
-# more than limit um away keeps its nearer register, and the farther one gets
-# a delay cell of its own, placed at it and legalized in turn. Returns the
-# names of the cells added.
-proc split_far_skew_pairs {prefix limit} {
+# the top's spine route-18's cells landed 50 to 94 um from registers 3 to
+# 35 um apart, and read 171 ps of clock slew at typical, over sign-off's
+# 150 ps; a delay cell alone on a 55 um wire to one register read 0.258 ns at
+# slow. After legalization, a delay cell of the round with a register more
+# than limit um away gets a buf_2 beside it that drives its registers, and
+# only the buffer's input is left to the delay cell. Returns the names of the
+# buffers added.
+proc buffer_far_skew_cells {prefix limit} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
   set cells {}
   foreach inst [$block getInsts] {
     if {[string match ${prefix}_* [$inst getName]]} {
@@ -731,46 +732,38 @@ proc split_far_skew_pairs {prefix limit} {
   set added {}
   foreach inst $cells {
     set net [[$inst findITerm X] getNet]
-    set input_net [[$inst findITerm A] getNet]
     set loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
         lappend loads $iterm
       }
     }
-    if {[llength $loads] != 2} {
-      continue
-    }
     lassign [$inst getLocation] x y
-    set far {}
-    set far_distance -1
+    set far_distance 0
     foreach iterm $loads {
       lassign [[$iterm getInst] getLocation] lx ly
-      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-      if {$distance > $far_distance} {
-        set far $iterm
-        set far_distance $distance
-      }
+      set far_distance [expr {max($far_distance, abs($lx - $x) + abs($ly - $y))}]
     }
     if {$far_distance <= $limit * $unit} {
       continue
     }
-    set name ${prefix}_split_[llength $added]
-    set cell [odb::dbInst_create $block [$inst getMaster] $name]
-    set split_net [odb::dbNet_create $block "${name}_net"]
-    if {$cell == "NULL" || $split_net == "NULL"} {
+    set name ${prefix}_far_[llength $added]
+    set buffer [odb::dbInst_create $block $master $name]
+    set buffer_net [odb::dbNet_create $block "${name}_net"]
+    if {$buffer == "NULL" || $buffer_net == "NULL"} {
       utl::error FLW 71 "useful skew: the name $name or ${name}_net is taken"
     }
-    $split_net setSigType CLOCK
-    [$cell findITerm A] connect $input_net
-    [$cell findITerm X] connect $split_net
-    $far disconnect
-    $far connect $split_net
-    lassign [[$far getInst] getLocation] fx fy
-    $cell setLocation $fx $fy
-    $cell setPlacementStatus PLACED
-    utl::report [format "useful skew: %s drove %s %.1f um away, which now has %s" [$inst getName] \
-      [[$far getInst] getName] [expr {$far_distance / double($unit)}] $name]
+    $buffer_net setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $buffer_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffer_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::report [format "useful skew: %s has a register %.1f um away, and %s beside it drives its %d" \
+      [$inst getName] [expr {$far_distance / double($unit)}] $name [llength $loads]]
     lappend added $name
   }
   return $added

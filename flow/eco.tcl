@@ -213,14 +213,14 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# FAR USEFUL-SKEW PAIRS
-# Split after legalization, and their new cells legalized with every other
+# FAR USEFUL-SKEW CELLS
+# Buffered after legalization, and the buffers legalized with every other
 # cell held in place.
-set split_cells [split_far_skew_pairs ${prefix}_skew 50]
-if {[llength $split_cells] > 0} {
+set far_buffers [buffer_far_skew_cells ${prefix}_skew 45]
+if {[llength $far_buffers] > 0} {
   set held {}
   foreach inst [$block getInsts] {
-    if {[$inst getName] ni $split_cells && [$inst getPlacementStatus] == "PLACED"} {
+    if {[$inst getName] ni $far_buffers && [$inst getPlacementStatus] == "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
@@ -230,7 +230,7 @@ if {[llength $split_cells] > 0} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  lappend changed_cells {*}$split_cells
+  lappend changed_cells {*}$far_buffers
 }
 utl::report "cells added or resized: [llength $changed_cells]"
 
