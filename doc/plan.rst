@@ -900,7 +900,11 @@ Each level goes through the same stages under make, one database each: clock tre
   paths that it launches have 0.3 ns to spare and it faces no port. Without it, route-15's lane ended 0.10 ns short of
   setup on paths launched late and captured early by the spread of the branches (2.04 against 1.83 ns), which the
   rounds' sizing did not mend; a third round with it on route-15's databases put eight cells ahead of 11 registers
-  and read +0.052 ns once extracted. The same step at the tree stage changed nothing at global route.
+  and read +0.052 ns once extracted. The same step at the tree stage changed nothing at global route. Two registers
+  share a cell only where their clock pins lie within 60 um, and a cell that legalization puts more than 45 um from
+  one of its registers (the rows round it are full) gets a ``buf_2`` beside it that drives them: at the top's spine,
+  route-18's cells landed 50 to 94 um from their registers and gave 171 ps of clock slew at typical, over sign-off's
+  150 ps.
 - Reset nets are buffered at placement, ahead of the general repair. Left to it, the top's core reset (1,578 reset
   pins) became eight levels of ``buf_1`` with seven loads each, 3.3 ns at the slow corner, and its recovery checks
   failed. A net that drives more than 64 reset pins now gets a tree by location instead: ``buf_4`` cells for groups
