@@ -319,8 +319,8 @@ the job set out with. R1 to R9 are the reviewer's.
        arrival matches the lane pins' arrival plus the lane view's clock tree path. No delay buffers on the top's
        leaves.
      - Flat timing of the hierarchy, hold at the fast corner on the boundary paths, and sign-off's hold at the
-       top. Route-17: flat timing +0.010 ns of hold over every mode and corner, sign-off's top hold +0.020 ns at
-       fast. The top's own registers came at a mean of 3.58 ns at slow, the lanes' at 3.43 ns
+       top. Route-19: flat timing +0.010 ns of hold over every mode and corner, sign-off's top hold +0.021 ns at
+       fast. The top's own registers came at a mean of 3.503 ns at slow, the lanes' at 3.409 to 3.412 ns
    * - K2
      - With every register at 4.5 ns or less, the ``clk`` outputs change 1.5 to 2 ns earlier, and a chip that still
        clocks its interface flops about 6.5 ns after the pin misses hold.
@@ -328,7 +328,7 @@ the job set out with. R1 to R9 are the reviewer's.
      - The release notes list the Liberty as a changed view, and *Integration notes* give the new mean clock
        arrival of the port registers at each corner.
      - The integration notes (section Clocks) give the new mean arrival at each corner, and the release notes
-       list the Liberty as a changed view. Route-17: 3.413, 2.153 and 1.424 ns against 6.218, 3.930 and 2.690 ns
+       list the Liberty as a changed view. Route-19: 3.336, 2.072 and 1.351 ns against 6.218, 3.930 and 2.690 ns
    * - K3
      - A tap at the gated registers' depth lies behind the root gate. An idle lane with its gate closed would see no
        edge at its wake flops when ``bist_start`` rises, and MBIST would time out. With ``in_valid``, ``in_ready``
@@ -338,16 +338,19 @@ the job set out with. R1 to R9 are the reviewer's.
        branches of their own padded to the gated mean with delay cells (two ``dlygate4sd3_1`` and one
        ``dlygate4sd1_1`` at the tree stage). Hold is repaired at the fast corner.
      - The locked benches' idle-to-busy and MBIST runs on the final netlists (sign-off's gate simulation) and hold
-       at the fast corner. Route-16 and route-17: gate simulation passes at both levels (22 and 24 items), lane hold
-       +0.008 ns and top hold +0.020 ns at fast
+       at the fast corner. Route-19: gate simulation passes at both levels (22 and 24 items), lane hold +0.008 ns
+       and top hold +0.021 ns at fast; @@K3@@
    * - K4
      - ``sg13g2_slgcp_1`` holds 150 ps of slew at typical only up to about 27 fF.
      - minor
      - Every gate drives one buffer beside it: the root gate the trunk's top (about 18 fF), every other gate its
        branch's first level.
      - Sign-off's electrical and clock slew checks. The tree met them at both levels (route-15: 109 and 122 ps).
-       Route-17's top failed the clock slew on six pins behind one useful-skew cell with four registers (160 ps),
-       a cell of the ECO, not of the tree; two registers to a cell from commit 899ab5d (route-18)
+       The ECO's useful-skew cells broke it twice at the top: route-17 at 160 ps behind a cell with four
+       registers, route-18 at 171 ps behind a cell whose two registers lay 150 um apart. From commit 5314515 a
+       cell drives at most two registers whose clock pins lie within 60 um, and a cell that legalization puts
+       more than 45 um from a register drives it through a ``buf_2`` beside it. Route-19: 109.36 ps in the lane
+       and 124.15 ps at the top, sign-off's clocks check passes at both levels
    * - K5
      - Most of release 1.0.1's 205 delay buffers balanced gated branches against each other.
      - minor
@@ -355,7 +358,7 @@ the job set out with. R1 to R9 are the reviewer's.
        ``dlygate4sd1_1``, so a small branch has a full branch's delay without delay buffers.
      - The tree report per branch (build/gre_lane/reports/6_cts.network.rpt) and the clock-tree script's cell
        report: the lane's 186 branches arrive 1.88 to 2.30 ns at the tree stage with 207 ``dlygate4sd1_1`` in
-       place of levels and 3 on the free side (runs clock-1 and route-16)
+       place of levels and 3 on the free side (runs clock-1, route-16 and route-19)
    * - R1
      - Sign-off drives the lane's ``clk`` with a ``buf_4``, and the pin's load in the release 1.0.1 view (0.15 pF)
        gives 0.25 ns of slew at slow. At the top, 0.15 pF breaks the plan's own rule for a ``buf_8``.
@@ -363,7 +366,7 @@ the job set out with. R1 to R9 are the reviewer's.
      - Answered by measurement. The new lane's pin net holds the wire to the root gate and two delay cells, 0.096
        pF, with 0.162 ns of slew at slow (about 0.105 ns at typical) at the tree stage. The top's lane buffers are
        sized by the rule from the view's pin load; the plan's text named a cell and now names the rule.
-     - Sign-off's electrical check of the lane alone and of the top. Route-16 and route-17: electrical passes at
+     - Sign-off's electrical check of the lane alone and of the top. Route-19: electrical passes at
        both levels
    * - R2
      - The trunk's top sits beside the root gate at the lane's east end, and its wire to the west end (about 1,450
@@ -373,7 +376,7 @@ the job set out with. R1 to R9 are the reviewer's.
        are now split (run clock-1, b1). A trunk started at the centre needs a buffer beside the root gate and
        gained nothing in version a2 (0.80 ns against 0.67 ns over the same stages). Kept, with the insertion
        limit as the check.
-     - The clock-tree script's insertion limit and sign-off's slew checks on the routed lane. Route-17: 2.376 ns
+     - The clock-tree script's insertion limit and sign-off's slew checks on the routed lane. Route-19: 2.376 ns
        in a lane alone, clock slew 109 ps
    * - R3
      - If the root gate closes the cycle after ``bist_start`` falls, the MBIST engine never sees it fall,
@@ -382,40 +385,40 @@ the job set out with. R1 to R9 are the reviewer's.
      - The RTL already keeps the root gate open while ``bist_done`` is high (``core_active``), and the request is
        sampled by a free-running flop. The plan's section Lane wake now says so.
      - The locked benches' MBIST runs, on the RTL and on the final netlists (sign-off's bench and gate
-       simulation). Route-16 and route-17: pass
+       simulation). Route-19: pass
    * - R4
      - A scan shift hop from a branch at 0.77 ns to one at 1.02 ns at the fast corner misses hold by about 0.14 ns,
        and the plan did not say that hold repair covers the shift paths.
      - serious
      - The tree stage repairs hold with the scan enable released, so the shift paths are repaired with the
        functional ones, and the ECO rounds repair what the extraction shows.
-     - Sign-off's hold in the shift mode at the fast corner. Route-16 lane +0.008 ns, route-17 top +0.020 ns
+     - Sign-off's hold in the shift mode at the fast corner. Route-19: lane +0.008 ns, top +0.021 ns
    * - R5
      - With the SRAM clock at 2.30 ns and its capture flop at 1.88 ns, about 0.05 ns of setup is left on the SRAM
        read path at slow; the multipliers lose 0.56 ns at the extremes.
      - minor
      - Left to setup repair; the tree stage ends at -0.089 ns before routing.
      - Sign-off's setup at slow. Route-15's lane missed by 0.101 ns on other paths of the same kind, which the
-       ECO's useful skew closed: route-16 lane +0.053 ns, route-17 top +0.056 ns
+       ECO's useful skew closed: route-19 lane +0.053 ns, top +0.084 ns
    * - R6
      - Matching the means leaves the worst boundary pairs at the fast corner about 0.15 ns short of hold, so the
        claim that the top needs no hold cells for them was too strong.
      - minor
      - The claim is withdrawn; the top's hold repair covers the spread.
-     - Flat timing of the hierarchy, hold at the fast corner. Route-17: +0.010 ns
+     - Flat timing of the hierarchy, hold at the fast corner. Route-19: +0.010 ns
    * - R7
      - 2.30 ns at the tree stage leaves 0.2 ns to the 2.5 ns limit for extraction's scaling and routing detours.
      - minor
      - Kept and watched.
-     - The clock-tree script on the routed lane. Route-17: 2.376 ns, 0.124 ns under the limit
+     - The clock-tree script on the routed lane. Route-19: 2.376 ns, 0.124 ns under the limit
    * - R8
      - If the top's port delays counted from its pin, the egress would miss setup by about 0.8 ns with its
        registers at 3.44 ns.
      - serious
      - They do not: the port budgets of both levels count from the mean arrival at the port registers, and the
        integration notes give that arrival. The plan's clock section now says so.
-     - Sign-off's port budget and skew checks at the top. Route-17: slack and clocks' port items pass, port skew
-       0.322 ns
+     - Sign-off's port budget and skew checks at the top. Route-19: slack and clocks' port items pass, port skew
+       0.294 ns at slow
    * - R9
      - Figures that disagree: a named cell against the rule, the count of pad cells, the lane's scan chains given
        as about 1,750 flops each, 25.1 against 25.4 mW, and an SRAM output said to go straight into a flop.

@@ -53,14 +53,14 @@ and belongs to the chip's budget.
      - measured
    * - full-load power, ``workload`` run, typical corner
      - reference
-     - 229.3 mW at sign-off, with each lane at its load run (51.8 mW); 214.0 mW gate-level on the final netlists
-       (run route-13)
+     - 141.1 mW at sign-off, with each lane at its load run (32.96 mW); @@GATEFULL@@ mW gate-level on the final
+       netlists (run route-19). Release 1.0.1: 229.3 and 214.0 mW (run route-14)
    * - static IR drop, top level, VDD and VSS
      - 1.0% at full load
-     - 0.37% and 0.82% (run route-13)
+     - 0.21% and 0.37% (run route-19)
    * - static IR drop, inside a lane, VDD and VSS
      - 0.6% at full load
-     - 0.28% and 0.36% (run route-13)
+     - 0.19% and 0.27% (run route-19)
 
 Clocks
 ======
@@ -90,7 +90,7 @@ Clocks
   port budgets count from the mean clock arrival at the block's registers, so the chip must clock its own flops on
   these interfaces in step with that arrival, not with the pin. The Liberty view folds the block's insertion delay
   into its arcs.
-- Release 1.1 rebuilt the clock network, and the mean arrival at the port registers moved about 2.9 ns earlier at
+- Release 1.1 rebuilt the clock network, and the mean arrival at the registers moved about 2.9 ns earlier at
   the slow corner (table below). A chip that clocks its interface flops to the release 1.0.1 figures misses hold on
   every ``clk`` output, so its own tree must be balanced to these, and the release 1.1 Liberty views must replace
   the old ones.
@@ -99,20 +99,25 @@ Clocks
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - mean ``clk`` arrival at the port registers (ns)
+   * - mean ``clk`` arrival at the top's registers (ns)
      - slow
      - typical
      - fast
-   * - release 1.1 (run route-17)
-     - 3.413
-     - 2.153
-     - 1.424
+   * - release 1.1 (run route-19)
+     - 3.336
+     - 2.072
+     - 1.351
    * - release 1.0.1 (run route-14)
      - 6.218
      - 3.930
      - 2.690
 
-- Insertion delay at the slow corner: 3.169 to 4.082 ns from the pin at the registers of the hierarchy, 3.169 to 3.618 ns at the lanes' (run route-17).
+- The figures are sign-off's mean ``clk`` arrival at the top's registers at each corner, from which the port budgets
+  count (its port registers lie within 0.294 ns of it at slow). Route-17's build, with other useful-skew cells at
+  the top, gave 3.413, 2.153 and 1.424 ns, so a chip should take the figures of the release that it integrates.
+- Insertion delay at the slow corner (own clock-tree script, run route-19): 3.152 to 3.959 ns from the pin at the
+  registers of the hierarchy, 3.152 to 3.601 ns at the lanes', and 1.930 to 2.376 ns in a lane from its own pin.
+  ``reg_clk`` reaches its 64 registers 1.473 to 1.535 ns after its pin.
 - Timing is closed at ``slow_1p08V_125C`` with 5% OCV, hold also at ``fast_1p32V_m40C``. The setup uncertainty is
   0.21 ns on ``clk`` and 0.6 ns on ``reg_clk``, and the hold uncertainty 0.05 ns on both.
 

@@ -2,84 +2,97 @@
 Releases
 ========
 
-Release 1.1 (not yet tagged)
-============================
+Release 1.1
+===========
 
-Release 1.1 of Zittau-GRE rebuilds the clock network of both levels for power. It is not tagged yet: its last
-commit is 899ab5d, and the clean-clone ``make signoff`` at that commit, the hand-off and the hand-off checks on its
-databases are still to run. The RTL, the benches and their vectors (locked), the constraints, the workloads, the
-corners and the top's outline and pins are those of release 1.0.1.
+Release 1.1 of Zittau-GRE rebuilds the clock network of both levels for power. It is tagged ``release-1.1``. Its
+flow and every input of its build are those of commit 51f97d9, which run route-19 built from a clean clone; the tag
+stands on the commit that adds that run's records. The RTL, the benches and their vectors (locked), the
+constraints, the workloads, the corners and the top's outline and pins are those of release 1.0.1.
 
 What changed
 ------------
 
 - **Clock network.** flow/clock_network.tcl builds each level's tree in place of the tool's tree builder
-  (doc/plan.rst, section Clock network). Every gated branch has one depth, every buffer is the smallest that holds
-  its load, the lane's free-running registers and input gate take the clock at the pin ahead of the root gate, and
-  the top's own tree hangs from a shared delay at the split between the lanes. A lane has 1,436 clock buffers (44
-  ``buf_16``) and 210 delay cells in its tree, where release 1.0.1 had 2,672 ``sg13g2_buf_16`` and 570 dummy loads.
+  (*Zittau-GRE specification*, section Clock network). Every gated branch has one depth, every buffer is the
+  smallest that holds its load, the lane's free-running registers and input gate take the clock at the pin ahead of
+  the root gate, and the top's own tree hangs from a shared delay at the split between the lanes. A lane has 1,436
+  clock buffers (44 ``buf_16``, none in series for delay) and 210 delay cells in its tree, where release 1.0.1 had
+  2,672 ``sg13g2_buf_16`` and 570 dummy loads.
 - **Useful skew.** Each ECO round gives a register short of setup on the extracted parasitics a delay cell ahead of
-  its clock pin where its own paths allow, at most two registers to a cell. The top has a fourth ECO round.
+  its clock pin where its own paths allow: at most two registers to a cell, both with clock pins within 60 um, and
+  a ``buf_2`` beside a cell that legalization puts more than 45 um from a register. The top has a fourth ECO round.
 - **Sign-off.** Goals of 40 mW for the lane and 175 mW for the top. The top's shift mode is signed off on the lanes'
   shift views, through corners of its own, which closes the one pending item of release 1.0.1.
 - **Own scripts.** The clock-tree script fails over 2.5 ns of insertion in a lane alone and 4.5 ns from the top's pin,
-  and reports the clock network's cells. New: the clock-tree stage's power estimate (``make cts-power-gre_lane``)
-  and the check of the top's outline and pins against an earlier abstract (``make lef-pins``).
+  and reports the clock network's cells by level and name. New: the clock-tree stage's power estimate (``make
+  cts-power-gre_lane``) and the check of the top's outline and pins against an earlier abstract (``make lef-pins``).
 
 Changed views
 -------------
 
-Every view of both levels changes with the tree. For chip integration the Liberty views matter most: the mean
-``clk`` arrival at the top's port registers (route-17) moved from 6.218 to 3.413 ns at the slow corner (typical 3.930 to
-2.153 ns, fast 2.690 to 1.424 ns), and the ``clk`` arcs of ``gre_top`` move with it. A chip must balance its
-interface flops to the new arrival (*Integration notes*, section Clocks). The LEF's outline and pin shapes are those
-of release 1.0.1 (checked against route-14's abstract with ``make lef-pins``: 254 pins and 272 shapes equal, outline 4,520.88 x 2,260.44 um); its antenna figures on ``clk`` change. The GDS, netlists, SPEF and constraints change
-with the layout.
+Every view of both levels changes with the tree.
 
-Verdicts so far
----------------
+- **Liberty** (both levels, every mode and corner). The mean ``clk`` arrival at the top's registers moved from
+  6.218 to 3.336 ns at the slow corner (typical 3.930 to 2.072 ns, fast 2.690 to 1.351 ns), and the ``clk`` arcs of
+  ``gre_top`` move with it. A chip must balance its interface flops to the new arrival (*Integration notes*, section
+  Clocks).
+- **LEF.** The top's outline and pin shapes are meant to stay those of release 1.0.1; the comparison with the LEF that release 1.0.1's flow writes was still running when this was written. Its antenna figures change.
+  The lane's LEF is written from its new layout, with the outline of release 1.0.1.
+- **GDS, netlists, SPEF and constraints** change with the layout. The constraints' budgets are those of release
+  1.0.1; they count from the new mean arrival.
+
+Verdicts
+--------
+
+Run route-19 (runs/route-19.rst) built both levels from a clean clone of 51f97d9 with ``make signoff THREADS=8
+RECORD=--record``, unattended, which ended with status 0 after 2 h 13 min. The release runs were then made on the
+same databases.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - run
-     - sign-off
+     - ``make signoff``
      - ``--release``
      - setup, func, slow
      - hold, fast
      - power (goal)
+     - IR drop at full load (VSS, VDD)
+     - DRC, LVS
    * - ``gre_lane``
-     - route-16, ``make signoff`` from a clean clone of e8f7ec9 (the lane's flow is unchanged since)
      - SIGNOFF PASS, 29 passed
      - SIGNOFF PASS, 30 passed
      - +0.053 ns
      - +0.008 ns
-     - 32.96 mW (40)
+     - 32.96 mW (40); release 1.0.1 51.8 mW
+     - 0.27%, 0.19% (limit 0.6%)
+     - clean, clean
    * - ``gre_top``
-     - route-17 at a99d33f, on route-16's build
-     - SIGNOFF FAIL, 29 passed; clock slew 160 ps on six pins
-     - not run
-     - +0.056 ns
-     - +0.020 ns
-     - 141.1 mW (175)
-   * - ``gre_top``
-     - route-18 at 899ab5d, on route-17's build
-     - running when this was written
-     - not run
-     - 
-     - 
-     - 
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 31 passed
+     - +0.084 ns
+     - +0.021 ns
+     - 141.08 mW (175); release 1.0.1 229.3 mW
+     - 0.37%, 0.21% (limit 1.0%)
+     - clean, clean
 
-runs/route-16.rst holds route-16 to route-18.
+Every own script passed on the final files in the same run: flat timing (setup +0.053 ns, hold +0.010 ns), the clock
+tree (a lane alone 1.930 to 2.376 ns at slow, the hierarchy up to 3.959 ns from the pin), scan shift through all nine
+chains, reset state, clock-gate share (99.6%), SRAM enables and power ratios. The hand-off (``make handoff
+HANDOFF_RUN=route-19``, 28 files) and its checks passed: gate-level power 131.0 mW at full load (214.0 in release
+1.0.1), of it 29.8 mW in the clock network (112.0), with idle at 2.8%, one lane at 29.2% and MBIST at 11.5%; IR drop
+of top and lane together 0.778% on VSS at 1.25 times full load; and MBIST and the scan shift on the final netlists.
 
 Known misses
 ------------
 
-- No clean-clone ``make signoff`` at the final commit yet, and the hand-off and its checks (gate-level power, IR maps,
-  MBIST and scan on the final netlists) were not repeated for release 1.1.
+- The top's second ECO round meets about 0.4 ns of setup misses launched by ``u_dealer.select_tag[9]``, whose net
+  runs about 900 um and gains four antenna diodes in the first round's route, with 127 useful-skew cells; one buffer
+  on that net was not tried.
 - Four mutants survive sign-off's draw, within its bars: lane 22, 97 and 99 and top 20, all equivalent at the ports.
-- Margins are thin: lane setup +0.053 ns and hold +0.008 ns; lane insertion 2.376 ns against 2.5 ns.
+- Margins are thin: lane setup +0.053 ns and hold +0.008 ns, top setup +0.084 ns and hold +0.021 ns; lane insertion
+  2.376 ns against 2.5 ns.
 
 Release 1.0.1
 =============

@@ -38,3 +38,5 @@ route-16,gre_lane,final,e8f7ec9,0.053,0.0,0.008,0,0,1123558,60,release 1.1 candi
 route-16,gre_top,final,e8f7ec9,0.057,0.0,-0.063,0,,,,same clone: the third ECO round left two SRAM write-data inputs 0.063 ns short of hold at fast; make stopped before the top's sign-off ended
 route-17,gre_top,final,a99d33f,0.056,0.0,0.020,0,0,323616,87,route-16's build with a fourth top ECO round: signoff FAIL on clock slew only (160 ps at typical behind one useful-skew cell with four registers); power 141.1 mW (229.3 before); flat timing and every own script pass; hierarchy insertion 4.08 ns
 route-18,gre_top,final,899ab5d,0.044,0.0,0.022,0,,,,route-17's build with two registers to a skew cell: signoff --release FAIL on clock slew (170.67 ps at typical on four pins behind a skew cell with two registers 150 um apart); second ECO round's 356 setup misses traced to antenna diodes on the 900 um net of u_dealer.select_tag[9]
+route-19,gre_lane,final,51f97d9,0.053,0.0,0.008,0,0,1123558,60,release 1.1 from a clean clone on a new machine: make signoff status 0 in 2 h 13 min; signoff PASS and PASS with the release bars; power 32.96 mW (clock 7.30); the same lane as route-16
+route-19,gre_top,final,51f97d9,0.084,0.0,0.021,0,0,323078,87,same clone: signoff PASS and PASS with the release bars; power 141.08 mW (229.3 before); clock slew 124 ps with a buf_2 beside 5 far skew cells; hierarchy insertion 3.959 ns; gate-level full load 131.0 mW (214.0 before)

@@ -14,16 +14,16 @@ gre_lane,synth_cells,126157
 gre_lane,timed_endpoints,33418
 gre_lane,wire_length_um,3.47566e+06
 gre_top,bench_tile_cycles,2531
-gre_top,cell_area_um2,323616
+gre_top,cell_area_um2,323078
 gre_top,core_area_um2,1.02186e+07
 gre_top,die_area_um2,1.02192e+07
 gre_top,excepted_endpoints,930
 gre_top,exceptions,15
-gre_top,hold_slack_ns,0.020379
+gre_top,hold_slack_ns,0.021158
 gre_top,max_delays_ns,7
 gre_top,period_ns,7.142
-gre_top,power_mw,141.082
-gre_top,setup_slack_ns,0.05647
+gre_top,power_mw,141.081
+gre_top,setup_slack_ns,0.084126
 gre_top,synth_cells,9412
 gre_top,timed_endpoints,16869
-gre_top,wire_length_um,1.81235e+06
+gre_top,wire_length_um,1.81151e+06
