@@ -335,11 +335,12 @@ the job set out with. R1 to R9 are the reviewer's.
        would stay high and the next chirp overwrite the first.
      - serious
      - The free-running registers and the input gate take the clock at the pin, ahead of the root gate, on
-       branches of their own padded to the gated mean with delay cells (two ``dlygate4sd3_1`` and one
-       ``dlygate4sd1_1`` at the tree stage). Hold is repaired at the fast corner.
+       branches of their own padded to the gated mean with delay cells (three ``dlygate4sd3_1`` and two
+       ``dlygate4sd1_1`` at the tree stage, route-19's tree report). Hold is repaired at the fast corner.
      - The locked benches' idle-to-busy and MBIST runs on the final netlists (sign-off's gate simulation) and hold
        at the fast corner. Route-19: gate simulation passes at both levels (22 and 24 items), lane hold +0.008 ns
-       and top hold +0.021 ns at fast; @@K3@@
+       and top hold +0.021 ns at fast; the hand-off's MBIST run on the final netlists passes (13 SRAMs, and a
+       stuck bit is reported in its own SRAM)
    * - K4
      - ``sg13g2_slgcp_1`` holds 150 ps of slew at typical only up to about 27 fF.
      - minor
@@ -357,8 +358,8 @@ the job set out with. R1 to R9 are the reviewer's.
      - Every branch is built to one depth of three levels. A level of one buffer that feeds one buffer takes a
        ``dlygate4sd1_1``, so a small branch has a full branch's delay without delay buffers.
      - The tree report per branch (build/gre_lane/reports/6_cts.network.rpt) and the clock-tree script's cell
-       report: the lane's 186 branches arrive 1.88 to 2.30 ns at the tree stage with 207 ``dlygate4sd1_1`` in
-       place of levels and 3 on the free side (runs clock-1, route-16 and route-19)
+       report: the lane's 186 branches arrive 1.88 to 2.30 ns at the tree stage with 205 ``dlygate4sd1_1`` in
+       place of levels and 5 delay cells on the free side (runs clock-1, route-16 and route-19)
    * - R1
      - Sign-off drives the lane's ``clk`` with a ``buf_4``, and the pin's load in the release 1.0.1 view (0.15 pF)
        gives 0.25 ns of slew at slow. At the top, 0.15 pF breaks the plan's own rule for a ``buf_8``.

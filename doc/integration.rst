@@ -53,7 +53,7 @@ and belongs to the chip's budget.
      - measured
    * - full-load power, ``workload`` run, typical corner
      - reference
-     - 141.1 mW at sign-off, with each lane at its load run (32.96 mW); @@GATEFULL@@ mW gate-level on the final
+     - 141.1 mW at sign-off, with each lane at its load run (32.96 mW); 131.0 mW gate-level on the final
        netlists (run route-19). Release 1.0.1: 229.3 and 214.0 mW (run route-14)
    * - static IR drop, top level, VDD and VSS
      - 1.0% at full load

@@ -819,7 +819,8 @@ it. The root gate's is the trunk's top (17 fF), every other gate's is the first 
 With the cells' fanout limit of eight, the lane's 7,993 register and SRAM clock pins need at least 1,000 leaves and
 1,144 buffers in all. The network has 1,436 buffers and 210 delay cells at the clock-tree stage. The surplus comes
 from rounding each of the 186 branches to whole leaves, the one-buffer first level of each branch, and the delay
-cells that stand in for levels of small branches (207) and pad the free side (3).
+cells that stand in for levels of small branches (205 ``dlygate4sd1_1``) and pad the free side (three
+``dlygate4sd3_1`` and two ``dlygate4sd1_1``; tree report of run route-19).
 
 Insertion budget
 ~~~~~~~~~~~~~~~~

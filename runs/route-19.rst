@@ -232,7 +232,8 @@ clock-tree script on the final netlists, power is sign-off's at typical on the l
        no dummy load
    * - lane delay cells
      - 205 of the ``buf_16`` served as delay buffers; the free-running registers sat behind 34 of them in series
-     - 222: ``dlygate4sd1_1`` 219 (207 of the tree, 12 of useful skew), ``dlygate4sd3_1`` 3 (the free side)
+     - 222: ``dlygate4sd1_1`` 219 (205 in place of branch levels, 2 on the free side, 12 of useful skew),
+       ``dlygate4sd3_1`` 3 (the free side)
    * - top's own clock buffers by cell
      - 1,535 (1,267 ``buf_16``) and 330 dummy loads
      - 679: ``buf_1`` 89, ``buf_2`` 335 (5 of them beside far skew cells), ``buf_4`` 185, ``buf_8`` 48, ``buf_16``

@@ -71,7 +71,10 @@ Closed:
   bars (route-19). The top's shift mode is signed off on the lanes' shift views, through corners of its own.
 - Own scripts on route-19's final files: flat timing of the hierarchy, clock tree with the new insertion limits, scan
   shift (9 chains), reset state, clock-gate share, SRAM enables, power ratios. Hand-off of route-19 (28 files) and
-  its checks. Every own script fails on its planted fault on the final files (route-19), the clock-tree script on a lane with five delay cells ahead of its tree (`make insertion-fault`), the tree-stage power estimate on a wrong activity scope (`make cts-power-fault`), the pin check on a moved pin (`make lef-pins-fault`), and the hand-off's IR and power scripts on their bad inputs (`make handoff-checks-faults`).
+  its checks. Every own script failed on its planted fault, on the final and on the placed files (route-19): among
+  them the clock-tree script on a lane with five delay cells ahead of its tree (`make insertion-fault`), the
+  tree-stage power estimate on a wrong activity scope (`make cts-power-fault`), the pin check on a moved pin (`make
+  lef-pins-fault`), and the hand-off's IR and power scripts on their bad inputs (`make handoff-checks-faults`).
 
 Open:
 - The top's second ECO round reads about 0.4 ns of setup misses after the first round's route (-0.438 ns,
