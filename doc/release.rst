@@ -37,7 +37,9 @@ Every view of both levels changes with the tree.
   6.218 to 3.336 ns at the slow corner (typical 3.930 to 2.072 ns, fast 2.690 to 1.351 ns), and the ``clk`` arcs of
   ``gre_top`` move with it. A chip must balance its interface flops to the new arrival (*Integration notes*, section
   Clocks).
-- **LEF.** The top's outline and pin shapes are meant to stay those of release 1.0.1; the comparison with the LEF that release 1.0.1's flow writes was still running when this was written. Its antenna figures change.
+- **LEF.** The top's outline and pin shapes are those of release 1.0.1: ``make lef-pins`` against the LEF that
+  release 1.0.1's flow writes (built from a clean clone of c2f3889 beside route-19) found 254 pins and 272 shapes
+  equal and the outline 4,520.88 x 2,260.44 um. Its antenna figures differ on 24 pins.
   The lane's LEF is written from its new layout, with the outline of release 1.0.1.
 - **GDS, netlists, SPEF and constraints** change with the layout. The constraints' budgets are those of release
   1.0.1; they count from the new mean arrival.

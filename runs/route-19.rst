@@ -405,9 +405,15 @@ Top outline and pins
 
 The top LEF of this run's hand-off is compared with the one that release 1.0.1's flow writes. No such LEF was left
 on this machine, so a second clone at c2f3889 builds it from clean beside this run (``make
-build/handoff/gre_top/gre_top.lef THREADS=3``). It was still running when this record was first committed.
+build/handoff/gre_top/gre_top.lef THREADS=3``, 10:33 to 14:45; its top's final report read setup +0.031 ns and hold +0.024 ns, route-14's figures).
+Then ``make lef-pins`` with that LEF as the reference:
 
-As a first look, the abstract of that clone's top floorplan database (written by release 1.0.1's
+::
+
+    LEF PINS PASS: gre_top, 254 pins and 272 pin shapes against 254 pins; outline 4520.88 x 2260.44 um; antenna figures differ on 24 pins (not compared)
+
+
+Before that build ended, the abstract of that clone's top floorplan database (written by release 1.0.1's
 flow/abstract.tcl, whose first step, ``write_abstract_lef``, ran before the script stopped on the floorplan's lack
 of obstructions) against this run's top LEF: all 252 signal pins and their shapes equal, outline 4,520.88 x
 2,260.44 um; ``VDD`` and ``VSS`` are not in a floorplan database, so ``lef_pins.py`` reported them as added and

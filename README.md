@@ -31,7 +31,7 @@ are from `signoff run`; "own" marks the project's scripts.
 | top cells | estimate 12,000 | 8,682 | route-19 sign-off |
 | lane utilization, placed cells and SRAMs | 56% within 2 points | 57.9% at placement | route-19, own floorplan check |
 | die area | lane at most 2,045,000 um2, die at most 10,270,000 um2 | lane 2,216.16 x 922.32 um (2,044,009 um2), die 4,520.88 x 2,260.44 um (10,219,178 um2) | route-19 sign-off goals |
-| top outline and pins | as release 1.0.1 | outline 4,520.88 x 2,260.44 um; the comparison with the LEF that release 1.0.1's flow writes was still running when this table was written | route-19, `make lef-pins` |
+| top outline and pins | as release 1.0.1 | 254 pins and 272 pin shapes equal those of the top LEF that release 1.0.1's flow writes (built from a clean clone of c2f3889 beside route-19), outline 4,520.88 x 2,260.44 um; antenna figures differ on 24 pins (not compared) | route-19, `make lef-pins` |
 | power, sign-off | lane at most 40 mW, top at most 175 mW (goals of release 1.1) | lane 32.96 mW (51.8 in release 1.0.1), top 141.08 mW (229.3) | route-19 sign-off |
 | clock network power, sign-off | as low as the plan allows | lane 7.30 mW (25.40 in release 1.0.1), the top's own cells 2.70 mW | route-19 sign-off |
 | clock network | no `buf_16` delay chains; buffers sized to their loads | lane: 1,436 buffers (`buf_1` 124, `buf_2` 611, `buf_4` 524, `buf_8` 133, `buf_16` 44, none in series for delay), 222 delay cells (12 of useful skew), 166 gates, against 2,672 `buf_16` and 570 dummy loads; top: 679 buffers (22 `buf_16`), 285 delay cells (144 of useful skew), 115 gates, against 1,535 buffers (1,267 `buf_16`) and 330 dummy loads | route-19, own clock-tree script (release 1.0.1: route-14) |
