@@ -65,8 +65,8 @@ $$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/3_pdn.stamp $$($(1)_DIR)/2_floorplan.odb
 
 # GLOBAL PLACEMENT AND SCAN
 $$($(1)_DIR)/4_global_place.stamp: $$($(1)_DIR)/3_pdn.odb FORCE
-	@$(STAMP) $$@ --files $$($(1)_DIR)/3_pdn.odb $$($(1)_SDC) flow/global_place.tcl flow/scan_stitch.tcl flow/open.tcl \
-	  $$($(1)_MACRO_LIBS) --values "density=$$($(1)_DENSITY)"
+	@$(STAMP) $$@ --files $$($(1)_DIR)/3_pdn.odb $$($(1)_SDC) flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/locations.tcl flow/open.tcl \
+	  $$($(1)_MACRO_LIBS) --values "density=$$($(1)_DENSITY)" 'env=$$($(1)_FLOW_ENV)'
 $$($(1)_DIR)/4_global_place.odb: $$($(1)_DIR)/4_global_place.stamp $$($(1)_DIR)/3_pdn.odb
 	$$($(1)_ENV) $(OPENROAD) -exit -no_splash -threads $(THREADS) -log $$($(1)_DIR)/logs/4_global_place.log \
 	  flow/global_place.tcl
@@ -94,6 +94,11 @@ $$($(1)_DIR)/routed.png: $$($(1)_DIR)/final.odb flow/picture.py
 	$(KLAYOUT) -zz -r flow/picture.py -rd source=$$($(1)_DIR)/final.def -rd out=$$@ \
 	  -rd lefs="$$(abspath $(TECH_LEF) $(CELL_LEF) $$($(1)_MACRO_LEFS))"
 
+# Spare groups and decap marked on the routed level
+$$($(1)_DIR)/base.png: $$($(1)_DIR)/final.odb flow/base_picture.py
+	$(KLAYOUT) -zz -r flow/base_picture.py -rd source=$$($(1)_DIR)/final.def -rd out=$$@ \
+	  -rd lefs="$$(abspath $(TECH_LEF) $(CELL_LEF) $$($(1)_MACRO_LEFS))"
+
 clean-$(1):
 	rm -rf $$($(1)_DIR)
 endef
@@ -103,6 +108,8 @@ include flow/scripts.mk
 include flow/scripts_timing.mk
 include flow/cts_power.mk
 include flow/handoff.mk
+include flow/decap.mk
+include flow/spares.mk
 
 # LANE VIEWS FOR THE TOP
 # Built from the routed lane and its extracted parasitics, one session for
@@ -175,6 +182,9 @@ signoff:
 	signoff run signoff/gre_top.toml -j $(THREADS) $(RECORD) --out $(BUILD)/signoff/gre_top \
 	  > $(BUILD)/signoff/gre_top.log 2>&1 & top=$$!; \
 	$(MAKE) -k signoff-scripts-gre_lane signoff-scripts-gre_top CHECK_STAGE=final || status=1; \
+	$(MAKE) spares-gre_lane SPARES_ODB=$(gre_lane_DIR)/final.odb || status=1; \
+	$(MAKE) spares-gre_top SPARES_ODB=$(gre_top_DIR)/final.odb || status=1; \
+	$(MAKE) -k decap-report-gre_lane decap-report-gre_top $(gre_lane_DIR)/base.png || status=1; \
 	$(MAKE) -k timing-scripts || status=1; \
 	wait $$top || status=1; tail -n 40 $(BUILD)/signoff/gre_top.log; \
 	exit $$status
@@ -251,6 +261,8 @@ ci-flow:
 	signoff run signoff/gre_top.toml --early $(gre_top_DIR)/1_synth.v -j 4 --out $(CI_DIR)/gre_top.early
 	$(MAKE) clock-gating-gre_lane CHECK_STAGE=4_global_place
 	$(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py gre_lane $(gre_lane_DIR)/4_global_place.odb
+	$(MAKE) spares-gre_lane SPARES_ODB=$(gre_lane_DIR)/4_global_place.odb
+	$(MAKE) spares-fault SPARES_FAULT_ODB=$(gre_lane_DIR)/4_global_place.odb
 	mkdir -p $(CI_DIR)/turned_sram
 	printf '%s\n' 'read_db $(gre_lane_DIR)/4_global_place.odb' \
 	  'foreach inst [[ord::get_db_block] getInsts] { if {[[$$inst getMaster] isBlock]} { $$inst setPlacementStatus PLACED ; $$inst setOrient MX ; $$inst setPlacementStatus FIRM ; break } }' \

@@ -33,17 +33,17 @@ $$($(1)_DIR)/7_global_route.odb: $$($(1)_DIR)/7_global_route.stamp $$($(1)_DIR)/
 
 # DETAILED ROUTE
 $$($(1)_DIR)/7_route.stamp: $$($(1)_DIR)/7_global_route.odb FORCE
-	@$(STAMP) $$@ --files $$($(1)_DIR)/7_global_route.odb flow/route.tcl flow/corners.tcl flow/open.tcl \
-	  --values "iterations=$$($(1)_ROUTE_ITERATIONS)" "antenna_rounds=$$($(1)_ANTENNA_ROUNDS)"
+	@$(STAMP) $$@ --files $$($(1)_DIR)/7_global_route.odb flow/route.tcl flow/decap.tcl flow/corners.tcl flow/open.tcl \
+	  --values "iterations=$$($(1)_ROUTE_ITERATIONS)" "antenna_rounds=$$($(1)_ANTENNA_ROUNDS)" "decap_reserve=$(DECAP_RESERVE_SITES)"
 $$($(1)_DIR)/7_route.odb: $$($(1)_DIR)/7_route.stamp $$($(1)_DIR)/7_global_route.odb
-	$$($(1)_ENV) ROUTE_ITERATIONS=$$($(1)_ROUTE_ITERATIONS) ANTENNA_ROUNDS=$$($(1)_ANTENNA_ROUNDS) \
+	$$($(1)_ENV) ROUTE_ITERATIONS=$$($(1)_ROUTE_ITERATIONS) ANTENNA_ROUNDS=$$($(1)_ANTENNA_ROUNDS) DECAP_RESERVE_SITES=$(DECAP_RESERVE_SITES) \
 	  $(OPENROAD) -exit -no_splash -threads $(THREADS) -log $$($(1)_DIR)/logs/7_route.log flow/route.tcl
 
 # ECO ON EXTRACTED PARASITICS
 # Each round extracts the database before it, repairs on those parasitics and
 # routes what it changed. A level takes as many rounds as its FINAL_FROM names.
 $$($(1)_DIR)/8_eco.stamp: $$($(1)_DIR)/7_route.odb FORCE
-	@$(STAMP) $$@ --files $$($(1)_DIR)/7_route.odb $$($(1)_SDC) flow/extract.tcl flow/eco.tcl flow/route_resources.tcl flow/clock_network.tcl flow/locations.tcl \
+	@$(STAMP) $$@ --files $$($(1)_DIR)/7_route.odb $$($(1)_SDC) flow/extract.tcl flow/eco.tcl flow/decap.tcl flow/route_resources.tcl flow/clock_network.tcl flow/locations.tcl \
 	  flow/repair.tcl flow/parasitics.tcl flow/corners.tcl flow/open.tcl --values "iterations=$$($(1)_ROUTE_ITERATIONS)"
 $$($(1)_DIR)/8_eco.odb: $$($(1)_DIR)/8_eco.stamp $$($(1)_DIR)/7_route.odb
 	$$($(1)_ENV) ECO_FROM=7_route $(OPENROAD) -exit -no_splash -threads $(THREADS) -log $$($(1)_DIR)/logs/8_extract.log \
@@ -51,7 +51,7 @@ $$($(1)_DIR)/8_eco.odb: $$($(1)_DIR)/8_eco.stamp $$($(1)_DIR)/7_route.odb
 	$$($(1)_ENV) ECO_FROM=7_route ECO_TO=8_eco ROUTE_ITERATIONS=$$($(1)_ROUTE_ITERATIONS) $(OPENROAD) -exit -no_splash \
 	  -threads $(THREADS) -log $$($(1)_DIR)/logs/8_eco.log flow/eco.tcl
 $$($(1)_DIR)/8_eco2.stamp: $$($(1)_DIR)/8_eco.odb FORCE
-	@$(STAMP) $$@ --files $$($(1)_DIR)/8_eco.odb $$($(1)_SDC) flow/extract.tcl flow/eco.tcl flow/route_resources.tcl flow/clock_network.tcl flow/locations.tcl \
+	@$(STAMP) $$@ --files $$($(1)_DIR)/8_eco.odb $$($(1)_SDC) flow/extract.tcl flow/eco.tcl flow/decap.tcl flow/route_resources.tcl flow/clock_network.tcl flow/locations.tcl \
 	  flow/repair.tcl flow/parasitics.tcl flow/corners.tcl flow/open.tcl --values "iterations=$$($(1)_ROUTE_ITERATIONS)"
 $$($(1)_DIR)/8_eco2.odb: $$($(1)_DIR)/8_eco2.stamp $$($(1)_DIR)/8_eco.odb
 	$$($(1)_ENV) ECO_FROM=8_eco $(OPENROAD) -exit -no_splash -threads $(THREADS) -log $$($(1)_DIR)/logs/8_eco2_extract.log \
@@ -59,7 +59,7 @@ $$($(1)_DIR)/8_eco2.odb: $$($(1)_DIR)/8_eco2.stamp $$($(1)_DIR)/8_eco.odb
 	$$($(1)_ENV) ECO_FROM=8_eco ECO_TO=8_eco2 ROUTE_ITERATIONS=$$($(1)_ROUTE_ITERATIONS) $(OPENROAD) -exit -no_splash \
 	  -threads $(THREADS) -log $$($(1)_DIR)/logs/8_eco2.log flow/eco.tcl
 $$($(1)_DIR)/8_eco3.stamp: $$($(1)_DIR)/8_eco2.odb FORCE
-	@$(STAMP) $$@ --files $$($(1)_DIR)/8_eco2.odb $$($(1)_SDC) flow/extract.tcl flow/eco.tcl flow/route_resources.tcl flow/clock_network.tcl flow/locations.tcl \
+	@$(STAMP) $$@ --files $$($(1)_DIR)/8_eco2.odb $$($(1)_SDC) flow/extract.tcl flow/eco.tcl flow/decap.tcl flow/route_resources.tcl flow/clock_network.tcl flow/locations.tcl \
 	  flow/repair.tcl flow/parasitics.tcl flow/corners.tcl flow/open.tcl --values "iterations=$$($(1)_ROUTE_ITERATIONS)"
 $$($(1)_DIR)/8_eco3.odb: $$($(1)_DIR)/8_eco3.stamp $$($(1)_DIR)/8_eco2.odb
 	$$($(1)_ENV) ECO_FROM=8_eco2 $(OPENROAD) -exit -no_splash -threads $(THREADS) -log $$($(1)_DIR)/logs/8_eco3_extract.log \
@@ -68,7 +68,7 @@ $$($(1)_DIR)/8_eco3.odb: $$($(1)_DIR)/8_eco3.stamp $$($(1)_DIR)/8_eco2.odb
 	  -threads $(THREADS) -log $$($(1)_DIR)/logs/8_eco3.log flow/eco.tcl
 
 $$($(1)_DIR)/8_eco4.stamp: $$($(1)_DIR)/8_eco3.odb FORCE
-	@$(STAMP) $$@ --files $$($(1)_DIR)/8_eco3.odb $$($(1)_SDC) flow/extract.tcl flow/eco.tcl flow/route_resources.tcl flow/clock_network.tcl flow/locations.tcl \
+	@$(STAMP) $$@ --files $$($(1)_DIR)/8_eco3.odb $$($(1)_SDC) flow/extract.tcl flow/eco.tcl flow/decap.tcl flow/route_resources.tcl flow/clock_network.tcl flow/locations.tcl \
 	  flow/repair.tcl flow/parasitics.tcl flow/corners.tcl flow/open.tcl --values "iterations=$$($(1)_ROUTE_ITERATIONS)"
 $$($(1)_DIR)/8_eco4.odb: $$($(1)_DIR)/8_eco4.stamp $$($(1)_DIR)/8_eco3.odb
 	$$($(1)_ENV) ECO_FROM=8_eco3 $(OPENROAD) -exit -no_splash -threads $(THREADS) -log $$($(1)_DIR)/logs/8_eco4_extract.log \

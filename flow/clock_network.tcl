@@ -338,14 +338,26 @@ proc build_clock_network {port root_gate_name branch_depth ungated_group} {
 
   # UNGATED REGISTERS BELOW THE ROOT GATE
   # Groups by location, each behind a buffer that stands in for a gate
+  # Spare flops form groups of their own. Mixed in, they spread the groups of
+  # SRAM clock pins along the top's spine, and an SRAM's clock came 0.4 ns
+  # after the registers that drive its write data (hold at global route).
   set ungated {}
+  set spares {}
   foreach iterm [clock_loads $core_net] {
-    if {![is_clock_gate [$iterm getInst]]} {
+    if {[string match spare_g* [[$iterm getInst] getName]]} {
+      lappend spares $iterm
+    } elseif {![is_clock_gate [$iterm getInst]]} {
       lappend ungated $iterm
     }
   }
+  set groups {}
+  foreach iterms [list $ungated $spares] {
+    if {[llength $iterms] > 0} {
+      lappend groups {*}[partition_points [lmap iterm $iterms {list {*}[pin_xy $iterm] $iterm}] $ungated_group]
+    }
+  }
   set index 0
-  foreach group [partition_points [lmap iterm $ungated {list {*}[pin_xy $iterm] $iterm}] $ungated_group] {
+  foreach group $groups {
     set iterms [lmap point $group {lindex $point 2}]
     lassign [centre_of_points $group] x y
     set standin [new_clock_cell "${port}_ungated_${index}_0_0" sg13g2_buf_1 $x $y]

@@ -21,3 +21,8 @@ GATE_MIN_FLOPS  := 3
 
 # PLACEMENT
 PLACE_DENSITY := 0.60
+
+# DECAP
+# Free sites kept in each gap between cells when decap goes in: room for a
+# useful-skew delay cell (8 sites) with its padding.
+DECAP_RESERVE_SITES := 10

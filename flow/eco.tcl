@@ -204,6 +204,8 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+source flow/decap.tcl
+remove_decap_under $changed_cells
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -225,6 +227,7 @@ if {[llength $far_buffers] > 0} {
       lappend held $inst
     }
   }
+  remove_decap_under $far_buffers
   detailed_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED

@@ -5,6 +5,11 @@ read_constraints
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# DECAP
+source flow/decap.tcl
+insert_decap_with_reserve $::env(DECAP_RESERVE_SITES)
+check_placement -verbose
+
 # DETAILED ROUTE
 # Signals stay on Metal5 and below.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5

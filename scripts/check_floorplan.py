@@ -15,6 +15,7 @@ SUPPLY_LAYER = {"gre_lane": "TopMetal1", "gre_top": "TopMetal2"}
 CHAINS = {"gre_lane": 2, "gre_top": 9}
 TAPS_PER_EDGE = 5
 LANE_SRAM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+SPARE_PREFIX = "spare_g"
 LANE_PLACES = {"u_lane0": ("west", "north", "R0"), "u_lane1": ("east", "north", "MY"),
                "u_lane2": ("west", "south", "MX"), "u_lane3": ("east", "south", "R180")}
 FIRST_STAGE = re.compile(r"\.(meta|stages\[0\])(\$|$)")
@@ -154,7 +155,7 @@ def check_chains(level, block):
 
 
 # LANE
-def utilization(block):
+def utilization(block, spares=True):
     """Standard cells and SRAMs over the core, in percent, fill and taps left out."""
     core = box_um(block.getCoreArea())
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -163,8 +164,15 @@ def utilization(block):
         master = inst.getMaster()
         if master.isFiller() or master.getType() in ("CORE_WELLTAP", "ENDCAP", "CORE_SPACER"):
             continue
+        if not spares and inst.getName().startswith(SPARE_PREFIX):
+            continue
         used += microns(master.getWidth()) * microns(master.getHeight())
     return 100.0 * used / core_area
+
+
+def spare_area(block):
+    return sum(microns(inst.getMaster().getWidth()) * microns(inst.getMaster().getHeight())
+               for inst in block.getInsts() if inst.getName().startswith(SPARE_PREFIX))
 
 
 def check_lane(block, placed):
@@ -176,6 +184,8 @@ def check_lane(block, placed):
     figure = utilization(placed)
     expect(abs(figure - LANE_UTILIZATION) <= UTILIZATION_TOLERANCE,
            f"lane utilization {figure:.1f}% at placement within {UTILIZATION_TOLERANCE} points of {LANE_UTILIZATION}%")
+    without = utilization(placed, spares=False)
+    print(f"info  spare cells {spare_area(placed):.0f} um2 at placement, lane utilization {without:.1f}% without them")
     core = box_um(block.getCoreArea())
 
     srams = [inst for inst in block.getInsts() if inst.getMaster().getName() == LANE_SRAM]
