@@ -110,6 +110,7 @@ include flow/cts_power.mk
 include flow/handoff.mk
 include flow/decap.mk
 include flow/spares.mk
+include flow/eco_metal.mk
 
 # LANE VIEWS FOR THE TOP
 # Built from the routed lane and its extracted parasitics, one session for
