@@ -112,7 +112,7 @@ proc remove_decap_under {names} {
     set x_min [expr {[$box xMin] - $site}]
     set x_max [expr {[$box xMax] + $site}]
     foreach y [dict keys $decaps] {
-      if {$y < [$box yMin] - [$box dy] || $y > [$box yMax]} {
+      if {$y < [$box yMin] - [$box getDY] || $y > [$box yMax]} {
         continue
       }
       set kept {}
