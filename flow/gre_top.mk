@@ -19,7 +19,12 @@ gre_top_FILES = $(gre_lane_FILES) rtl/gre_top.sv $(wildcard rtl/top_*.sv) rtl/gr
 # out widely, such as u_egress.lane and bist_hold, where hold was met by 0.1
 # to 1.1 ns at global route, and cost up to 0.26 ns of setup there (route-11's
 # placed database, with and without: -0.263 and -0.015 ns at global route).
-gre_top_FLOW_ENV := RESET_TREE_PINS=64 HOLD_REPAIR_AT_GLOBAL_ROUTE=1 CLOCK_NETWORK=top PLACE_BY_LOADS=u_dealer.select_tag*
+# PLACE_BY_LOADS=u_dealer.select_tag* moved the dealer's select registers to
+# their loads, 500 to 960 um from their gate's other registers. Their leaf
+# then clocked them 1.0 ns late, and the first route read -1.544 ns of setup
+# on u_dealer.select_tag[9] where route-19 read -0.101 ns (runs/route-20.rst),
+# so the top leaves the select where global placement puts it.
+gre_top_FLOW_ENV := RESET_TREE_PINS=64 HOLD_REPAIR_AT_GLOBAL_ROUTE=1 CLOCK_NETWORK=top
 
 # The detailed route came down to 5 violations in 46 passes and then took
 # eight minutes a pass without gaining (run route-6). It stops at 48 passes,
