@@ -34,9 +34,10 @@ $$($(1)_DIR)/7_global_route.odb: $$($(1)_DIR)/7_global_route.stamp $$($(1)_DIR)/
 # DETAILED ROUTE
 $$($(1)_DIR)/7_route.stamp: $$($(1)_DIR)/7_global_route.odb FORCE
 	@$(STAMP) $$@ --files $$($(1)_DIR)/7_global_route.odb flow/route.tcl flow/decap.tcl flow/corners.tcl flow/open.tcl \
-	  --values "iterations=$$($(1)_ROUTE_ITERATIONS)" "antenna_rounds=$$($(1)_ANTENNA_ROUNDS)" "decap_reserve=$(DECAP_RESERVE_SITES)"
+	  --values "iterations=$$($(1)_ROUTE_ITERATIONS)" "antenna_rounds=$$($(1)_ANTENNA_ROUNDS)" "decap_reserve=$$(or $$($(1)_DECAP_RESERVE_SITES),$(DECAP_RESERVE_SITES))"
 $$($(1)_DIR)/7_route.odb: $$($(1)_DIR)/7_route.stamp $$($(1)_DIR)/7_global_route.odb
-	$$($(1)_ENV) ROUTE_ITERATIONS=$$($(1)_ROUTE_ITERATIONS) ANTENNA_ROUNDS=$$($(1)_ANTENNA_ROUNDS) DECAP_RESERVE_SITES=$(DECAP_RESERVE_SITES) \
+	$$($(1)_ENV) ROUTE_ITERATIONS=$$($(1)_ROUTE_ITERATIONS) ANTENNA_ROUNDS=$$($(1)_ANTENNA_ROUNDS) \
+	  DECAP_RESERVE_SITES=$$(or $$($(1)_DECAP_RESERVE_SITES),$(DECAP_RESERVE_SITES)) \
 	  $(OPENROAD) -exit -no_splash -threads $(THREADS) -log $$($(1)_DIR)/logs/7_route.log flow/route.tcl
 
 # ECO ON EXTRACTED PARASITICS

@@ -47,3 +47,11 @@ gre_top_ANTENNA_ROUNDS   := 0
 # its own estimate read as met; a fourth round on route-16's databases read
 # +0.056 ns of setup and +0.020 ns of hold once extracted.
 gre_top_FINAL_FROM       := 8_eco4
+
+# The top's ECO rounds resize flops and input buffers in place. With a reserve
+# of 10 sites no gap held a grown cell, and route-20's first round stopped in
+# legalization on input7355 (a buf_4 at the east edge made larger). A reserve
+# of 40 sites holds the largest cell that a round makes, sg13g2_sdfrbpq_2 with
+# its padding (38 sites), so decap goes only into the spine's wide gaps.
+gre_top_DECAP_RESERVE_SITES := 40
+
