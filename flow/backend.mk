@@ -77,6 +77,19 @@ $$($(1)_DIR)/8_eco4.odb: $$($(1)_DIR)/8_eco4.stamp $$($(1)_DIR)/8_eco3.odb
 	$$($(1)_ENV) ECO_FROM=8_eco3 ECO_TO=8_eco4 ROUTE_ITERATIONS=$$($(1)_ROUTE_ITERATIONS) $(OPENROAD) -exit -no_splash \
 	  -threads $(THREADS) -log $$($(1)_DIR)/logs/8_eco4.log flow/eco.tcl
 
+# HOLD AT THE PIN ON EXTRACTED PARASITICS
+# A last round after the fourth, for a level whose FINAL_FROM names it: delay
+# cells at the pins that the extraction reads short of hold, and no other
+# repair.
+$$($(1)_DIR)/8_hold.stamp: $$($(1)_DIR)/8_eco4.odb FORCE
+	@$(STAMP) $$@ --files $$($(1)_DIR)/8_eco4.odb $$($(1)_SDC) flow/extract.tcl flow/eco_hold.tcl flow/decap.tcl flow/route_resources.tcl \
+	  flow/repair.tcl flow/parasitics.tcl flow/corners.tcl flow/open.tcl --values "iterations=$$($(1)_ROUTE_ITERATIONS)"
+$$($(1)_DIR)/8_hold.odb: $$($(1)_DIR)/8_hold.stamp $$($(1)_DIR)/8_eco4.odb
+	$$($(1)_ENV) ECO_FROM=8_eco4 $(OPENROAD) -exit -no_splash -threads $(THREADS) -log $$($(1)_DIR)/logs/8_hold_extract.log \
+	  flow/extract.tcl
+	$$($(1)_ENV) ECO_FROM=8_eco4 ECO_TO=8_hold ROUTE_ITERATIONS=$$($(1)_ROUTE_ITERATIONS) $(OPENROAD) -exit -no_splash \
+	  -threads $(THREADS) -log $$($(1)_DIR)/logs/8_hold.log flow/eco_hold.tcl
+
 # FILL, NETLIST, PARASITICS AND CONSTRAINTS
 $$($(1)_DIR)/final.stamp: $$($(1)_DIR)/$$($(1)_FINAL_FROM).odb FORCE
 	@$(STAMP) $$@ --files $$($(1)_DIR)/$$($(1)_FINAL_FROM).odb $$($(1)_SDC) flow/finish.tcl flow/parasitics.tcl \

@@ -46,7 +46,12 @@ gre_top_ANTENNA_ROUNDS   := 0
 # round ended at -0.063 ns of hold at fast on two SRAM write-data inputs that
 # its own estimate read as met; a fourth round on route-16's databases read
 # +0.056 ns of setup and +0.020 ns of hold once extracted.
-gre_top_FINAL_FROM       := 8_eco4
+# In route-20 the third and fourth rounds' hold repair read two SRAM
+# write-data inputs as met on its own estimates (+0.023 ns) where the
+# extraction gave -0.054 ns at the fast corner, and the fourth round began at
+# +0.001 ns. A last round puts delay cells at pins within 0.02 ns of a hold
+# miss on the extracted parasitics alone (flow/eco_hold.tcl).
+gre_top_FINAL_FROM       := 8_hold
 
 # The top's ECO rounds resize flops and input buffers in place. With a reserve
 # of 10 sites no gap held a grown cell, and route-20's first round stopped in
