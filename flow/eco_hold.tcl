@@ -59,6 +59,42 @@ foreach net [$block getNets] {
 source flow/route_resources.tcl
 global_route_with_srams -congestion_iterations 50
 
+# LOADS NEAR THE LIMIT
+# Sign-off extracts on its own and read route-20's top 0.9 fF over a port
+# buffer's 300 fF where the flow's extraction read it within. A driver loaded
+# over 95% of 300 fF gets the next drive strength.
+set_max_capacitance 0.285 [current_design]
+set report $::env(OUT_DIR)/reports/$eco_to.loads.rpt
+report_check_types -max_capacitance -violators -no_line_splits > $report
+set handle [open $report]
+set resized 0
+foreach line [split [read $handle] \n] {
+  if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin [get_pins [string map {\\ ""} $name]]]
+  if {![$iterm isOutputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[$inst isDoNotTouch] || ![regexp {^(.*_)([0-9]+)$} [[$inst getMaster] getName] -> stem drive]} {
+    continue
+  }
+  foreach candidate [list [expr {$drive * 2}] [expr {$drive * 4}]] {
+    if {[[ord::get_db] findMaster $stem$candidate] != "NULL"} {
+      replace_cell [get_cells [$inst getName]] $stem$candidate
+      incr resized
+      break
+    }
+  }
+}
+close $handle
+utl::report "drivers near the load limit resized: $resized"
+if {$resized > 0} {
+  estimate_parasitics -placement
+  read_corner_spef $::env(OUT_DIR)/$eco_from.spef
+}
+
 # HOLD AT THE PIN
 # Judged on the extracted parasitics alone. repair_timing -hold estimates the
 # nets that it weighs, and in route-20's third and fourth top rounds it read
