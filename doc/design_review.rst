@@ -52,7 +52,9 @@ covers the finding.
      - high
      - The spine centre holds no macro. Buffer 0 stands west of it with the mask SRAM at the west end, buffer 1
        east of it.
-     - floorplan check (``scripts/check_floorplan.py gre_top``: keep-out, pin sides, lane places; run on the placed top, not in CI), and the ``signoff`` routing check of ``gre_top``, which fails on run route-4 of the top: its bounded detailed route left 962 shorts, most in the spine centre (a listed miss)
+     - floorplan check (``scripts/check_floorplan.py gre_top``: keep-out, pin sides, lane places; run on the placed top,
+       not in CI), and the ``signoff`` routing check of ``gre_top``, which fails on run route-4 of the top: its bounded
+       detailed route left 962 shorts, most in the spine centre (a listed miss)
    * - R6
      - Frame size 512 at 8x128, then 4x256 from tile 64: the first bin of the new frame gets index 256 and no
        frame-start flag. A 96-bin frame shifts every index.
@@ -73,13 +75,15 @@ covers the finding.
        spine SRAMs' share at full load.
      - medium
      - Each engine tests one SRAM at a time.
-     - own power script (``make power-ratios``: the first MBIST run below full load), which passes on the final netlists of run route-4 (MBIST 12.5% of full load, estimate)
+     - own power script (``make power-ratios``: the first MBIST run below full load), which passes on the final netlists
+       of run route-4 (MBIST 12.5% of full load, estimate)
    * - R9
      - With lanes of 1,520 um the die is 3,150 x 1,530 um (ratio 2.06), and a 3,060 um width cannot hold the lanes.
      - medium
      - Lanes of 1,492.32 x 563.22 um on the track and row grids, die 3,094.64 x 1,546.44 um, derived again after
        synthesis.
-     - floorplan check (``scripts/check_floorplan.py``: lane utilization in CI; die ratio and channel width on the placed top)
+     - floorplan check (``scripts/check_floorplan.py``: lane utilization in CI; die ratio and channel width on the
+       placed top)
    * - R10
      - The workload run passes at about 369 samples per 1,000 cycles even when the worst bin takes 1,678 cycles, so
        the throughput figure cannot fail.
@@ -106,7 +110,8 @@ covers the finding.
      - high
      - ``reg_rst_n`` passes two flops as data in ``clk`` and is only a synchronous clear there.
      - ``gre_top_tb +test=reset_sweep`` (``reg_rst_n`` falling 0.2 ns before a ``clk`` edge in every core cycle
-       of a write), and the ``signoff`` crossings check of ``gre_top``, which passes on the final top of run route-4 with the crossing registers named as in the netlist
+       of a write), and the ``signoff`` crossings check of ``gre_top``, which passes on the final top of run route-4
+       with the crossing registers named as in the netlist
    * - S4
      - An early drain sends the first beats of a bin before the recursion has decided between REPAIR and FLAG, so
        those beats carry wrong flags.
@@ -426,3 +431,116 @@ the job set out with. R1 to R9 are the reviewer's.
      - minor
      - Corrected in the plan. The lane's chains hold 3,996 and 3,995 flops.
      - Reading
+
+Review of the tapeout base
+==========================
+
+The tapeout base of release 1.2 (doc/plan.rst, section Tapeout base) was read against the flow before any routed
+run, and each finding was worked on a placed or globally routed trial of the lane or the top. S1 to S5 were found in
+the plan; S6 to S10 came up in the trials.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Spare flops with their clock tied low stop the flow at global placement. Scan stitching traces each scan
+       flop's clock to a port, and the constraint check stops on unclocked registers. Sign-off's ``constrained``
+       check and the clock-tree script fail on them too. A spare hooked up later to the nearest leaf would take
+       another group's gate enable.
+     - serious
+     - The spare flops are ordinary sinks of the clock network (in a lane, behind its root gate), stitched into the
+       chains with D tied. An ECO then rewires only D and Q.
+     - The lane flow through placement with spares, scan shift on the final netlists, ``constrained``, and the
+       clock-tree script. Route-20: both levels placed with their spares; the chains hold 4,044 and 4,043 flops in a
+       lane; ``constrained`` passed at both levels; scan shift passed at both levels; the clock-tree script failed on the lane's insertion (2.695 ns), from its useful-skew cells, not from the spares.
+   * - S2
+     - Decap in every gap of four sites leaves no room for what later stages add: antenna diodes, 8-site
+       useful-skew cells (17 and 127 at the top in route-19), ``buf_2`` beside far skew cells, and hold cells. The
+       ECO rounds hold every placed cell, and decap put in beside routed wires breaks Metal1 spacing.
+     - serious
+     - Decap goes in once, before the first detailed route, with a reserve of 10 free sites in each gap. A later
+       round removes single decap cells by name where its new cell lands. No decap goes in after the first
+       detailed route.
+     - Every route and ECO round legalizing; DRC and the router's check clean at both levels. Route-20: the lane's route
+       and four ECO rounds legalized and routed clean (17,687 decap cells, 21 removed under new cells), DRC clean. The
+       top's first round did not legalize with 10 sites (S11).
+   * - S3
+     - A ``[frozen]`` section in a level's own configuration cannot run in a clean clone, so ``make signoff`` would
+       give no SIGNOFF PASS.
+     - serious
+     - The metal-only ECO trial has a configuration of its own.
+     - The trial's sign-off run, with ``make signoff`` unchanged. Run eco-trial-1: SIGNOFF PASS under
+       signoff/gre_lane_eco.toml, frozen base layers, pins and outline, 5 nets rerouted; ``make signoff`` has no frozen
+       section.
+   * - S4
+     - An RTL clone of the tile-buffer select has nothing to split, as its loads sit together, and synthesis would
+       merge it again.
+     - serious
+     - The select registers move to the centre of their loads after global placement (``PLACE_BY_LOADS``).
+     - The top's second ECO round, where route-19's -0.438 ns path must not come back, and the count of
+       useful-skew cells. Not met. Moving the registers clocked ``select_tag[9]`` 1.0 ns late and read -1.544 ns after
+       the first route (runs/route-20.rst); the top of release 1.2 keeps the select where the placer puts it, and its
+       first ECO round put 121 useful-skew cells ahead of 199 registers (route-19: 144 in all).
+   * - S5
+     - Spares count in the utilization figure, as every placed standard cell does. About 80 groups would raise the
+       lane from 57.9% to 59.0% at placement, over the 58% that 56% within 2 points allows. The outline cannot grow.
+     - serious
+     - 48 lane groups (0.63 points), taken after the lane recovers 1.76 points of tie cells, one per tied pin from
+       the floorplan stage, shared by up to eight loads once placed.
+     - The floorplan check, within 58.0% at placement with the spares in. Route-20: 56.7% at placement with the spares
+       in, 56.1% without their 12,802 um2.
+   * - S6
+     - A select register moved after the scan chains were stitched kept its scan neighbour 790 um away on its
+       output, so the moved register drove a long wire again (the top's global route trial).
+     - serious
+     - Registers move ahead of the scan stitcher, which orders the chains by location.
+     - The top's trial at global route: ``select_tag[9]`` drives its loads within 10 um. Top trial at global route:
+       ``select_tag[9]`` 10 um from its loads; the attempt was then dropped for S4's late clock.
+   * - S7
+     - Spare flops mixed into the top's ungated clock groups spread the groups along the spine, and the trunk
+       buffer that fed their stand-ins took 0.69 ns where it takes 0.47 ns without them (the top's global route
+       trials). The hold miss at global route on an SRAM's write data (-0.40 ns) stayed after the fix (-0.45 ns):
+       the SRAM's own group clocks it 0.7 ns after the registers that drive the data, and the global route
+       stage's hold repair put in 4 buffers where route-19's put in 158.
+     - minor
+     - Spare flops form ungated groups of their own in both levels' clock networks, so that the functional groups
+       keep their registers. The SRAM hold is left to the ECO rounds' hold repair on extracted parasitics.
+     - The top's hold at sign-off. Route-20: the top's hold at global route -0.153 ns at slow, and +0.023 ns at the
+       fast corner in the top's sign-off run.
+   * - S8
+     - A tie cell that keeps the loads of one location group could be picked again as the keeper of a second group
+       and then drive more than eight pins, over the cells' fanout limit.
+     - minor
+     - A tie cell keeps at most one group; a group whose first tie already serves another is left as it is.
+     - Sign-off's electrical check (fanout) at both levels. Route-20: sign-off's electrical check passed at the lane,
+       and at the top failed on one port buffer's load (300.9 fF against 300), not on a tie net.
+   * - S9
+     - Keeping the placer from keeping its repairs, to recover the placement repair area, left the same buffering
+       to placement repair (4,808 buffers against 4,944) and 1,619 setup endpoints to repair_timing.
+     - minor
+     - Dropped. The lane recovers tie cells instead, and the placement repair stays.
+     - The lane trial at placement (runs/route-20.rst)
+   * - S10
+     - Two lines of about 20 groups cannot bring every spine row within 100 um: the columns are 143 um apart and
+       the lines 170 um, and the short row ends at the die's west edge and in the lanes' channel lie up to 190 um
+       from any group.
+     - minor
+     - Nine columns 110 um apart over the 1,000 um spine centre, where the dealer and the lane ports are, and
+       195 um apart elsewhere. The spare check holds 110 um in the centre and 200 um elsewhere.
+     - ``make spares-gre_top`` on the final database. Route-20: 95.0 to 102.6 um in the spine centre and 187.2 to 196.0
+       um elsewhere, within 110 and 200 um.
+   * - S11
+     - At the top the ECO rounds resize port buffers and flops in place. A grown cell whose neighbours are held
+       needs a gap of its own width with padding, and a reserve of 10 sites holds no ``buf_8`` (13 sites) or
+       ``sdfrbpq_2`` (36): route-20's first top round stopped in legalization on a resized input buffer at the east
+       edge (DPL-0036).
+     - serious
+     - The top keeps a reserve of 40 sites in each gap; the lane keeps 10, where its four rounds legalized.
+     - The top's ECO rounds legalizing and routing clean in route-20. Route-20: the top's five rounds legalized with 40
+       sites and 36,489 decap cells, 44 removed under new cells.

@@ -279,6 +279,62 @@ chip runs it as follows:
 
 Only ``rst_n`` stops a run. The bit assignment of BIST_RESULT is given in *Zittau-GRE ports and registers*.
 
+Spare cells and metal-only changes
+==================================
+
+From release 1.2 both levels carry spare-cell groups and decap in their base layers, so that a late change can be
+made in the metal and via layers alone. The groups are part of every view: they are in the GDS, the netlists
+(instances ``spare_gNNN_<cell>_<k>``) and the SPEF, and the spare flops are in the scan chains.
+
+- **Content.** A group holds two ``sg13g2_inv_2``, two ``nand2_2``, two ``nor2_2``, one each of ``mux2_2``,
+  ``a21oi_1``, ``o21ai_1`` and ``buf_4``, and two ``sdfrbpq_1``. Logic inputs and flop data pins are tied low on
+  ``spare_gNNN_lo_<k>`` (at most eight pins to a ``tielo``), the flops' resets high on ``spare_gNNN_hi``, and logic
+  outputs are open. The spare flops are clocked by ``clk``, in a lane behind its root gate, and are stitched into
+  the scan chains, so their Q drives the next flop's scan input.
+- **Where.** 48 groups in each lane on a grid of 12 columns by 4 lines over the lane's core, and 46 at the top in two
+  lines along the spine, 110 um apart in the spine centre and 195 um apart elsewhere. ``make spares-gre_lane`` and
+  ``make spares-gre_top`` list every group with its place, and give the largest distance from a row point to the
+  nearest spare of each kind.
+- **Decap.** ``sg13g2_decap_8`` and ``sg13g2_decap_4`` fill the rows around the cells, with a reserve of free
+  sites in each gap. ``make decap-report-gre_lane`` gives the count, area and capacitance of each level.
+
+A change is made on a copy of a level's released final database by ``make eco-metal-LEVEL ECO_CHANGES=eco/NAME.txt``
+(the lane's trial list is the default). The change list has one change a line, and ``#`` starts a comment. A net
+is named as in the DEF (``u_divider.held\[34\]``) or as in the Verilog netlist (``\u_divider.held[34]``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - line
+     - change
+   * - ``inverter_pair NET``
+     - two spare ``inv_2`` in series between the net's driver and all its loads, which keeps the function
+   * - ``gate CELL cut NET``
+     - one spare of a one-input kind (``inv_2`` or ``buf_4``) between the net's driver and all its loads
+
+The driver keeps the net, and the loads move to a new net named after the spare (``<spare>_out``). Where the net
+drives an output port, the port keeps the net and the driver moves to ``<spare>_in``. Clock nets, spare tie nets,
+nets without exactly one driver and nets from an input port to an output port are refused.
+
+- Make copies the level's final.odb, final.spef and 1_synth.v to build/eco_metal/LEVEL as start.odb, start.spef
+  and synth.v. The stage takes, for each new gate, the nearest free spare of its kind, measured from the centre of
+  the pins of the net that it cuts into. A spare is free while each of its inputs is on its group's tie net and its
+  output is open. The spare's inputs leave the tie nets, and the tie cells stay.
+- The touched nets lose their wires and are routed by an incremental global route and the detailed router. No cell,
+  decap or fill cell is added, removed or moved.
+- The stage writes final.odb, final.def, final.v, the SPEF of each corner, final.sdc and final.gds, and
+  reports/eco_metal.rpt lists each spare taken, its distance, the nets routed again and each named net's slack
+  before and after.
+- It stops when a net of the list does not exist, when no free spare of a kind is left, when the detailed route
+  ends with violations and when a routed net breaks the antenna rule. A diode would be a new cell, so a long cut
+  must take another net or another spare.
+
+``signoff run signoff/gre_lane_eco.toml`` judges the lane's ECO copy under the name ``gre_lane-eco``, with the
+lane's locked limits and a ``[frozen]`` section that keeps ``base_layers``, ``pins`` and ``outline`` against
+start.odb. A change at the top needs a configuration of the same kind for ``gre_top``. A functional change needs
+the resynthesized netlist as the configuration's ``synth`` file, so that the equivalence check compares with it.
+
 Hand-off views
 ==============
 

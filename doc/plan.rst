@@ -942,6 +942,122 @@ Each level goes through the same stages under make, one database each: clock tre
   database: Verilog does not allow it, and a SPEF node of such a net reads as a pin of the instance, so that its
   parasitics are lost (route-9's ECO read 403 nets so).
 
+Tapeout base
+------------
+
+From release 1.2 both levels carry spare cells and decoupling capacitance in their base layers, so that a late fix
+needs new metal masks only. The outline, the pins and the function stay as released.
+
+Spare groups
+~~~~~~~~~~~~
+
+A spare group holds two ``inv_2``, two ``nand2_2``, two ``nor2_2``, one each of ``mux2_2``, ``a21oi_1``,
+``o21ai_1`` and ``buf_4``, and two ``sdfrbpq_1``. Its 22 logic inputs and flop data pins are tied low by three
+``tielo`` cells with at most eight pins each, and the two flops' ``RESET_B`` by one ``tiehi``. Logic outputs are
+left open. The 16 cells stand in three stacked rows about 35 um wide, with the placement padding between them, and
+take 266.7 um2.
+
+flow/spares.tcl creates the groups at the global placement stage, ahead of the placer, and fixes them (FIRM). Every
+instance is named ``spare_gNNN_<cell>_<k>`` and its tie nets ``spare_gNNN_lo_<k>`` and ``spare_gNNN_hi``. Logic and
+tie cells and the tie nets are dont_touch, so no repair, resizing or ECO round changes them. The flops stay free,
+because the clock network and the scan stitcher connect them:
+
+- **Clock.** A spare flop is an ordinary sink. In a lane its clock pin joins the root gate's output, so it sits
+  behind the root gate in one of the groups that stand in for a gate, at the same depth as every other register;
+  at the top it joins ``clk`` in the own tree. No spare sits behind a functional clock gate, whose enable belongs to
+  other registers.
+- **Scan.** The flops are stitched into the chains by location with every other scan flop. A tied data pin makes a
+  spare a first stage to the stitcher, so no chain ends on one. A metal-only change therefore rewires only D and Q.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 48
+
+   * - level
+     - grid
+     - reach (largest distance from a row point to the nearest spare of each kind)
+   * - ``gre_lane``
+     - 48 groups on 12 columns and 4 lines over the core (184.7 x 230.6 um); a point under the SRAMs moves below them
+     - at most 160 um (about 150 um at the groups' centres)
+   * - ``gre_top``
+     - two lines 85 um inside the spine's edges, 9 columns on the 1,000 um spine centre and 195 um apart elsewhere;
+       where an SRAM covers a line the group moves to the middle band between the SRAM rows
+     - at most 110 um in the spine centre, where the dealer and the lane ports are, and 200 um elsewhere in the spine
+
+``make spares-gre_lane`` and ``make spares-gre_top`` (scripts/spare_cells.py) list the groups, check their content,
+ties, clock, scan and dont_touch, and measure the reach of each kind on a 2 um grid over the rows. The top's figure
+outside the centre is set by the short row ends at the die's west edge and in the lanes' channel. ``make spares-fault``
+removes one lane group and must fail.
+
+Lane area
+~~~~~~~~~
+
+The plan holds the lane to 56% within 2 points at placement, and release 1.1 placed it at 57.9%, so 48 groups
+(0.63 points) did not fit without recovering area first. The floorplan stage gives every tied pin a tie cell of its
+own (``repair_tie_fanout``), which came to 7,507 cells and 54,500 um2 in the lane, 2.7 points of its core. Once the
+cells are placed and the scan inputs stitched, up to eight loads within 20 um now share one tie cell and the rest
+go: 4,968 cells and 36,100 um2, 1.76 points. The floorplan sizes the outline before that, so the outline is
+unchanged.
+
+The placement repair itself (2.1 points) stays. It is the timing-driven placer's buffering of 1,193 nets over the
+fanout limit of eight (4,944 buffers, where the limit needs about 3,650). A placer that did not keep its repairs left
+the same buffering to placement repair (4,808 buffers) and 1,619 setup endpoints to repair_timing, and was dropped.
+
+Decap
+~~~~~
+
+Decap goes in once, at the detailed route stage ahead of the first detailed route (flow/decap.tcl), where the Metal1
+beside it is still free. After the route plain fill takes the rest, as before. Each gap between placed cells keeps a
+reserve of free sites on its west side and one free site beside the next cell, and the rest is filled with
+``sg13g2_decap_8`` and then ``sg13g2_decap_4``. In a lane the reserve is 10 sites, which takes what later stages
+add there: antenna diodes (3 sites), the ECO rounds' ``dlygate4sd1_1`` useful-skew and hold cells (8 sites) and
+small buffers, each with the padding of one site each side. At the top the ECO rounds also resize flops and port
+buffers in place, and with 10 sites route-20's first round could not legalize a grown buffer at the east edge; the
+top keeps 40 sites, the largest cell that a round makes with its padding (``sdfrbpq_2``, 38 sites), so its decap
+goes only into the spine's wide gaps. An ECO round that still lands a cell on decap
+removes the decap cells under it, by name, before legalization. No decap goes in after the first detailed route.
+
+Each cell's capacitance is its transistors' gate area times the kit's oxide capacitance (``toxo`` of the
+low-voltage models at typical, 2.24 nm n-channel and 1.97 nm p-channel): 24.0 fF for ``decap_4`` and 48.0 fF for
+``decap_8``. ``make decap-report-gre_lane`` and ``make decap-report-gre_top`` give each level's count, area,
+capacitance and leakage at the final database, and the lane's against the charge of one full-load cycle,
+33 mW / 1.2 V / 140 MHz = 0.20 nC.
+
+Tile-buffer select
+~~~~~~~~~~~~~~~~~~
+
+In release 1.1 the placer left ``u_dealer.select_tag[9]`` with the dealer at x = 925 um and its loads near
+x = 1,832 um, and its ``sdfrbpq_1`` drove the whole wire (0.219 pF and 1.13 ns of slew after routing). The second ECO
+round answered the resulting 0.44 ns setup miss with 127 useful-skew cells. A register copy in the RTL would be merged
+again by synthesis, and its loads sit together, so the fix must be physical.
+
+The first attempt moved the registers that ``PLACE_BY_LOADS`` names (``u_dealer.select_tag*``) to the centre of
+their functional loads after global placement, ahead of the scan stitcher, so that the long wire became the data
+input's. It failed: a moved register lay 500 to 960 um from its gate's other registers, the branch's leaf clocked it
+1.0 ns late, and the top's first route read -1.544 ns from ``select_tag[9]`` (runs/route-20.rst). The mechanism
+stays in flow/global_place.tcl, unused, and release 1.2 leaves the select where the placer puts it. The next attempt
+is a strong buffer beside the register that drives the long wire, so that the register keeps its clock.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+A late fix that spares can carry is made on the released database by ``make eco-metal-LEVEL``
+(flow/eco_metal.tcl), with a change list in eco/ that names new gates by kind and the nets that they cut into. Make
+first copies the level's final database, its SPEF and its synthesized netlist into build/eco_metal/LEVEL. For each
+gate the stage takes the nearest free spare of that kind (every input still on its group's tie net, the output
+open), measured from the centre of the net's pins. It moves the spare's inputs off the tie nets, connects it, and
+routes only the touched nets again, by an incremental global route and the detailed router, with every cell, decap
+and fill cell in place. It then writes the final views and the GDS as the final stage does. It stops when a net does
+not exist, no free spare of a kind is left, the route ends with violations, or a net breaks the antenna rule, since
+a diode would be a new cell.
+
+The ECO copy is signed off under its own configuration (signoff/gre_lane_eco.toml, name ``gre_lane-eco``). It
+includes the lane's locked limits, repeats the lane's implementation settings, names the ECO copy's files, and its
+``[frozen]`` section keeps ``base_layers``, ``pins`` and ``outline`` against the copy that make takes before the
+stage. The lane's own configuration has no ``[frozen]`` section, because a clean build has no earlier database to
+compare. The trial change (eco/gre_lane_trial.txt) cuts two spare inverters in series into one net with setup to
+spare, which keeps the function. It is run on a copy of the released lane and is not part of a release.
+
 Own sign-off scripts
 --------------------
 

@@ -2,6 +2,80 @@
 Releases
 ========
 
+Release 1.2 (not yet released)
+==============================
+
+Release 1.2 of Zittau-GRE puts spare cells and decoupling capacitance into the base layers of both levels and adds
+a metal-only ECO stage, so that a fix after tapeout needs new metal masks only. It is built (run route-20) but not
+signed off, and it has no tag; release 1.1 stays the signed-off release. The RTL, the benches and their vectors
+(locked), the constraints, the workloads, the corners, the power goals, the insertion limits, the clock network's
+structure and the top's floorplan and pins are those of release 1.1.
+
+What changes
+------------
+
+- **Spare groups.** 48 groups in each lane and 46 at the top, created and fixed before global placement, each with
+  two ``inv_2``, ``nand2_2`` and ``nor2_2``, one ``mux2_2``, ``a21oi_1``, ``o21ai_1`` and ``buf_4``, and two
+  ``sdfrbpq_1`` (*Zittau-GRE specification*, section Tapeout base). Inputs are tied, at most eight pins to a tie
+  cell, and the spare flops are clocked and scanned like every other register, so the lane's chains hold 4,044 and
+  4,043 flops.
+- **Tie cells.** Tied pins share a tie cell, up to eight within 20 um, once they are placed. The lane places at
+  56.7% with its spares, against 57.9% without spares in release 1.1.
+- **Decap.** ``sg13g2_decap_8`` and ``decap_4`` go into every gap between cells ahead of the first detailed route,
+  with a reserve of free sites in each gap for later stages (10 in a lane, 40 at the top). An ECO round removes the
+  decap under a new cell by name.
+- **Clock network and rounds.** Spare flops form ungated groups of their own. The lane takes four ECO rounds, and the
+  top a last round that puts delay cells at pins near a hold miss and upsizes drivers near their load limit, both
+  judged on the extracted parasitics alone.
+- **Metal-only ECO.** ``make eco-metal-LEVEL`` applies a change list in eco/ to a copy of a level's final database
+  with the nearest free spares and routes only the touched nets. signoff/gre_lane_eco.toml signs the copy off with
+  a frozen section on base layers, pins and outline (*Integration notes*, section Spare cells and metal-only
+  changes).
+- **Own scripts.** ``make spares-gre_lane`` and ``spares-gre_top`` check the groups and their reach, ``make
+  decap-report-gre_lane`` and ``decap-report-gre_top`` give the decap figures, and ``make
+  build/gre_lane/base.png`` draws the spares and decap. ``make spares-fault`` and ``decap-report-fault`` plant
+  their faults.
+
+Views that will change
+----------------------
+
+- **GDS, netlists and SPEF** of both levels hold the spare groups (instances ``spare_gNNN_<cell>_<k>``) and decap.
+- **Liberty** (both levels, every mode and corner) changes with the layout. In route-20 the mean ``clk`` arrival at
+  the top's port registers was 3.524 ns at slow, 2.186 ns at typical and 1.422 ns at fast (release 1.1: 3.336,
+  2.072 and 1.351 ns).
+- **LEF** outline and pins are meant to stay those of release 1.1; ``make lef-pins`` has not been run on route-20.
+
+State in route-20
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``signoff run``
+     - ``--release``
+     - setup, func, slow
+     - hold, fast
+     - power (goal)
+     - own scripts
+   * - ``gre_lane``
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
+     - +0.052 ns
+     - +0.021 ns
+     - 34.70 mW (40)
+     - clock-tree script fails: 2.695 ns of insertion against 2.5 ns
+   * - ``gre_top``
+     - SIGNOFF FAIL on electrical (300.9 fF against 300 fF), 29 passed
+     - not run
+     - +0.169 ns
+     - +0.023 ns
+     - 149.52 mW (175)
+     - spare check fails on one spare flop's placement status
+
+The metal-only ECO trial on route-20's lane gave SIGNOFF PASS under its own configuration (runs/eco-trial-1.rst).
+The open items and their next steps are listed in the README.
+
 Release 1.1
 ===========
 

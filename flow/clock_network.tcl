@@ -338,9 +338,10 @@ proc build_clock_network {port root_gate_name branch_depth ungated_group} {
 
   # UNGATED REGISTERS BELOW THE ROOT GATE
   # Groups by location, each behind a buffer that stands in for a gate
-  # Spare flops form groups of their own. Mixed in, they spread the groups of
-  # SRAM clock pins along the top's spine, and an SRAM's clock came 0.4 ns
-  # after the registers that drive its write data (hold at global route).
+  # Spare flops form groups of their own, so that the functional groups keep
+  # their registers. Mixed in at the top, they spread the groups along the
+  # spine, and a trunk buffer that fed their stand-ins took 0.69 ns where it
+  # takes 0.47 ns without them (global route trials).
   set ungated {}
   set spares {}
   foreach iterm [clock_loads $core_net] {

@@ -40,3 +40,9 @@ route-17,gre_top,final,a99d33f,0.056,0.0,0.020,0,0,323616,87,route-16's build wi
 route-18,gre_top,final,899ab5d,0.044,0.0,0.022,0,,,,route-17's build with two registers to a skew cell: signoff --release FAIL on clock slew (170.67 ps at typical on four pins behind a skew cell with two registers 150 um apart); second ECO round's 356 setup misses traced to antenna diodes on the 900 um net of u_dealer.select_tag[9]
 route-19,gre_lane,final,51f97d9,0.053,0.0,0.008,0,0,1123558,60,release 1.1 from a clean clone on a new machine: make signoff status 0 in 2 h 13 min; signoff PASS and PASS with the release bars; power 32.96 mW (clock 7.30); the same lane as route-16
 route-19,gre_top,final,51f97d9,0.084,0.0,0.021,0,0,323078,87,same clone: signoff PASS and PASS with the release bars; power 141.08 mW (229.3 before); clock slew 124 ps with a buf_2 beside 5 far skew cells; hierarchy insertion 3.959 ns; gate-level full load 131.0 mW (214.0 before)
+trial-20a,gre_lane,5_place,444108c,-0.415,-6.3,,,,,,placer's repairs not kept (keep_resize_below_overflow 0): placement repair put in 4808 buffers and began at -4.400 ns with 1619 failing endpoints; dropped
+trial-20b,gre_lane,5_place,444108c,-0.146,-0.843,,,,1159840,56.7,48 spare groups (12802 um2) and tie cells shared by up to eight loads (4968 of 7507 removed); route-19 57.9%
+trial-20c,gre_top,8_eco,444108c,-1.544,-341.2,,,,,,select registers moved to their loads (PLACE_BY_LOADS): select_tag[9] clocked 1.0 ns late at the end of a 900 um leaf; dropped in a3eac73
+route-20,gre_lane,final,875d850,0.052,0.0,0.021,0,0,1104206,58.9,release 1.2 clean clone brought to fixes; 48 spare groups; 17666 decap cells (752.5 pF); four ECO rounds; signoff PASS and PASS with the release bars; power 34.70 mW; own clock-tree script FAIL (insertion 2.695 ns against 2.5) from 53 useful-skew cells
+eco-trial-1,gre_lane,final,875d850,0.052,0.0,0.021,0,0,1104206,58.9,metal-only ECO trial on route-20's lane: two spare inverters cut into u_divider.held[34]; 5 nets rerouted; signoff PASS under gre_lane_eco.toml with frozen base layers
+route-20,gre_top,final,b49cc81,0.169,0.0,0.023,0,0,326360,87.1,same clone: 46 spare groups; 36442 decap cells at a 40-site reserve; 121 useful-skew cells; signoff FAIL on electrical only (output7549 300.9 fF against 300); power 149.52 mW; one spare flop left PLACED by antenna repair

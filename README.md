@@ -9,83 +9,102 @@ under make.
 
 ![Routed top, run route-19: four lanes, the spine with its SRAMs, and the ten slotted TopMetal2 straps from the north and south taps](runs/gre_top_routed.png)
 
-Release 1.1 (tag `release-1.1`, doc/release.rst) rebuilds the clock network of both levels for power, with the RTL,
-the benches, the constraints, the workloads and the top's outline and pins of release 1.0.1. It is signed off:
-run route-19 built both levels from a clean clone of commit 51f97d9 with `make signoff THREADS=8 RECORD=--record`,
-unattended, which ended with status 0 and SIGNOFF PASS at both levels, and `signoff run --release` then gave
-SIGNOFF PASS at both levels on the same databases. The hand-off and its checks passed on them too. The tag stands on
-a later commit that adds only these records; the flow and every input of the build are those of 51f97d9. What is
-open is listed under "Open" below.
+Release 1.1 (tag `release-1.1`, route-19) is the signed-off release. Release 1.2, which puts spare cells and decap
+into the base layers of both levels and adds a metal-only ECO stage, with the RTL, the benches, the constraints, the
+workloads, the targets and the top's outline and pins of release 1.1, is built but not signed off and not tagged.
+Run route-20 built it from a clean clone brought to five fixes: the lane gives SIGNOFF PASS, with the release bars
+too, but misses the own clock-tree script's insertion limit (2.695 ns against 2.5 ns); the top's sign-off run failed
+on one port buffer 0.9 fF over its load limit, whose fix (4c9498b) was built but not yet judged in full; and one top
+spare flop lost its fixed status. What is open is listed under "Open" below.
+
+![Lane of run route-20 with its 48 spare groups (red) and 17,666 decap cells (green) over the cell outlines](runs/gre_lane_base.png)
 
 ## Targets and results
 
-Figures from run route-19 (commit 51f97d9, runs/route-19.rst) unless stated; earlier runs in runs/. Sign-off figures
+Figures from run route-20 (the lane built at commit 875d850, the top at b49cc81; runs/route-20.rst) unless stated;
+earlier runs in runs/. Sign-off figures
 are from `signoff run`; "own" marks the project's scripts.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lane cycles, worst repairable 128-chirp bin | at most 1,536 | 1,491 (`FIGURE bin128_cycles`); 2,316 at `CMACS` = 1, 1,414 at 3 | route-19 sign-off bench (RTL and netlists); `make ci-cmacs-gre_lane` |
-| mean cycles per tile, full load | at most 3,072 | 2,531 (`FIGURE tile_cycles`) | route-19 sign-off bench, `gre_top_tb +test=workload` |
-| mean cycles per tile, worst repairable bins | at most 3,072 | 2,919 on the RTL | `gre_top_tb +test=rate`, route-19 sign-off bench |
-| lane cells | estimate 18,000; planned size corrected to about 60,000; at most 120,000 | 60,221 (buffers and ties aside) | route-19 sign-off |
-| top cells | estimate 12,000 | 8,682 | route-19 sign-off |
-| lane utilization, placed cells and SRAMs | 56% within 2 points | 57.9% at placement | route-19, own floorplan check |
-| die area | lane at most 2,045,000 um2, die at most 10,270,000 um2 | lane 2,216.16 x 922.32 um (2,044,009 um2), die 4,520.88 x 2,260.44 um (10,219,178 um2) | route-19 sign-off goals |
-| top outline and pins | as release 1.0.1 | 254 pins and 272 pin shapes equal those of the top LEF that release 1.0.1's flow writes (built from a clean clone of c2f3889 beside route-19), outline 4,520.88 x 2,260.44 um; antenna figures differ on 24 pins (not compared) | route-19, `make lef-pins` |
-| power, sign-off | lane at most 40 mW, top at most 175 mW (goals of release 1.1) | lane 32.96 mW (51.8 in release 1.0.1), top 141.08 mW (229.3) | route-19 sign-off |
-| clock network power, sign-off | as low as the plan allows | lane 7.30 mW (25.40 in release 1.0.1), the top's own cells 2.70 mW | route-19 sign-off |
-| clock network | no `buf_16` delay chains; buffers sized to their loads | lane: 1,436 buffers (`buf_1` 124, `buf_2` 611, `buf_4` 524, `buf_8` 133, `buf_16` 44, none in series for delay), 222 delay cells (12 of useful skew), 166 gates, against 2,672 `buf_16` and 570 dummy loads; top: 679 buffers (22 `buf_16`), 285 delay cells (144 of useful skew), 115 gates, against 1,535 buffers (1,267 `buf_16`) and 330 dummy loads | route-19, own clock-tree script (release 1.0.1: route-14) |
-| clock insertion at slow | a lane alone at most 2.5 ns, the hierarchy at most 4.5 ns from the pin (release 1.1) | a lane alone 1.930 to 2.376 ns, the hierarchy 3.152 to 3.959 ns from the top's pin (release 1.0.1: 4.048 and 6.814 ns) | route-19, own clock-tree script |
-| lane setup / hold, every mode and corner | not negative | setup +0.053 ns func slow, hold +0.008 ns fast | route-19 sign-off |
-| top setup / hold, every mode and corner | not negative | setup +0.084 ns func slow, +2.362 ns shift slow; hold +0.021 ns fast | route-19 sign-off |
-| clock slew at typical | at most 150 ps | lane 109.36 ps, top 124.15 ps | route-19 sign-off |
-| port skew | at most 0.5 ns | top 0.294 ns, lane 0.139 ns at slow | route-19 sign-off |
-| flat timing of the hierarchy, every mode and corner | not negative | setup +0.053 ns, hold +0.010 ns, over func and shift at slow and fast | route-19, own |
-| DRC, LVS, antennas, routing, both levels | clean | all pass at both levels | route-19 sign-off |
-| static IR drop at full load | top 1.0%, lane 0.6% (2% per rail at 1.25 times full load) | top 0.37% VSS (4.42 mV) at 141.08 mW, lane 0.27% (3.30 mV) at 32.96 mW; top and lane together 0.778% VSS at 1.25 times full load on the hand-off's gate-level power (limit 2.0%; release 1.0.1 1.451%) | route-19 sign-off; `make handoff-checks` |
-| power, full load, gate level | estimate | 131.0 mW, of it 29.8 mW clock network (release 1.0.1, route-14: 214.0 and 112.0 mW) | route-19, `make handoff-checks` |
-| idle, one lane, MBIST against full load | 15% (standard cells), 40%, below full load | gate level: idle 2.8% (3.64 mW), one lane 29.2% (38.2 mW), MBIST 11.5% (15.1 mW) of full load (release 1.0.1: 10.5%, 35.2%, 19.0%); on RTL activity, own power script: 2.0%, 21.2%, 6.7% | route-19, `make handoff-checks`; own power script |
-| flops behind clock gates | at least 92% | 99.6% of 35,222 (99.9% of 7,991 in a lane), a root gate in each lane | route-19, own |
-| scan, reset state, SRAM enables | every chain shifts, no unknown control output | 9 chains shift; no unknown output after a 200 ns reset; no idle SRAM enable | route-19, own |
-| MBIST on the final netlists | all 13 SRAMs pass, a fault is found | 13 SRAMs pass through the register port on the final netlists, and a stuck bit is reported in its own SRAM; sign-off gate simulation passes at both levels | route-19, `make handoff-checks` |
+| lane cycles, worst repairable 128-chirp bin | at most 1,536 | 1,491 (`FIGURE bin128_cycles`); 2,316 at `CMACS` = 1, 1,414 at 3 | route-20 sign-off bench (RTL and netlists); `make ci-cmacs-gre_lane` |
+| mean cycles per tile, full load | at most 3,072 | 2,531 (`FIGURE tile_cycles`) | route-20 sign-off bench, `gre_top_tb +test=workload` |
+| mean cycles per tile, worst repairable bins | at most 3,072 | 2,919 on the RTL | `gre_top_tb +test=rate`, route-20 sign-off bench |
+| lane cells | estimate 18,000; planned size corrected to about 60,000; at most 120,000 | 60,221 (buffers and ties aside) | route-20 sign-off |
+| top cells | estimate 12,000 | 8,682 | route-20 sign-off |
+| spare groups (release 1.2) | about 50 in a lane, every row point within about 150 um; about 40 at the top in two lines, every spine row within about 100 um | lane: 48 groups, reach 145.4 to 155.2 um by kind; top: 46 groups, reach 95.0 to 102.6 um in the spine centre and 187.2 to 196.0 um elsewhere (row ends at the die's west edge and in the lanes' channel) | route-20, own spare check (`make spares-gre_lane`) |
+| lane utilization, placed cells and SRAMs | 56% within 2 points, 58.0% at most with the spares in | 56.7% at placement (56.1% without the spares' 12,802 um2; 57.9% in route-19 without spares) | route-20, own floorplan check |
+| decap | count, area and capacitance at the final database | lane: 17,666 cells, 202,741 um2, 752.5 pF, 12.4 uW leakage; 0.045 nC at a 5% droop, 23% of one full-load cycle (0.196 nC); top: 36,442 cells, 459,016 um2, 1,732.2 pF, 28.6 uW (reserve of 40 sites) | route-20, own decap report |
+| die area | lane at most 2,045,000 um2, die at most 10,270,000 um2 | lane 2,216.16 x 922.32 um (2,044,009 um2), die 4,520.88 x 2,260.44 um (10,219,178 um2) | route-20 sign-off goals |
+| top outline and pins | as release 1.1 | not checked in route-20 (`make lef-pins` was not run); the top floorplan script and its pins are those of release 1.1 | route-20, `make lef-pins` |
+| power, sign-off | lane at most 40 mW, top at most 175 mW | lane 34.70 mW (32.96 in route-19), top 149.52 mW (141.08 in route-19; from the failed top run) | route-20 sign-off |
+| clock network power, sign-off | as low as the plan allows | lane 8.40 mW (7.30 in route-19, before 96 spare flops), the top's own cells 3.59 mW (2.70 in route-19) | route-20 sign-off |
+| useful-skew cells | the top in the dozens (144 in route-19) | top: 121 in the first ECO round (route-19: 144); not met, the select fix failed (doc/design_review.rst, S4); lane: 53 (12 in route-19) | route-20 ECO logs |
+| clock insertion at slow | a lane alone at most 2.5 ns, the hierarchy at most 4.5 ns from the pin | a lane alone 1.953 to 2.695 ns, over the limit; the hierarchy up to 4.380 ns from the top's pin (route-19: 2.376 and 3.959 ns) | route-20, own clock-tree script |
+| lane setup / hold, every mode and corner | not negative | setup +0.052 ns func slow, hold +0.021 ns fast | route-20 sign-off |
+| top setup / hold, every mode and corner | not negative | setup +0.169 ns func slow, hold +0.023 ns fast (from the failed top run) | route-20 sign-off |
+| clock slew at typical | at most 150 ps | lane 114.21 ps, top 145.20 ps | route-20 sign-off |
+| port skew | at most 0.5 ns | lane 0.209 ns, top 0.213 ns at slow | route-20 sign-off |
+| flat timing of the hierarchy, every mode and corner | not negative | setup +0.052 ns, hold +0.021 ns, over func and shift at slow and fast | route-20, own |
+| DRC, LVS, antennas, routing, both levels | clean | lane: all pass; top: DRC, LVS, antennas and routing pass; electrical fails (`output7549/X` 300.9 fF, at most 300) | route-20 sign-off |
+| static IR drop at full load | top 1.0%, lane 0.6% (2% per rail at 1.25 times full load) | lane 0.28% (3.39 mV) at 34.70 mW; top 0.38% (4.62 mV) at 149.52 mW | route-20 sign-off; `make handoff-checks` |
+| power, full load, gate level; idle, one lane, MBIST | estimate; 15% (standard cells), 40%, below full load | not run on route-20; own power script on RTL activity: idle 2.7%, one lane 22.1%, MBIST 7.7% of full load (route-19 gate level: 131.0 mW, 2.8%, 29.2%, 11.5%) | route-20, `make handoff-checks` |
+| scan, reset state, clock gating, SRAM enables | every chain shifts, no unknown control output, at least 92% gated | scan shift through 9 chains (lane 4,044 and 4,043 flops), no unknown control output after reset, 99.3% of 35,698 flops gated, no idle SRAM enable | route-20, own |
+| MBIST on the final netlists | all 13 SRAMs pass, a fault is found | not run on route-20 (route-19: pass); sign-off gate simulation passes at both levels | route-20, `make handoff-checks` |
+| metal-only ECO trial | SIGNOFF PASS under its own configuration | SIGNOFF PASS (30 passed) under signoff/gre_lane_eco.toml: two spare inverters (82.7 and 87.6 um from the net) cut into `u_divider.held[34]`, 5 nets rerouted, no cell added, removed or moved, frozen base layers, pins and outline pass | eco-trial-1 on route-20's lane, `make eco-metal-gre_lane` |
 
 ## Closed and open
 
 Closed:
-- Specification (doc/plan.rst), ports and registers (doc/interface.rst), design reviews (doc/design_review.rst, the
-  last of them "Review of the clock network"), integration notes (doc/integration.rst), release notes
-  (doc/release.rst).
+- Specification (doc/plan.rst, with the section Tapeout base), ports and registers (doc/interface.rst), design
+  reviews (doc/design_review.rst, the last of them "Review of the tapeout base"), integration notes
+  (doc/integration.rst, with the section Spare cells and metal-only changes), release notes (doc/release.rst).
 - Bit-exact model (model/gre_model.py) and its generated vectors (tests/cases/, written by model/gen_cases.py). The
   benches and vectors equal the locked copies (sign-off's `lock` check, in CI).
 - RTL of both levels, unchanged since release 1.0.
 - In CI (`make -j3 ci`): `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane bench at
-  `CMACS` = 1 and 3, `signoff run --early` on both levels, the lane flow through global placement, the floorplan
-  check, the lane's clock-gate share and the proof that the top's surviving mutant changes no output.
-- Clock network of release 1.1 at both levels (flow/clock_network.tcl): fixed-depth gated branches, the free side
-  taken at the pin ahead of the root gate, a trunk by medians, cells sized to their loads, and at the top a repeated
-  trunk to the split between the lanes with a shared delay heading the top's own tree. Useful skew in the ECO
-  rounds: at most two registers within 60 um to a delay cell, and a `buf_2` beside a cell that legalization put more
-  than 45 um from a register. Clock-network power is estimated at the clock-tree stage (`make cts-power-gre_lane`,
-  runs/clock-1.rst).
-- Sign-off of release 1.1: SIGNOFF PASS at both levels from `make signoff` in a clean clone and with the release
-  bars (route-19). The top's shift mode is signed off on the lanes' shift views, through corners of its own.
-- Own scripts on route-19's final files: flat timing of the hierarchy, clock tree with the new insertion limits, scan
-  shift (9 chains), reset state, clock-gate share, SRAM enables, power ratios. Hand-off of route-19 (28 files) and
-  its checks. Every own script failed on its planted fault, on the final and on the placed files (route-19): among
-  them the clock-tree script on a lane with five delay cells ahead of its tree (`make insertion-fault`), the
-  tree-stage power estimate on a wrong activity scope (`make cts-power-fault`), the pin check on a moved pin (`make
-  lef-pins-fault`), and the hand-off's IR and power scripts on their bad inputs (`make handoff-checks-faults`).
+  `CMACS` = 1 and 3, `signoff run --early` on both levels, the lane flow through global placement with its spare
+  groups, the floorplan check, the spare check and its planted fault (a group removed), the lane's clock-gate share
+  and the proof that the top's surviving mutant changes no output.
+- Tapeout base of release 1.2 (flow/spares.tcl, flow/decap.tcl): 48 spare groups in a lane and 46 at the top, fixed
+  before global placement, clocked behind the lane's root gate or from the top's `clk` in ungated groups of their
+  own, and stitched into the scan chains; tie cells shared by up to eight loads once placed; decap ahead of the
+  first detailed route with a reserve in each gap (10 sites in a lane, 40 at the top), removed by name under a later
+  round's new cells.
+- Metal-only ECO stage (`make eco-metal-LEVEL`, flow/eco_metal.tcl) and its own sign-off configuration
+  (signoff/gre_lane_eco.toml), tried once on route-20's lane: SIGNOFF PASS (runs/eco-trial-1.rst).
+- Clock network of release 1.1 at both levels (flow/clock_network.tcl), unchanged but for the spare flops' groups.
+  Useful skew in the ECO rounds: at most two registers within 60 um to a delay cell, and a `buf_2` beside a cell that
+  legalization put more than 45 um from a register.
+- Own scripts on route-20's final files: flat timing of the hierarchy, scan shift, reset state, clock-gate share, SRAM
+  enables, power ratios, the spare check on the lane and the decap reports pass. Sign-off's structure, equiv, rtl,
+  gatesim and LVS take the spares without an `[[allow]]` entry (placed and routed trials, runs/route-20.rst).
 
 Open:
-- The top's second ECO round reads about 0.4 ns of setup misses after the first round's route (-0.438 ns,
-  TNS -53 ns in route-19), launched by one register, `u_dealer.select_tag[9]`, whose net runs about 900 um to its
-  loads and gains four antenna diodes in that route. The round takes it back with 127 useful-skew cells; one buffer
-  on the net might have served and was not tried, so those cells' clock power and the long net stay in the layout.
+- Release 1.2 is not signed off and not tagged. In route-20:
+  - The top's sign-off run failed on one check, electrical: the output port buffer `output7549` drives 300.9 fF
+    against 300 fF at the slow corner, where the flow's own extraction read it within. The top's last ECO round now
+    gives drivers over 95% of the limit the next drive strength (4c9498b); that round, the final files and the top's
+    sign-off run were started on the same clone and had not ended when this was written.
+  - The own clock-tree script fails on the lane: 2.695 ns of insertion at slow against 2.5 ns. The lane's four ECO
+    rounds put 53 useful-skew cells ahead of registers (12 in route-19), and a skewed register on a late branch
+    comes out over the limit. Useful skew must stop at the insertion limit; that changes the clock network script,
+    so the lane is rebuilt from its clock tree stage.
+  - The own spare check fails at the top: `spare_g037_sdfrbpq_1_0` left the first ECO round PLACED instead of FIRM,
+    at its place, after an antenna diode went onto its scan input. The rounds must set the spares FIRM again.
+  - The tile-buffer select is not fixed (target 4 of the release): moving the select registers to their loads
+    clocked them 1.0 ns late, so the top keeps 121 useful-skew cells. One attempt of the three that a pending item
+    needs; the next is a strong buffer beside the register.
+  - Not run on route-20: `signoff run --release` at the top, `make handoff`, `make handoff-checks`, `make lef-pins`
+    against release 1.1's LEF, the planted-fault runs of the own scripts on the final files (the spare and decap
+    faults ran in CI and on trials), and the routed pictures of route-20's top.
+- Decap at the top goes only into gaps over 45 sites, as a reserve of 40 sites is what the top's ECO rounds need; a
+  removal window sized to the cell that lands would let the top keep the lane's reserve.
+- The lane's decap stores 0.045 nC at a 5% droop, 23% of the charge of one full-load cycle; the rows' free area
+  cannot hold the 3.3 nF that a full cycle would take.
 - Surviving mutants, all worked through and equivalent at the ports, so no test can kill them (doc/design_review.rst,
   C3 and C4): lane 22, 97 and 99 and top 20, within sign-off's bars. Top 20 is proved equivalent in CI (`make
   ci-mutant-proofs`), with a monitor on a copy of the RTL (`make monitor-fifo`).
-- Margins are thin: lane setup +0.053 ns and hold +0.008 ns, top setup +0.084 ns and hold +0.021 ns; lane insertion
-  2.376 ns against 2.5 ns.
 
 ## Use
 
@@ -103,7 +122,7 @@ read_slang, Verilator, KLayout and Python 3 with the IHP SG13G2 kit in `$PDK_ROO
 - Clock network at the tree stage: `make cts-power-gre_lane` and `cts-power-gre_top` (power estimate of a tree-stage
   database, `CTS_POWER_ODB=path` for another one), `make build/gre_lane/clock.png` (picture of the tree),
   `build/gre_lane/reports/6_cts.network.rpt` (cells by level, arrivals, each branch's spread).
-- Full sign-off from a clean checkout (2 h 13 min on 15 cores in route-19, outside CI): `make signoff THREADS=8`
+- Full sign-off from a clean checkout (route-20 was brought to fixes and took about 4 h over five starts; release 1.1's single run took 2 h 13 min, outside CI): `make signoff THREADS=8`
   (`RECORD=--record` renews runs/signoff.csv), which runs `signoff run` at both levels and the own scripts (`make
   signoff-scripts-gre_lane`, `signoff-scripts-gre_top`, `timing-scripts`). Their planted-fault runs: `make
   signoff-scripts-faults timing-scripts-faults taps-fault cts-power-fault lef-pins-fault`, on the placed files, or
@@ -114,7 +133,14 @@ read_slang, Verilator, KLayout and Python 3 with the IHP SG13G2 kit in `$PDK_ROO
   `make handoff-checks` (gate-level power of the three workloads and MBIST, IR maps, MBIST and scan shift on the
   final netlists), `make handoff-checks-faults`, and `make lef-pins LEF_REFERENCE=path` (the top's outline and pins
   against an earlier abstract).
-- Layout pictures: `make build/gre_top/routed.png` (and `placed.png`, and the same for gre_lane).
+- Layout pictures: `make build/gre_top/routed.png` (and `placed.png`, and the same for gre_lane); the spare groups
+  and decap: `make build/gre_lane/base.png`.
+- Spares and decap: `make spares-gre_lane` and `spares-gre_top` (the placed database, or `SPARES_ODB=path`), `make
+  decap-report-gre_lane` and `decap-report-gre_top` (the final database), and their planted faults `make
+  spares-fault decap-report-fault`.
+- Metal-only change on a copy of a level's final database: `make eco-metal-gre_lane ECO_CHANGES=eco/NAME.txt` (the
+  trial list by default), then `signoff run signoff/gre_lane_eco.toml` (*Integration notes*, section Spare cells and
+  metal-only changes).
 - Cell counts by `CMACS`: `make cells-gre_lane`; the lane bench at `CMACS` = 1 and 3: `make ci-cmacs-gre_lane`.
 - Regenerate the vectors: `python3 model/gen_cases.py`.
 
