@@ -261,9 +261,10 @@ Own scripts on the final files, in the same ``make signoff``::
 
 - **Electrical at the top.** The output port buffer ``output7549`` drives 300.9 fF against its 300 fF at the slow
   corner. The flow's own extraction, scaled as sign-off scales it, read it within, so no round mended it. The top's
-  last round now gives drivers over 95% of the limit the next drive strength (4c9498b). Run on the clone, it resized
-  171 drivers and added two hold cells; that round, the final files and the top's sign-off run had not ended when
-  these records were written.
+  last round now gives drivers loaded over 285 fF the next drive strength (4c9498b). Run on the clone from 20:39, it
+  resized 171 drivers, far more than the one pin needed, and added two hold cells; at 21:02 it was in its antenna
+  rounds, with 1,396 violations at the start of a new route pass, and its final files and the top's sign-off run had
+  not started. The rule should take only pins within 5% of their own Liberty limit.
 - **Lane insertion.** The lane's four rounds put 53 useful-skew cells (about 0.25 ns each) ahead of registers, and
   the latest of them reaches 2.695 ns. The useful-skew step must leave a register alone whose clock would then pass
   the insertion limit; the step is in flow/clock_network.tcl, so the lane will be rebuilt from its clock tree stage.

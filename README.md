@@ -84,8 +84,10 @@ Open:
 - Release 1.2 is not signed off and not tagged. In route-20:
   - The top's sign-off run failed on one check, electrical: the output port buffer `output7549` drives 300.9 fF
     against 300 fF at the slow corner, where the flow's own extraction read it within. The top's last ECO round now
-    gives drivers over 95% of the limit the next drive strength (4c9498b); that round, the final files and the top's
-    sign-off run were started on the same clone and had not ended when this was written.
+    gives drivers loaded over 285 fF the next drive strength (4c9498b). Started on the same clone, that round
+    resized 171 drivers, far more than the one pin needed, and was still in its antenna rounds (1,396 violations
+    in a new route pass) when this was written, so its result is unknown. The rule should take only pins within
+    5% of their own Liberty limit.
   - The own clock-tree script fails on the lane: 2.695 ns of insertion at slow against 2.5 ns. The lane's four ECO
     rounds put 53 useful-skew cells ahead of registers (12 in route-19), and a skewed register on a late branch
     comes out over the limit. Useful skew must stop at the insertion limit; that changes the clock network script,
