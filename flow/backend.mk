@@ -26,7 +26,7 @@ $$($(1)_DIR)/6_cts.odb: $$($(1)_DIR)/6_cts.stamp $$($(1)_DIR)/5_place.odb
 # GLOBAL ROUTE AND ANTENNAS
 $$($(1)_DIR)/7_global_route.stamp: $$($(1)_DIR)/6_cts.odb FORCE
 	@$(STAMP) $$@ --files $$($(1)_DIR)/6_cts.odb $$($(1)_SDC) flow/global_route.tcl flow/route_resources.tcl flow/repair.tcl flow/corners.tcl \
-	  flow/open.tcl
+	  flow/open.tcl flow/locations.tcl --values 'env=$$($(1)_FLOW_ENV)'
 $$($(1)_DIR)/7_global_route.odb: $$($(1)_DIR)/7_global_route.stamp $$($(1)_DIR)/6_cts.odb
 	$$($(1)_ENV) $(OPENROAD) -exit -no_splash -threads $(THREADS) -log $$($(1)_DIR)/logs/7_global_route.log \
 	  flow/global_route.tcl

@@ -152,6 +152,81 @@ utl::report "slew and load violators mended: $mended of [llength [lsort -unique 
 source flow/locations.tcl
 source flow/clock_network.tcl
 delay_capture_clocks 0.05 sg13g2_dlygate4sd1_1 0.25 200 ${prefix}_skew
+
+# USEFUL SKEW WITHIN THE INSERTION LIMIT
+# A delay cell whose registers' clock would arrive later than the level's
+# insertion limit less a margin, at the slow corner, becomes a buf_1 and then
+# a buf_2, which delay less, and is taken out if its registers' clock is still
+# late; they are then left to the sizing below. The limits are the
+# specification's: 2.5 ns in a lane alone, 4.5 ns from the top's pin.
+# Route-20's lane stacked a third round's cell behind a second round's, and
+# its own clock-tree script read 2.695 ns at u_forward.record_weight; the
+# arrivals read here on the round's extraction matched the script's within
+# 1 ps. Taken out there, they left -0.119 ns to sizing, and buffering on the
+# routed database stops on the global routes (RSZ-0074).
+set skew_limit [dict get {gre_lane 2.45 gre_top 4.40} $::env(DESIGN)]
+proc skew_cell_latest {inst} {
+  set latest 0.0
+  foreach pin [get_pins -of_objects [get_nets [[[$inst findITerm X] getNet] getName]] -filter "direction == input"] {
+    # The registers take the rising edge; the falling edge's arrival counts
+    # half a period more.
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+set skew_cells {}
+foreach inst [$block getInsts] {
+  if {[string match ${prefix}_skew_* [$inst getName]]} {
+    lappend skew_cells $inst
+  }
+}
+set skew_lighter 0
+set skew_removed {}
+foreach inst $skew_cells {
+  set latest [skew_cell_latest $inst]
+  if {$latest <= $skew_limit} {
+    continue
+  }
+  set first $latest
+  foreach lighter {sg13g2_buf_1 sg13g2_buf_2} {
+    replace_cell [get_cells [$inst getName]] $lighter
+    set latest [skew_cell_latest $inst]
+    if {$latest <= $skew_limit} {
+      break
+    }
+  }
+  if {$latest <= $skew_limit} {
+    utl::report [format "useful skew: %s is now %s, its registers' clock at %.3f ns, not %.3f ns, within %.2f ns" \
+      [$inst getName] [[$inst getMaster] getName] $latest $first $skew_limit]
+    incr skew_lighter
+  } else {
+    lappend skew_removed [list $inst $first]
+  }
+}
+foreach item $skew_removed {
+  lassign $item inst latest
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] != $inst} {
+      lappend loads $iterm
+    }
+  }
+  utl::report [format "useful skew: %s taken out, its %d registers' clock at %.3f ns over %.2f ns" \
+    [$inst getName] [llength $loads] $latest $skew_limit]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+if {[llength $skew_removed] > 0} {
+  estimate_parasitics -placement
+  read_corner_spef $::env(OUT_DIR)/$eco_from.spef
+}
+utl::report "useful skew cells over the insertion limit: [expr {$skew_lighter + [llength $skew_removed]}], made lighter: $skew_lighter, taken out: [llength $skew_removed]"
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering -skip_buffer_removal
 
 unset_case_analysis [get_ports scan_en]
@@ -371,4 +446,16 @@ while {[check_antennas] > 0 && $rounds < 5} {
 }
 utl::report "antenna rounds after the ECO route: $rounds"
 check_antennas -report_file $::env(OUT_DIR)/reports/$eco_to.antenna.rpt
+# SPARES HELD
+# Antenna repair and the router's legalization may leave a spare cell PLACED
+# (route-20's top: spare_g037_sdfrbpq_1_0, whose scan input took a diode).
+# The spares keep FIRM status, so that no later round moves or resizes them.
+set spares_restored 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] != "FIRM"} {
+    $inst setPlacementStatus FIRM
+    incr spares_restored
+  }
+}
+utl::report "spare cells given FIRM status again: $spares_restored"
 save_stage $eco_to

@@ -62,26 +62,59 @@ global_route_with_srams -congestion_iterations 50
 # LOADS NEAR THE LIMIT
 # Sign-off extracts on its own and read route-20's top 0.9 fF over a port
 # buffer's 300 fF where the flow's extraction read it within. A driver loaded
-# over 95% of 300 fF gets the next drive strength.
+# over 95% of its own cell's Liberty limit gets the next drive strength. The
+# limits come from the corners' Liberty files; the smallest is 300 fF, so a
+# design limit of 285 fF lists every candidate, and each is then judged
+# against its own cell's limit. A flat 285 fF rule resized 171 drivers in
+# route-20's rerun, most of them buffers with limits of 1.2 to 4.8 pF.
+set cell_limits [dict create]
+foreach corner [dict values $::corners] {
+  set handle [open $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_$corner.lib]
+  set cell ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> name]} {
+      set cell $name
+    } elseif {$cell != "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+      if {![dict exists $cell_limits $cell] || $value < [dict get $cell_limits $cell]} {
+        dict set cell_limits $cell $value
+      }
+    }
+  }
+  close $handle
+}
+if {[dict size $cell_limits] < 50} {
+  utl::error FLW 44 "Liberty load limits found for [dict size $cell_limits] cells only"
+}
 set_max_capacitance 0.285 [current_design]
 set report $::env(OUT_DIR)/reports/$eco_to.loads.rpt
-report_check_types -max_capacitance -violators -no_line_splits > $report
+report_check_types -max_capacitance -violators -no_line_splits -digits 4 > $report
 set handle [open $report]
 set resized 0
+set candidates 0
 foreach line [split [read $handle] \n] {
-  if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+  if {![regexp {^(\S+)\s+-?[0-9.]+\s+(-?[0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name load]} {
     continue
   }
+  incr candidates
   set iterm [sta::sta_to_db_pin [get_pins [string map {\\ ""} $name]]]
   if {![$iterm isOutputSignal]} {
     continue
   }
   set inst [$iterm getInst]
-  if {[$inst isDoNotTouch] || ![regexp {^(.*_)([0-9]+)$} [[$inst getMaster] getName] -> stem drive]} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $cell_limits $master]} {
+    continue
+  }
+  if {$load <= 0.95 * [dict get $cell_limits $master]} {
+    continue
+  }
+  if {[$inst isDoNotTouch] || ![regexp {^(.*_)([0-9]+)$} $master -> stem drive]} {
+    utl::warn FLW 45 "[$inst getName] ($master) carries $load pF, within 5% of its limit, and is not resized"
     continue
   }
   foreach candidate [list [expr {$drive * 2}] [expr {$drive * 4}]] {
     if {[[ord::get_db] findMaster $stem$candidate] != "NULL"} {
+      utl::report "[$inst getName] ($master) carries $load pF of [dict get $cell_limits $master]: $stem$candidate"
       replace_cell [get_cells [$inst getName]] $stem$candidate
       incr resized
       break
@@ -89,7 +122,7 @@ foreach line [split [read $handle] \n] {
   }
 }
 close $handle
-utl::report "drivers near the load limit resized: $resized"
+utl::report "drivers over 285 fF: $candidates, within 5% of their own limit and resized: $resized"
 if {$resized > 0} {
   estimate_parasitics -placement
   read_corner_spef $::env(OUT_DIR)/$eco_from.spef
@@ -289,4 +322,16 @@ while {[check_antennas] > 0 && $rounds < 5} {
 }
 utl::report "antenna rounds after the ECO route: $rounds"
 check_antennas -report_file $::env(OUT_DIR)/reports/$eco_to.antenna.rpt
+# SPARES HELD
+# Antenna repair and the router's legalization may leave a spare cell PLACED
+# (route-20's top: spare_g037_sdfrbpq_1_0, whose scan input took a diode).
+# The spares keep FIRM status, so that no later round moves or resizes them.
+set spares_restored 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] != "FIRM"} {
+    $inst setPlacementStatus FIRM
+    incr spares_restored
+  }
+}
+utl::report "spare cells given FIRM status again: $spares_restored"
 save_stage $eco_to

@@ -45,6 +45,88 @@ if {$::env(DESIGN) == "gre_top"} {
   utl::report "SRAM edge bands obstructed on Metal4 and Metal5: $edge_bands"
 }
 
+# REGISTERS FAR FROM THEIR LOADS
+# The top's tile-buffer select (u_dealer.select_tag[9]) sits with the dealer
+# at x = 918 um, and its loads in the four ports from x = 1,787 to 3,456 um.
+# Timing-driven global placement gave it a tree of buf_1 and buf_2 on wires
+# up to 1,300 um long, and the register's sdfrbpq_1 drove the first 870 um
+# itself: 1.28 ns from the clock pin to Q at 1.37 ns of slew, and 3.1 ns to
+# the last buffer (route-20 after its first detailed route, -0.500 ns). The
+# global route's estimates read the path as met, so the repairs left it.
+# Moving the register to its loads clocked it 1.0 ns late (route-20's trial).
+# Here each register that BUFFER_FAR_LOADS names, whose output net spans over
+# 300 um, gets a buf_8 beside it that drives the net, and each buffer of its
+# fanout tree that drives a net over 300 um long becomes a buf_8. This is done
+# ahead of the first global route and its repairs, which then see them.
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [pin_xy $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] -
+         [tcl::mathfunc::min {*}$ys]) / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+proc tree_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend found $inst {*}[tree_buffers [[$inst findITerm X] getNet]]
+    }
+  }
+  return $found
+}
+if {[info exists ::env(BUFFER_FAR_LOADS)]} {
+  source flow/locations.tcl
+  set registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $::env(BUFFER_FAR_LOADS) {
+      if {[string match $pattern [$inst getName]] && [$inst findITerm Q] != "NULL"} {
+        lappend registers $inst
+        break
+      }
+    }
+  }
+  set added 0
+  set resized 0
+  foreach inst $registers {
+    set net [[$inst findITerm Q] getNet]
+    set tree [tree_buffers $net]
+    set span [net_span $net]
+    if {$span > 300} {
+      lassign [pin_xy [$inst findITerm Q]] qx qy
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] \
+        -location [list [ord::dbu_to_microns $qx] [ord::dbu_to_microns $qy]] \
+        -buffer_name far_load_buffer_$added -net_name far_load_net_$added
+      utl::report [format "%s: its output net spans %.0f um, and far_load_buffer_%d beside it drives the net" \
+        [$inst getName] $span $added]
+      incr added
+    }
+    foreach buffer $tree {
+      set master [[$buffer getMaster] getName]
+      set buffer_span [net_span [[$buffer findITerm X] getNet]]
+      if {$buffer_span > 300 && $master in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+        replace_cell [get_cells [$buffer getName]] sg13g2_buf_8
+        utl::report [format "%s: %s of %s drives %.0f um, now sg13g2_buf_8" [$inst getName] [$buffer getName] \
+          $master $buffer_span]
+        incr resized
+      }
+    }
+  }
+  utl::report "registers far from their loads: [llength $registers] named, $added buffered, $resized tree buffers resized"
+  if {$added + $resized == 0} {
+    utl::error FLW 46 "BUFFER_FAR_LOADS ($::env(BUFFER_FAR_LOADS)) finds no net over 300 um"
+  }
+  detailed_placement
+  check_placement -verbose
+}
+
 # DIODES AT HARDENED BLOCKS
 # A block's abstract has no antenna areas, so the antenna check can't see
 # the gates behind its inputs. Each of its inputs, and each gate that it

@@ -22,9 +22,12 @@ gre_top_FILES = $(gre_lane_FILES) rtl/gre_top.sv $(wildcard rtl/top_*.sv) rtl/gr
 # PLACE_BY_LOADS=u_dealer.select_tag* moved the dealer's select registers to
 # their loads, 500 to 960 um from their gate's other registers. Their leaf
 # then clocked them 1.0 ns late, and the first route read -1.544 ns of setup
-# on u_dealer.select_tag[9] where route-19 read -0.101 ns (runs/route-20.rst),
-# so the top leaves the select where global placement puts it.
-gre_top_FLOW_ENV := RESET_TREE_PINS=64 HOLD_REPAIR_AT_GLOBAL_ROUTE=1 CLOCK_NETWORK=top
+# on u_dealer.select_tag[9] where route-19 read -0.101 ns (run route-20), so
+# the top leaves the select where global placement puts it. Instead, ahead of
+# the first global route, each select register whose output net spans over
+# 300 um gets a buf_8 beside it, and the buffers of its fanout tree that drive
+# over 300 um become buf_8 (BUFFER_FAR_LOADS, flow/global_route.tcl).
+gre_top_FLOW_ENV := RESET_TREE_PINS=64 HOLD_REPAIR_AT_GLOBAL_ROUTE=1 CLOCK_NETWORK=top BUFFER_FAR_LOADS=u_dealer.select_tag*
 
 # The detailed route came down to 5 violations in 46 passes and then took
 # eight minutes a pass without gaining (run route-6). It stops at 48 passes,
