@@ -1034,9 +1034,40 @@ again by synthesis, and its loads sit together, so the fix must be physical.
 The first attempt moved the registers that ``PLACE_BY_LOADS`` names (``u_dealer.select_tag*``) to the centre of
 their functional loads after global placement, ahead of the scan stitcher, so that the long wire became the data
 input's. It failed: a moved register lay 500 to 960 um from its gate's other registers, the branch's leaf clocked it
-1.0 ns late, and the top's first route read -1.544 ns from ``select_tag[9]`` (runs/route-20.rst). The mechanism
-stays in flow/global_place.tcl, unused, and release 1.2 leaves the select where the placer puts it. The next attempt
-is a strong buffer beside the register that drives the long wire, so that the register keeps its clock.
+1.0 ns late, and the top's first route read -1.544 ns from ``select_tag[9]`` (run route-20). The mechanism stays in
+flow/global_place.tcl, unused.
+
+The cause is wider than the first hop. On route-20's first route the select's loads lay in the four ports from
+x = 1,787 to 3,456 um, and timing-driven global placement had given the net a tree of ``buf_1`` and ``buf_2`` on
+wires up to 1,300 um long: the register's ``sdfrbpq_1`` took 1.28 ns to Q at 1.37 ns of slew, and the last buffer of
+the tree switched 3.1 ns after Q. The global route's estimates read the path as met, so its repairs left it.
+
+The second attempt keeps the register where the placer puts it, so that it keeps its clock, and drives the wire
+strongly. Ahead of the first global route (flow/global_route.tcl), each register that ``BUFFER_FAR_LOADS`` names
+(the top: ``u_dealer.select_tag*``) whose output net spans over 300 um gets a ``buf_8`` beside it that drives the
+net, and each buffer of its fanout tree that drives a net over 300 um long becomes a ``buf_8``. The global route's
+repairs then see them. On route-20's tree database all eight select registers were buffered and three tree buffers
+resized; after the first detailed route the worst path through ``select_tag[9]`` read +0.576 ns, where route-20
+read -0.500 ns at the same point (trial sel-2 in run route-21's records).
+
+Useful skew, spare status and port loads in the ECO rounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three rules were added to the ECO rounds after route-20:
+
+- A useful-skew cell whose registers' clock would then arrive later than the level's insertion limit less a margin
+  (2.45 ns in a lane, 4.40 ns at the top, at the slow corner, against the specification's 2.5 ns and 4.5 ns) becomes
+  a ``buf_1`` and then a ``buf_2``, which delay less, and is taken out if the clock is still late. Route-20's lane
+  stacked a third round's ``dlygate4sd1_1`` behind a second round's, and its clock-tree script read 2.695 ns at
+  ``u_forward.record_weight``. On route-20's second-round lane the rule made four of six new cells ``buf_1`` and took
+  two out; sizing then read -0.002 ns on estimates. Buffering on the routed database is not an option: repair_timing
+  stopped on the global routes there (RSZ-0074).
+- Each round gives every spare cell FIRM status again before it saves, since antenna repair left one top spare flop
+  PLACED in route-20.
+- The top's last round (8_hold) resizes a driver only where its load passes 95% of its own cell's Liberty limit, read
+  from the corners' Liberty files. A flat 285 fF rule resized 171 drivers on route-20's fourth round, most of them
+  buffers whose limits are 1.2 to 4.8 pF; the new rule took 13 output-port ``buf_1`` (296 to 301 fF against 300 fF)
+  on the same database.
 
 Metal-only ECO
 ~~~~~~~~~~~~~~

@@ -229,6 +229,97 @@ if {[llength $skew_removed] > 0} {
 utl::report "useful skew cells over the insertion limit: [expr {$skew_lighter + [llength $skew_removed]}], made lighter: $skew_lighter, taken out: [llength $skew_removed]"
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering -skip_buffer_removal
 
+# LOADS TAKEN OFF WEAK DRIVERS
+# Sizing stops where a cell on the worst paths has no larger drive in the
+# library (o21ai_1, xnor2_1, nand3_1), and repair_timing's own buffering stops
+# on the routed database's global routes (RSZ-0074). Route-21's lane ended its
+# fourth round at -0.034 ns on estimates at u_forward.record_weight, whose
+# useful skew the insertion limit had taken, through an o21ai_1 at 0.70 ns of
+# slew and an xnor2_1 at 0.65 ns. On each failing path, a driver without a
+# larger drive whose output slews over 0.3 ns keeps only its loads on paths
+# within 0.2 ns of the path's slack; the others move behind a buf_2 placed at
+# their centre. Sizing then runs again.
+proc larger_drive {master} {
+  if {![regexp {^(.*_)([0-9]+)$} $master -> stem drive]} {
+    return ""
+  }
+  foreach candidate [list [expr {$drive * 2}] [expr {$drive * 4}]] {
+    if {[[ord::get_db] findMaster $stem$candidate] != "NULL"} {
+      return $stem$candidate
+    }
+  }
+  return ""
+}
+proc isolate_loads {prefix path_limit} {
+  # A new search frees the paths of the last one, so the stages are named first
+  set stages {}
+  foreach path [find_timing_paths -path_delay max -group_path_count $path_limit -endpoint_path_count 1 -slack_max 0 \
+                  -sort_by_slack] {
+    set slack [get_property $path slack]
+    set pins [lmap point [get_property $path points] {get_full_name [get_property $point pin]}]
+    for {set i 0} {$i + 1 < [llength $pins]} {incr i} {
+      lappend stages [list [lindex $pins $i] [lindex $pins [expr {$i + 1}]] $slack]
+    }
+  }
+  set seen [dict create]
+  set added 0
+  foreach stage $stages {
+    lassign $stage driver_name next_name slack
+    if {[dict exists $seen $driver_name]} {
+      continue
+    }
+    dict set seen $driver_name 1
+    set driver [get_pins $driver_name]
+    if {[get_property $driver direction] != "output"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $driver]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*df* $master] || [string match spare_* [$inst getName]] || [$inst isDoNotTouch] ||
+        [larger_drive $master] != "" || [get_property $driver slew_max] <= 0.3} {
+      continue
+    }
+    set net [$iterm getNet]
+    set others {}
+    set other_iterms {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      if {[get_full_name $pin] == $next_name} {
+        continue
+      }
+      if {[get_property $pin slack_max] > $slack + 0.2} {
+        lappend others [get_full_name $pin]
+        lappend other_iterms [sta::sta_to_db_pin $pin]
+      }
+    }
+    if {[llength $others] == 0} {
+      continue
+    }
+    set load_count [llength $others]
+    foreach pin [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      if {[get_full_name $pin] ni $others} {
+        incr load_count
+      }
+    }
+    set slew [get_property $driver slew_max]
+    lassign [centre_of $other_iterms] x y
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -load_pins $others \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${prefix}_isolate_$added -net_name ${prefix}_isolate_net_$added
+    utl::report [format "weak driver %s (%s, %.3f ns slew): %d of %d loads behind %s_isolate_%d" [$inst getName] $master \
+      $slew [llength $others] $load_count $prefix $added]
+    incr added
+  }
+  return $added
+}
+if {[sta::worst_slack_cmd max] < 0} {
+  set isolated [isolate_loads $prefix 50]
+  utl::report "weak drivers with loads taken off: $isolated"
+  if {$isolated > 0} {
+    repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering -skip_buffer_removal
+  }
+}
+
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.02
 set_case_analysis 0 [get_ports scan_en]
