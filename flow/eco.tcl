@@ -227,6 +227,96 @@ if {[llength $skew_removed] > 0} {
   read_corner_spef $::env(OUT_DIR)/$eco_from.spef
 }
 utl::report "useful skew cells over the insertion limit: [expr {$skew_lighter + [llength $skew_removed]}], made lighter: $skew_lighter, taken out: [llength $skew_removed]"
+
+# SPARE FLOPS' CLOCK
+# The spare flops form ungated groups of their own, and the clock network
+# pads the root of each ungated group with a delay cell to match the gated
+# branches. Route-21's lane clocked its spares at up to 2.541 ns, through that
+# pad and a buf_2 leaf that drives two flops of neighbouring groups, over the
+# 2.5 ns insertion limit, where its functional registers ended by 2.465 ns.
+# The spares launch and capture only their scan paths, whose hold the repair
+# below answers. A clock delay cell whose sinks are all spare flops, any of
+# them over the limit less the margin, becomes a buf_1, and is taken out if
+# they are still late.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      lappend sinks {*}[clock_sinks [[$inst findITerm X] getNet]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+proc spare_sinks_latest {inst} {
+  set latest 0.0
+  foreach iterm [clock_sinks [[$inst findITerm X] getNet]] {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+set spare_pads {}
+foreach inst [$block getInsts] {
+  if {![string match clk_* [$inst getName]] || ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sinks [clock_sinks [[$inst findITerm X] getNet]]
+  set spare_only [expr {[llength $sinks] > 0}]
+  foreach iterm $sinks {
+    if {![string match spare_* [[$iterm getInst] getName]]} {
+      set spare_only 0
+    }
+  }
+  if {$spare_only} {
+    lappend spare_pads $inst
+  }
+}
+set pads_lighter 0
+set pads_removed 0
+foreach inst $spare_pads {
+  set first [spare_sinks_latest $inst]
+  if {$first <= $skew_limit} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  replace_cell [get_cells [$inst getName]] sg13g2_buf_1
+  set latest [spare_sinks_latest $inst]
+  if {$latest <= $skew_limit} {
+    utl::report [format "spare clock: %s (%s) is now sg13g2_buf_1, its spare flops' clock at %.3f ns, not %.3f ns" \
+      [$inst getName] $master $latest $first]
+    incr pads_lighter
+    continue
+  }
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] != $inst} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  utl::report [format "spare clock: %s (%s) taken out, its spare flops' clock at %.3f ns as a buf_1" [$inst getName] \
+    $master $latest]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  incr pads_removed
+}
+if {$pads_removed > 0} {
+  estimate_parasitics -placement
+  read_corner_spef $::env(OUT_DIR)/$eco_from.spef
+}
+utl::report "clock delay cells of spare flops only: [llength $spare_pads], made buf_1: $pads_lighter, taken out: $pads_removed"
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering -skip_buffer_removal
 
 # LOADS TAKEN OFF WEAK DRIVERS
