@@ -673,6 +673,12 @@ proc delay_capture_clocks {margin delay_cell delay limit prefix} {
   set endpoints [lmap path [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 \
                               -slack_max $margin] {get_full_name [get_property $path endpoint]}]
   foreach endpoint $endpoints {
+    # An output port is no register's pin. Route-21's top ended a path at
+    # scan_out[0] within the margin, and the round stopped on it (STA-2204).
+    if {[llength [get_pins -quiet $endpoint]] == 0} {
+      incr skipped
+      continue
+    }
     set cell [get_cells -of_objects [get_pins $endpoint]]
     set name [get_full_name $cell]
     if {[dict exists $ports $name] || ![string match sg13g2_sdf* [get_property $cell ref_name]]} {
