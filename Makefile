@@ -53,21 +53,21 @@ $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/1_synth.stamp
 $$($(1)_DIR)/2_floorplan.stamp: $$($(1)_DIR)/1_synth.v FORCE
 	@$(STAMP) $$@ --files $$($(1)_DIR)/1_synth.v flow/floorplan_$(1).py flow/floorplan.py flow/open.tcl \
 	  $$($(1)_MACRO_LEFS)
-$$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/2_floorplan.stamp $$($(1)_DIR)/1_synth.v
+$$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/2_floorplan.stamp
 	$$($(1)_ENV) $(OPENROAD) -exit -no_splash -threads $(THREADS) -python -log $$($(1)_DIR)/logs/2_floorplan.log \
 	  flow/floorplan_$(1).py
 
 # POWER GRID
 $$($(1)_DIR)/3_pdn.stamp: $$($(1)_DIR)/2_floorplan.odb FORCE
 	@$(STAMP) $$@ --files $$($(1)_DIR)/2_floorplan.odb flow/pdn.tcl flow/pdn_$(1).tcl flow/pdn_straps.tcl flow/open.tcl
-$$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/3_pdn.stamp $$($(1)_DIR)/2_floorplan.odb
+$$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/3_pdn.stamp
 	$$($(1)_ENV) $(OPENROAD) -exit -no_splash -threads $(THREADS) -log $$($(1)_DIR)/logs/3_pdn.log flow/pdn.tcl
 
 # GLOBAL PLACEMENT AND SCAN
 $$($(1)_DIR)/4_global_place.stamp: $$($(1)_DIR)/3_pdn.odb FORCE
 	@$(STAMP) $$@ --files $$($(1)_DIR)/3_pdn.odb $$($(1)_SDC) flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/locations.tcl flow/open.tcl \
 	  $$($(1)_MACRO_LIBS) --values "density=$$($(1)_DENSITY)" 'env=$$($(1)_FLOW_ENV)'
-$$($(1)_DIR)/4_global_place.odb: $$($(1)_DIR)/4_global_place.stamp $$($(1)_DIR)/3_pdn.odb
+$$($(1)_DIR)/4_global_place.odb: $$($(1)_DIR)/4_global_place.stamp
 	$$($(1)_ENV) $(OPENROAD) -exit -no_splash -threads $(THREADS) -log $$($(1)_DIR)/logs/4_global_place.log \
 	  flow/global_place.tcl
 
@@ -75,7 +75,7 @@ $$($(1)_DIR)/4_global_place.odb: $$($(1)_DIR)/4_global_place.stamp $$($(1)_DIR)/
 $$($(1)_DIR)/5_place.stamp: $$($(1)_DIR)/4_global_place.odb FORCE
 	@$(STAMP) $$@ --files $$($(1)_DIR)/4_global_place.odb $$($(1)_SDC) flow/place.tcl flow/repair.tcl flow/open.tcl \
 	  flow/reset_tree.tcl flow/locations.tcl $$($(1)_MACRO_LIBS) --values 'env=$$($(1)_FLOW_ENV)'
-$$($(1)_DIR)/5_place.odb: $$($(1)_DIR)/5_place.stamp $$($(1)_DIR)/4_global_place.odb
+$$($(1)_DIR)/5_place.odb: $$($(1)_DIR)/5_place.stamp
 	$$($(1)_ENV) $(OPENROAD) -exit -no_splash -threads $(THREADS) -log $$($(1)_DIR)/logs/5_place.log flow/place.tcl
 
 $$($(1)_DIR)/placed.png: $$($(1)_DIR)/5_place.odb flow/picture.py
