@@ -435,9 +435,9 @@ the job set out with. R1 to R9 are the reviewer's.
 Review of the tapeout base
 ==========================
 
-The tapeout base of release 1.2 (doc/plan.rst, section Tapeout base) was read against the flow before any routed
-run, and each finding was worked on a placed or globally routed trial of the lane or the top. S1 to S5 were found in
-the plan; S6 to S10 came up in the trials.
+The tapeout base of release 1.2 (the plan, section Tapeout base) was read against the flow before any routed run,
+and each finding was worked on a placed or globally routed trial of the lane or the top. S1 to S5 were found in the
+plan; S6 to S11 came up in the trials and in run route-20, S12 to S16 in route-20's results and in run route-21.
 
 .. list-table::
    :header-rows: 1
@@ -482,11 +482,14 @@ the plan; S6 to S10 came up in the trials.
      - An RTL clone of the tile-buffer select has nothing to split, as its loads sit together, and synthesis would
        merge it again.
      - serious
-     - The select registers move to the centre of their loads after global placement (``PLACE_BY_LOADS``).
-     - The top's second ECO round, where route-19's -0.438 ns path must not come back, and the count of
-       useful-skew cells. Not met. Moving the registers clocked ``select_tag[9]`` 1.0 ns late and read -1.544 ns after
-       the first route (runs/route-20.rst); the top of release 1.2 keeps the select where the placer puts it, and its
-       first ECO round put 121 useful-skew cells ahead of 199 registers (route-19: 144 in all).
+     - First attempt: the select registers move to the centre of their loads after global placement
+       (``PLACE_BY_LOADS``); dropped, as it clocked ``select_tag[9]`` 1.0 ns late. Second attempt: ahead of the
+       first global route, each select register whose net spans over 300 um gets a ``buf_8`` beside it, and each
+       buffer of its fanout tree that drives over 300 um becomes a ``buf_8`` (``BUFFER_FAR_LOADS``).
+     - The top's first ECO round, where route-19's -0.438 ns path must not come back, and the count of useful-skew
+       cells. First attempt: -1.544 ns after the first route (route-20). Second attempt, on route-20's tree
+       database: the worst path through ``select_tag[9]`` +0.576 ns after the first route (route-20: -0.500 ns).
+       Route-21: 55 useful-skew cells in all (53 ahead of 79 registers in the first round, 2 in the second), and the second round began at -0.053 ns. The first hop is fixed (``select_tag[9]`` to Q in 0.375 ns, 1.281 ns in route-20), but the path still read -0.458 ns after the first route: the global route's repairs put an inverter behind the new buffer, so the ``buf_1`` of the tree below it were not resized, and an ``a21oi_1`` in a port drove 0.193 pF. ``u_dealer.select_valid``, not named, read -0.466 ns.
    * - S5
      - Spares count in the utilization figure, as every placed standard cell does. About 80 groups would raise the
        lane from 57.9% to 59.0% at placement, over the 58% that 56% within 2 points allows. The outline cannot grow.
@@ -544,3 +547,41 @@ the plan; S6 to S10 came up in the trials.
      - The top keeps a reserve of 40 sites in each gap; the lane keeps 10, where its four rounds legalized.
      - The top's ECO rounds legalizing and routing clean in route-20. Route-20: the top's five rounds legalized with 40
        sites and 36,489 decap cells, 44 removed under new cells.
+   * - S12
+     - The ECO rounds' useful skew counts no insertion limit. Route-20's lane stacked a third round's
+       ``dlygate4sd1_1`` behind a second round's at ``u_forward.record_weight``, and the own clock-tree script read
+       2.695 ns against the lane's 2.5 ns.
+     - serious
+     - A skew cell whose registers' clock would arrive past the level's limit less a margin (2.45 ns in a lane,
+       4.40 ns at the top, at slow) becomes a ``buf_1``, then a ``buf_2``, and is taken out if still late.
+     - The clock-tree script on the final lane. Route-21: the lane's rounds made two skew cells ``buf_1`` and took none out; the clock-tree script read 2.465 ns at slow, within 2.5 ns.
+   * - S13
+     - With the skew taken out, sizing alone stopped at -0.034 ns on estimates in the lane's fourth round (route-21's
+       first start): the worst paths run through cells that have no larger drive in the kit (``o21ai_1`` at 0.70 ns
+       of slew, ``xnor2_1``, ``nand3_1``), and repair_timing's buffering stops on the routed database's global routes
+       (RSZ-0074).
+     - serious
+     - On each failing path after sizing, such a driver whose output slews over 0.3 ns keeps only its loads within
+       0.2 ns of the path's slack; the others move behind a ``buf_2``, and sizing runs again.
+     - The lane's setup in sign-off. Route-21: loads moved off four drivers in the lane's second round; the third round began at +0.062 ns, and sign-off read setup +0.062 ns and hold +0.023 ns.
+   * - S14
+     - The spare flops' own ungated groups start with the clock network's pad delay cell, and a ``buf_2`` leaf drives
+       two flops of neighbouring groups: route-21's second start clocked them at up to 2.541 ns, over the lane's
+       2.5 ns, where its functional registers ended by 2.465 ns.
+     - serious
+     - An ECO round makes a clock delay cell whose sinks are all spare flops, any of them past the limit less the
+       margin, a ``buf_1``, or takes it out. The spares launch and capture only their scan paths.
+     - The clock-tree script on the final lane; scan shift and shift-mode hold in sign-off. Route-21: the first round made both pads ``buf_1`` (spares' latest clock 2.430 and 2.416 ns); the clock-tree script passes at 2.465 ns, scan shift passes through both lane chains, and sign-off's shift-mode hold passes.
+   * - S15
+     - Antenna repair left one top spare flop (``spare_g037_sdfrbpq_1_0``) PLACED where the spares are FIRM
+       (route-20), and the spare check failed on it.
+     - minor
+     - Each ECO round gives every spare cell FIRM status again before it saves.
+     - ``make spares-gre_top`` on the final database. Route-21: ``make spares-gre_top`` passes on the final database (46 groups, all FIRM); the trial on route-20's fourth-round top made its one PLACED spare FIRM again.
+   * - S16
+     - The top's last round resized every driver over 285 fF, 171 of them on route-20's fourth round, most of them
+       buffers whose own limits are 1.2 to 4.8 pF.
+     - minor
+     - A driver is resized only where its load passes 95% of its own cell's Liberty limit (13 output-port ``buf_1``
+       on that database, 296 to 301 fF against 300 fF).
+     - Sign-off's electrical check at the top. Route-21: the last round resized 19 of 232 drivers over 285 fF (15 output-port ``buf_1``, three ``sdfrbpq_1``, one ``buf_2``), and sign-off's electrical check passed at the top (19 of 19 items).

@@ -1049,11 +1049,16 @@ net, and each buffer of its fanout tree that drives a net over 300 um long becom
 repairs then see them. On route-20's tree database all eight select registers were buffered and three tree buffers
 resized; after the first detailed route the worst path through ``select_tag[9]`` read +0.576 ns, where route-20
 read -0.500 ns at the same point (trial sel-2 in run route-21's records).
+In route-21 itself the first hop was fixed (0.375 ns from the clock pin to Q), but the first route still read
+-0.458 ns through ``select_tag[9]``: the global route's repairs put an inverter behind the new buffer, so the
+``buf_1`` of the tree below it kept their size, and ``u_dealer.select_valid``, which the pattern does not name, read
+-0.466 ns. The top's rounds put in 55 useful-skew cells, against 144 in route-19. A third attempt would size the
+whole tree below the buffer, inverters included, and name ``select_valid``.
 
 Useful skew, spare status and port loads in the ECO rounds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three rules were added to the ECO rounds after route-20:
+Five rules were added to the ECO rounds after route-20, the last two during run route-21:
 
 - A useful-skew cell whose registers' clock would then arrive later than the level's insertion limit less a margin
   (2.45 ns in a lane, 4.40 ns at the top, at the slow corner, against the specification's 2.5 ns and 4.5 ns) becomes
@@ -1068,6 +1073,14 @@ Three rules were added to the ECO rounds after route-20:
   from the corners' Liberty files. A flat 285 fF rule resized 171 drivers on route-20's fourth round, most of them
   buffers whose limits are 1.2 to 4.8 pF; the new rule took 13 output-port ``buf_1`` (296 to 301 fF against 300 fF)
   on the same database.
+- On each failing path after sizing, a driver that has no larger drive in the kit and whose output slews over
+  0.3 ns keeps only its loads within 0.2 ns of the path's slack, and the others move behind a ``buf_2``; sizing then
+  runs again. Route-21's lane otherwise ended its fourth round at -0.034 ns on estimates; with the rule its second
+  round moved loads off an ``o21ai_1``, a ``nand3_1``, an ``xnor2_1`` and an ``a22oi_1``, and the third began at
+  +0.062 ns.
+- A clock delay cell whose sinks are all spare flops, any of them past the insertion limit less the margin, becomes
+  a ``buf_1``, or goes. The spare flops' own ungated groups start with the network's pad delay, and route-21's lane
+  clocked them at up to 2.541 ns; with the rule at 2.430 ns.
 
 Metal-only ECO
 ~~~~~~~~~~~~~~

@@ -6,10 +6,11 @@ Release 1.2 (not yet released)
 ==============================
 
 Release 1.2 of Zittau-GRE puts spare cells and decoupling capacitance into the base layers of both levels and adds
-a metal-only ECO stage, so that a fix after tapeout needs new metal masks only. It is built (run route-20) but not
-signed off, and it has no tag; release 1.1 stays the signed-off release. The RTL, the benches and their vectors
+a metal-only ECO stage, so that a fix after tapeout needs new metal masks only. Its flow and every input of its
+build are those of commit 7f97fcc, which run route-21 built from a clean clone brought to five fixes. The lane is
+signed off; the top is not yet, and the release has no tag (below). Release 1.1 stays the signed-off release. The RTL, the benches and their vectors
 (locked), the constraints, the workloads, the corners, the power goals, the insertion limits, the clock network's
-structure and the top's floorplan and pins are those of release 1.1.
+structure and the top's outline and pins are those of release 1.1.
 
 What changes
 ------------
@@ -24,9 +25,14 @@ What changes
 - **Decap.** ``sg13g2_decap_8`` and ``decap_4`` go into every gap between cells ahead of the first detailed route,
   with a reserve of free sites in each gap for later stages (10 in a lane, 40 at the top). An ECO round removes the
   decap under a new cell by name.
-- **Clock network and rounds.** Spare flops form ungated groups of their own. The lane takes four ECO rounds, and the
-  top a last round that puts delay cells at pins near a hold miss and upsizes drivers near their load limit, both
-  judged on the extracted parasitics alone.
+- **Tile-buffer select.** Ahead of the first global route each select register whose net spans over 300 um gets a
+  ``buf_8`` beside it, and the buffers of its tree that drive over 300 um become ``buf_8``. The top's rounds put 55
+  useful-skew cells in, against 144 in release 1.1.
+- **ECO rounds.** Useful skew stops at the insertion limit (a late cell becomes ``buf_1`` or ``buf_2``, or goes); a
+  driver without a larger drive keeps only its critical loads on a failing path; the spare flops' clock pads become
+  ``buf_1`` where the spares would pass the insertion limit; the spares get FIRM status again after antenna repair.
+  The top has a last round that puts delay cells at pins near a hold miss and resizes drivers within 5% of their own
+  Liberty load limit, both judged on the extracted parasitics alone.
 - **Metal-only ECO.** ``make eco-metal-LEVEL`` applies a change list in eco/ to a copy of a level's final database
   with the nearest free spares and routes only the touched nets. signoff/gre_lane_eco.toml signs the copy off with
   a frozen section on base layers, pins and outline (*Integration notes*, section Spare cells and metal-only
@@ -36,45 +42,51 @@ What changes
   build/gre_lane/base.png`` draws the spares and decap. ``make spares-fault`` and ``decap-report-fault`` plant
   their faults.
 
-Views that will change
-----------------------
+Changed views
+-------------
 
 - **GDS, netlists and SPEF** of both levels hold the spare groups (instances ``spare_gNNN_<cell>_<k>``) and decap.
-- **Liberty** (both levels, every mode and corner) changes with the layout. In route-20 the mean ``clk`` arrival at
-  the top's port registers was 3.524 ns at slow, 2.186 ns at typical and 1.422 ns at fast (release 1.1: 3.336,
-  2.072 and 1.351 ns).
-- **LEF** outline and pins are meant to stay those of release 1.1; ``make lef-pins`` has not been run on route-20.
+- **Liberty** (both levels, every mode and corner) changes with the layout. The mean ``clk`` arrival at the top's registers is 3.330 ns at slow, 2.070 ns at
+  typical and 1.346 ns at fast (release 1.1: 3.336, 2.072 and 1.351 ns).
+- **LEF.** The top's outline and pin shapes are those of release 1.1: ``make lef-pins`` against the top LEF of
+  release 1.1's run (route-19) found 254 pins and 272 shapes equal and the outline 4,520.88 x 2,260.44 um; antenna
+  figures differ on 35 pins (not compared). The lane's LEF is written from its new layout, with the outline of
+  release 1.1.
+- **Constraints** are those of release 1.1.
 
-State in route-20
------------------
+Verdicts
+--------
+
+Run route-21 (runs/route-21.rst). The sign-off runs were started by hand on the final databases, ``--record`` and
+then ``--release`` at each level, since sign-off's release bars compare with the record.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - ``signoff run``
+     - ``--record``
      - ``--release``
      - setup, func, slow
      - hold, fast
      - power (goal)
-     - own scripts
+     - IR drop at full load
    * - ``gre_lane``
      - SIGNOFF PASS, 29 passed
      - SIGNOFF PASS, 30 passed
-     - +0.052 ns
-     - +0.021 ns
-     - 34.70 mW (40)
-     - clock-tree script fails: 2.695 ns of insertion against 2.5 ns
-   * - ``gre_top``
-     - SIGNOFF FAIL on electrical (300.9 fF against 300 fF), 29 passed
-     - not run
-     - +0.169 ns
+     - +0.062 ns
      - +0.023 ns
-     - 149.52 mW (175)
-     - spare check fails on one spare flop's placement status
+     - 34.70 mW (40)
+     - 0.28%
+   * - ``gre_top``
+     - first try stopped after 95 minutes in one DRC deck; second running at the close
+     - SIGNOFF FAIL twice on record alone, against release 1.1's recorded figures; 30 passed
+     - +0.055 ns
+     - +0.021 ns
+     - 149.56 mW (175)
+     - 0.40%
 
-The metal-only ECO trial on route-20's lane gave SIGNOFF PASS under its own configuration (runs/eco-trial-1.rst).
-The open items and their next steps are listed in the README.
+The metal-only ECO trial on route-21's lane: the stage took two spare inverters and rerouted five nets; its sign-off
+run had passed 28 checks, ``frozen`` among them, and was in DRC at the close.
 
 Release 1.1
 ===========

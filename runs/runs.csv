@@ -46,3 +46,8 @@ trial-20c,gre_top,8_eco,444108c,-1.544,-341.2,,,,,,select registers moved to the
 route-20,gre_lane,final,875d850,0.052,0.0,0.021,0,0,1104206,58.9,release 1.2 clean clone brought to fixes; 48 spare groups; 17666 decap cells (752.5 pF); four ECO rounds; signoff PASS and PASS with the release bars; power 34.70 mW; own clock-tree script FAIL (insertion 2.695 ns against 2.5) from 53 useful-skew cells
 eco-trial-1,gre_lane,final,875d850,0.052,0.0,0.021,0,0,1104206,58.9,metal-only ECO trial on route-20's lane: two spare inverters cut into u_divider.held[34]; 5 nets rerouted; signoff PASS under gre_lane_eco.toml with frozen base layers
 route-20,gre_top,final,b49cc81,0.169,0.0,0.023,0,0,326360,87.1,same clone: 46 spare groups; 36442 decap cells at a 40-site reserve; 121 useful-skew cells; signoff FAIL on electrical only (output7549 300.9 fF against 300); power 149.52 mW; one spare flop left PLACED by antenna repair
+sel-2,gre_top,7_route,43779d9,-2.367,,,,,,,select attempt 2 on route-20's tree database: 8 select registers buffered with buf_8 and 3 tree buffers made buf_8; select_tag[9] +0.576 ns after the first route (route-20 -0.500); first ECO round 18 skew cells ahead of 26 registers (route-20 121)
+route-21a,gre_lane,8_eco4,43779d9,-0.034,,,,,,,first start: useful skew within the insertion limit; sizing alone stopped at -0.034 ns on estimates at u_forward.record_weight (cells without a larger drive); stopped
+route-21b,gre_lane,final,1558ce9,0.045,0.0,,,,,,second start: weak drivers' side loads behind buf_2; clock-tree script FAIL at 2.541 ns on spare flops through their groups' pad delay cells; stopped
+route-21,gre_lane,final,7f97fcc,0.062,0.0,0.023,0,0,1103970,58.9,release 1.2: 48 spare groups; 17673 decap cells (752.8 pF); 37 useful-skew cells; spare pads made buf_1; signoff PASS and PASS with the release bars; power 34.70 mW; clock-tree script PASS at 2.465 ns
+route-21,gre_top,final,7f97fcc,0.055,0.0,0.021,0,0,326120,87.1,release 1.2 top: 46 spare groups; 32788 decap cells (1558.1 pF); select attempt 2 (buf_8 beside 8 select registers); 55 useful-skew cells; 19 drivers resized in the last round; --release runs pass all checks but record (record run not ended); power 149.56 mW
