@@ -85,8 +85,8 @@ then ``--release`` at each level, since sign-off's release bars compare with the
      - 149.56 mW (175)
      - 0.40%
 
-The metal-only ECO trial on route-21's lane: the stage took two spare inverters and rerouted five nets; its sign-off
-run had passed 28 checks, ``frozen`` among them, and was in DRC at the close.
+The metal-only ECO trial on route-21's lane: the stage took two spare inverters and rerouted five nets, and the copy
+gave SIGNOFF PASS (30 passed) under its own configuration, with frozen base layers, pins and outline.
 
 Release 1.1
 ===========

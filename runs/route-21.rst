@@ -273,5 +273,6 @@ The metal-only ECO trial (eco-trial-2)
     nets rerouted: 5
     u_divider.held\[34\] before: setup 6.101 ns, hold 0.111 ns; after: setup 5.867 ns, hold 0.183 ns
 
-``signoff run signoff/gre_lane_eco.toml --record -j 4`` from 03:37 had passed 28 checks, ``frozen`` among them, and
-was in DRC at the close; it has no verdict.
+``signoff run signoff/gre_lane_eco.toml --record -j 4`` from 03:37::
+
+    SIGNOFF PASS gre_lane-eco: 30 passed; not applicable: rebuilt, levels, faults, record

@@ -51,3 +51,4 @@ route-21a,gre_lane,8_eco4,43779d9,-0.034,,,,,,,first start: useful skew within t
 route-21b,gre_lane,final,1558ce9,0.045,0.0,,,,,,second start: weak drivers' side loads behind buf_2; clock-tree script FAIL at 2.541 ns on spare flops through their groups' pad delay cells; stopped
 route-21,gre_lane,final,7f97fcc,0.062,0.0,0.023,0,0,1103970,58.9,release 1.2: 48 spare groups; 17673 decap cells (752.8 pF); 37 useful-skew cells; spare pads made buf_1; signoff PASS and PASS with the release bars; power 34.70 mW; clock-tree script PASS at 2.465 ns
 route-21,gre_top,final,7f97fcc,0.055,0.0,0.021,0,0,326120,87.1,release 1.2 top: 46 spare groups; 32788 decap cells (1558.1 pF); select attempt 2 (buf_8 beside 8 select registers); 55 useful-skew cells; 19 drivers resized in the last round; --release runs pass all checks but record (record run not ended); power 149.56 mW
+eco-trial-2,gre_lane,final,7f97fcc,0.062,0.0,0.023,0,0,,,metal-only ECO trial on route-21 lane: two spare inverters cut into u_divider.held[34]; 5 nets rerouted; signoff PASS (30) under gre_lane_eco.toml with frozen base layers, pins and outline

@@ -15,18 +15,18 @@ gre_lane,timed_endpoints,33610
 gre_lane,wire_length_um,3.56237e+06
 gre_lane-eco,bench_bin128_cycles,1491
 gre_lane-eco,bench_bin128_period,1393
-gre_lane-eco,cell_area_um2,1.10421e+06
+gre_lane-eco,cell_area_um2,1.10397e+06
 gre_lane-eco,core_area_um2,2.04401e+06
 gre_lane-eco,die_area_um2,2.04401e+06
 gre_lane-eco,excepted_endpoints,0
 gre_lane-eco,exceptions,5
-gre_lane-eco,hold_slack_ns,0.02122
+gre_lane-eco,hold_slack_ns,0.023141
 gre_lane-eco,period_ns,7.142
-gre_lane-eco,power_mw,34.6997
-gre_lane-eco,setup_slack_ns,0.052277
+gre_lane-eco,power_mw,34.701
+gre_lane-eco,setup_slack_ns,0.061622
 gre_lane-eco,synth_cells,126157
 gre_lane-eco,timed_endpoints,33610
-gre_lane-eco,wire_length_um,3.56277e+06
+gre_lane-eco,wire_length_um,3.5626e+06
 gre_top,bench_tile_cycles,2531
 gre_top,cell_area_um2,323078
 gre_top,core_area_um2,1.02186e+07

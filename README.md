@@ -52,7 +52,7 @@ Sign-off figures are from `signoff run`; "own" marks the project's scripts.
 | power, full load, gate level; idle, one lane, MBIST | estimate; 15% (standard cells), 40%, below full load | 139.0 mW full load (sign-off: 149.56 mW); idle 3.8%, one lane 30.1%, MBIST 12.7% (route-19: 131.0 mW, 2.8%, 29.2%, 11.5%) | route-21, `make handoff-checks` |
 | scan, reset state, clock gating, SRAM enables | every chain shifts, no unknown control output, at least 92% gated | scan shift through 9 chains (lane 4,044 and 4,043 flops), no unknown control output after reset, 99.3% of 35,698 flops gated, no idle SRAM enable | route-21, own |
 | MBIST on the final netlists | all 13 SRAMs pass, a fault is found | all 13 SRAMs pass through the register port on the final netlists, and a stuck bit is reported in its own SRAM | route-21, `make handoff-checks` |
-| metal-only ECO trial | SIGNOFF PASS under its own configuration | stage ran: two spare inverters (82.7 and 87.6 um from the net) cut into `u_divider.held[34]`, 5 nets rerouted; sign-off run not ended at the close (28 checks passed, `frozen` among them); eco-trial-1 on route-20's lane: SIGNOFF PASS | eco-trial-2 on route-21's lane, `make eco-metal-gre_lane` |
+| metal-only ECO trial | SIGNOFF PASS under its own configuration | SIGNOFF PASS (30 passed) under signoff/gre_lane_eco.toml: two spare inverters (82.7 and 87.6 um from the net) cut into `u_divider.held[34]`, 5 nets rerouted, frozen base layers, pins and outline pass | eco-trial-2 on route-21's lane, `make eco-metal-gre_lane` |
 
 ## Closed and open
 
@@ -81,7 +81,8 @@ Closed:
   clock pads made `buf_1`, spares FIRM after antenna repair, and the top's last round for hold at the pin and for
   drivers within 5% of their own load limit.
 - Metal-only ECO stage (`make eco-metal-LEVEL`, flow/eco_metal.tcl) and its own sign-off configuration
-  (signoff/gre_lane_eco.toml), tried on route-20's lane: SIGNOFF PASS (runs/eco-trial-1.rst).
+  (signoff/gre_lane_eco.toml), tried on route-20's lane (runs/eco-trial-1.rst) and on route-21's lane (eco-trial-2, runs/route-21.rst): SIGNOFF PASS
+  both times.
 - Own scripts on route-21's final files: flat timing of the hierarchy, the clock-tree script with both insertion
   limits, scan shift, reset state, clock-gate share, SRAM enables, power ratios, the spare checks and the decap
   reports pass. Sign-off's structure, equiv, rtl, gatesim and LVS take the spares without an `[[allow]]` entry.
@@ -93,8 +94,6 @@ Open:
   the top's `--record` run had not renewed them. Its first try hung in one DRC deck (95 minutes in a deck that took
   under 15 in the release runs) and was stopped; the second, and a third release run, were running at the close.
   Next: the top's `--record` run, then `--release`, then the tag.
-- The metal-only ECO trial on route-21's lane (eco-trial-2): the stage ran two spare inverters, 5 nets rerouted, no cell added, removed or moved; its sign-off run under
-  signoff/gre_lane_eco.toml had passed 28 checks, `frozen` among them, and was in DRC at the close.
 - The select path is not fixed in full. The new buffer takes the register's first hop (0.375 ns to Q, 1.281 ns in
   route-20), but route-21's first route still read -0.458 ns through `select_tag[9]`: the global route's repairs put
   an inverter behind the buffer, so the `buf_1` of the tree below it kept their size, and `u_dealer.select_valid`,
