@@ -2,6 +2,7 @@ from dataclasses import dataclass, field
 import argparse
 import random
 import sys
+from math import isqrt
 
 # OUTCOMES
 
@@ -151,6 +152,33 @@ def scale_lags(r, pairs, lag_limit, events=None):
     return a, log2_pairs, reciprocals, shift_r, shift_w
 
 
+def sign(value):
+    return -1 if value < 0 else 1
+
+
+def ceil_sqrt(value):
+    root = isqrt(value)
+    return root + (root * root != value)
+
+
+def clamp_divisor(acc_re, acc_im):
+    """Returns (base_re, base_im, D) of the clamp, with kappa_c = sign(acc_c) * floor(base_c * (2^14 - 16) / D).
+
+    The magnitudes are brought to 14 bits by the leading one of |acc_re| | |acc_im| (shifted right and rounded up,
+    or shifted left), and D is the rounded-up root of the sum of their squares, scaled back for a right shift. So
+    base_c / D = |acc_c| / Dacc with |acc| <= Dacc <= |acc| (1 + 2^-11) in every direction of acc."""
+    mag_re = abs(acc_re)
+    mag_im = abs(acc_im)
+    shift = (mag_re | mag_im).bit_length() - 14
+    if shift > 0:
+        norm_re = -((-mag_re) >> shift)
+        norm_im = -((-mag_im) >> shift)
+        return mag_re, mag_im, ceil_sqrt(norm_re * norm_re + norm_im * norm_im) << shift
+    norm_re = mag_re << -shift
+    norm_im = mag_im << -shift
+    return norm_re, norm_im, ceil_sqrt(norm_re * norm_re + norm_im * norm_im)
+
+
 def levinson(a, lag_limit, events=None):
     """Returns (h[1..8] as a list of 9 with h[0] unused, order, clamped, kappas, error powers)."""
     h = [(0, 0)] * (ORDER_MAX + 1)
@@ -179,11 +207,9 @@ def levinson(a, lag_limit, events=None):
             kappa_im = trunc_div(acc_im << 14, error)
             overflow = kappa_re * kappa_re + kappa_im * kappa_im >= (1 << 28)
         if overflow:
-            larger = max(abs(acc_re), abs(acc_im))
-            smaller = min(abs(acc_re), abs(acc_im))
-            divisor = larger + ((smaller + 1) >> 1)
-            kappa_re = trunc_div(acc_re * ((1 << 14) - 16), divisor)
-            kappa_im = trunc_div(acc_im * ((1 << 14) - 16), divisor)
+            base_re, base_im, divisor = clamp_divisor(acc_re, acc_im)
+            kappa_re = sign(acc_re) * ((base_re * ((1 << 14) - 16)) // divisor)
+            kappa_im = sign(acc_im) * ((base_im * ((1 << 14) - 16)) // divisor)
         kappa = (kappa_re, kappa_im)
         kappas.append(kappa)
 

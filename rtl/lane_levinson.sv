@@ -26,6 +26,7 @@ module lane_levinson
   output logic                       done
 );
 
+  localparam logic [3:0] TAG_ROOT       = 4'd12;
   localparam logic [3:0] TAG_SQUARE     = 4'd13;
   localparam logic [3:0] TAG_ERROR_HIGH = 4'd14;
   localparam logic [3:0] TAG_ERROR_LOW  = 4'd15;
@@ -40,7 +41,7 @@ module lane_levinson
     end
   endfunction
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     IDLE,
     CHECK,
     SUM_ISSUE,
@@ -50,8 +51,13 @@ module lane_levinson
     DIVIDE_ASK,
     DIVIDE_WAIT,
     SQUARE_ISSUE,
+    CLAMP_SHIFT,
+    CLAMP_NORM,
     CLAMP_LOW,
     CLAMP_HIGH,
+    ROOT_WAIT,
+    ROOT_STEP,
+    ROOT_DONE,
     CLAMP_ASK,
     CLAMP_WAIT,
     UPDATE_ISSUE,
@@ -79,6 +85,8 @@ module lane_levinson
   logic signed [29:0]         error_high;
   logic signed [ACC_BITS-1:0] error_low;
   logic                       clamp;
+  logic [14:0]                norm_re;         // clamp magnitudes normalised, at most 2^14
+  logic [14:0]                norm_im;
 
 
   // ISSUE ORDER
@@ -109,7 +117,8 @@ module lane_levinson
     ISSUE_SQUARE,
     ISSUE_UPDATE,
     ISSUE_ERROR_HIGH,
-    ISSUE_ERROR_LOW
+    ISSUE_ERROR_LOW,
+    ISSUE_ROOT
   } issue_kind_t;
 
   issue_kind_t issue_kind;
@@ -125,6 +134,8 @@ module lane_levinson
       issue_kind = ISSUE_SUM;
     end else if (state == SQUARE_ISSUE) begin
       issue_kind = ISSUE_SQUARE;
+    end else if (state == CLAMP_LOW) begin
+      issue_kind = ISSUE_ROOT;
     end else if (state == UPDATE_ISSUE) begin
       if (step < m - 4'd1) begin
         issue_kind = ISSUE_UPDATE;
@@ -210,6 +221,16 @@ module lane_levinson
         issue_next.y[0]   = kappa_re;
         issue_next.y[1]   = kappa_im;
       end
+      ISSUE_ROOT: begin
+        issue_next.valid  = 1'b1;
+        issue_next.first  = 1'b1;
+        issue_next.sub_im = 1'b1;
+        issue_next.tag    = TAG_ROOT;
+        issue_next.x[0]   = 16'(norm_re);
+        issue_next.x[1]   = 16'(norm_im);
+        issue_next.y[0]   = 16'(norm_re);
+        issue_next.y[1]   = 16'(norm_im);
+      end
       ISSUE_UPDATE, ISSUE_ERROR_HIGH, ISSUE_ERROR_LOW: begin
         issue_next.valid  = 1'b1;
         issue_next.first  = 1'b1;
@@ -273,13 +294,92 @@ module lane_levinson
     end
   end
 
-  // Clamp divisor D = max(|re|, |im|) + ((min + 1) >> 1)
-  // The clamp operands take two cycles ahead of the request, the low halves
-  // first, to keep the wide carry chains short.
+  // CLAMP DIVISOR
+  // The magnitudes are brought to 14 bits by the leading one of their OR:
+  // shifted right by bits - 14 and rounded up, or shifted left. The CMAC
+  // squares them, a serial root gives the rounded-up root of the sum, and
+  // the root is shifted back after a right shift. The numerator is the
+  // magnitude times 2^14 - 16 after a right shift, and the normalised
+  // magnitude times it otherwise.
   localparam int SPLIT = 26;
 
-  logic                re_larger;
-  logic [ACC_BITS-1:0] smaller_half;
+  logic [ACC_BITS-1:0] magnitude_or;
+  logic [5:0]          leading_bits;    // bit length of magnitude_or
+  logic                shift_right;
+  logic [5:0]          right_amount;
+  logic [3:0]          left_amount;
+  logic [ACC_BITS-1:0] shifted_re;
+  logic [ACC_BITS-1:0] shifted_im;
+  logic                sticky_re;
+  logic                sticky_im;
+  logic [ACC_BITS-1:0] low_mask;
+  logic [ACC_BITS-1:0] base_re;
+  logic [ACC_BITS-1:0] base_im;
+
+  assign magnitude_or = magnitude_re | magnitude_im;
+
+  always_comb begin
+    leading_bits = '0;
+    for (int i = 0; i < ACC_BITS; i++) begin
+      if (magnitude_or[i]) begin
+        leading_bits = 6'(i + 1);
+      end
+    end
+  end
+
+  assign low_mask   = ~({ACC_BITS{1'b1}} << right_amount);
+  assign shifted_re = magnitude_re >> right_amount;
+  assign shifted_im = magnitude_im >> right_amount;
+  assign sticky_re  = |(magnitude_re & low_mask);
+  assign sticky_im  = |(magnitude_im & low_mask);
+  assign base_re    = shift_right ? magnitude_re : ACC_BITS'(norm_re);
+  assign base_im    = shift_right ? magnitude_im : ACC_BITS'(norm_im);
+
+  always_ff @(posedge clk) begin
+    if (state == CLAMP_SHIFT) begin
+      shift_right  <= (leading_bits > 6'd14);
+      right_amount <= (leading_bits > 6'd14) ? leading_bits - 6'd14 : 6'd0;
+      left_amount  <= (leading_bits > 6'd14) ? 4'd0 : 4'(6'd14 - leading_bits);
+    end
+    if (state == CLAMP_NORM) begin
+      if (shift_right) begin
+        norm_re <= 15'(shifted_re) + 15'(sticky_re);
+        norm_im <= 15'(shifted_im) + 15'(sticky_im);
+      end else begin
+        norm_re <= 15'(magnitude_re[13:0] << left_amount);
+        norm_im <= 15'(magnitude_im[13:0] << left_amount);
+      end
+    end
+  end
+
+  // Serial root: two bits of the square a cycle, remainder kept
+  logic [29:0] root_square;
+  logic [14:0] root_value;
+  logic [17:0] root_rest;
+  logic [17:0] rest_shifted;
+  logic [17:0] root_trial;
+  logic        root_fits;
+  logic [3:0]  root_steps;
+
+  assign rest_shifted = {root_rest[15:0], root_square[29:28]};
+  assign root_trial   = {1'b0, root_value, 2'b01};
+  assign root_fits    = (rest_shifted >= root_trial);
+
+  always_ff @(posedge clk) begin
+    if (state == ROOT_WAIT) begin
+      root_square <= acc_re[29:0];
+      root_value  <= '0;
+      root_rest   <= '0;
+      root_steps  <= 4'd14;
+    end
+    if (state == ROOT_STEP) begin
+      root_square <= root_square << 2;
+      root_value  <= {root_value[13:0], root_fits};
+      root_rest   <= root_fits ? rest_shifted - root_trial : rest_shifted;
+      root_steps  <= root_steps - 4'd1;
+    end
+  end
+
   logic [DEN_BITS-1:0] clamp_divisor;
   logic [NUM_BITS-1:0] clamp_numerator_re;
   logic [NUM_BITS-1:0] clamp_numerator_im;
@@ -290,26 +390,26 @@ module lane_levinson
   logic                borrow_re;
   logic                borrow_im;
 
-  assign scaled_high_re = NUM_BITS'(magnitude_re) << 14;
-  assign scaled_high_im = NUM_BITS'(magnitude_im) << 14;
-  assign scaled_low_re  = NUM_BITS'(magnitude_re) << 4;
-  assign scaled_low_im  = NUM_BITS'(magnitude_im) << 4;
+  assign scaled_high_re = NUM_BITS'(base_re) << 14;
+  assign scaled_high_im = NUM_BITS'(base_im) << 14;
+  assign scaled_low_re  = NUM_BITS'(base_re) << 4;
+  assign scaled_low_im  = NUM_BITS'(base_im) << 4;
 
+  // The numerator takes two cycles, the low halves first, to keep the wide
+  // carry chains short.
   always_ff @(posedge clk) begin
-    if (state == RANGE) begin
-      re_larger <= (magnitude_re > magnitude_im);
-    end
     if (state == CLAMP_LOW) begin
-      smaller_half <= ((re_larger ? magnitude_im : magnitude_re) + 40'd1) >> 1;
       {borrow_re, clamp_numerator_re[SPLIT-1:0]} <= {1'b0, scaled_high_re[SPLIT-1:0]} - {1'b0, scaled_low_re[SPLIT-1:0]};
       {borrow_im, clamp_numerator_im[SPLIT-1:0]} <= {1'b0, scaled_high_im[SPLIT-1:0]} - {1'b0, scaled_low_im[SPLIT-1:0]};
     end
     if (state == CLAMP_HIGH) begin
-      clamp_divisor                       <= DEN_BITS'((re_larger ? magnitude_re : magnitude_im) + smaller_half);
       clamp_numerator_re[NUM_BITS-1:SPLIT] <= scaled_high_re[NUM_BITS-1:SPLIT] - scaled_low_re[NUM_BITS-1:SPLIT] -
                                              (NUM_BITS-SPLIT)'(borrow_re);
       clamp_numerator_im[NUM_BITS-1:SPLIT] <= scaled_high_im[NUM_BITS-1:SPLIT] - scaled_low_im[NUM_BITS-1:SPLIT] -
                                              (NUM_BITS-SPLIT)'(borrow_im);
+    end
+    if (state == ROOT_DONE) begin
+      clamp_divisor <= DEN_BITS'({22'd0, root_value + 15'(root_rest != 18'd0)} << right_amount);
     end
   end
 
@@ -401,7 +501,7 @@ module lane_levinson
           state <= RANGE;
         end
         RANGE: begin
-          state <= overflow ? CLAMP_LOW : DIVIDE_ASK;
+          state <= overflow ? CLAMP_SHIFT : DIVIDE_ASK;
         end
         DIVIDE_ASK: begin
           if (div_grant) begin
@@ -419,11 +519,30 @@ module lane_levinson
           step  <= '0;
           state <= UPDATE_ISSUE;
         end
-        CLAMP_LOW: begin
+        CLAMP_SHIFT: begin
           clamp <= 1'b1;
+          state <= CLAMP_NORM;
+        end
+        CLAMP_NORM: begin
+          state <= CLAMP_LOW;
+        end
+        CLAMP_LOW: begin
           state <= CLAMP_HIGH;
         end
         CLAMP_HIGH: begin
+          state <= ROOT_WAIT;
+        end
+        ROOT_WAIT: begin
+          if (acc_valid && acc_tag == TAG_ROOT) begin
+            state <= ROOT_STEP;
+          end
+        end
+        ROOT_STEP: begin
+          if (root_steps == 4'd0) begin
+            state <= ROOT_DONE;
+          end
+        end
+        ROOT_DONE: begin
           state <= CLAMP_ASK;
         end
         CLAMP_ASK: begin
@@ -441,14 +560,14 @@ module lane_levinson
         UPDATE_ISSUE: begin
           step <= step + 4'd1;
           if (square_too_large) begin
-            state <= CLAMP_LOW;
+            state <= CLAMP_SHIFT;
           end else if (step + 4'd1 == update_count) begin
             state <= UPDATE_WAIT;
           end
         end
         UPDATE_WAIT: begin
           if (square_too_large) begin
-            state <= CLAMP_LOW;
+            state <= CLAMP_SHIFT;
           end else if (received == update_count) begin
             state <= NEXT;
           end
