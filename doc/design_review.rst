@@ -43,9 +43,11 @@ covers the finding.
      - ``rst_n`` clears the completion flop after a ``reg_clk`` edge has seen it, so ``reg_ack`` rises with 0 read
        data during the core's reset and the read is served again. An acknowledged write is performed twice.
      - high
-     - The core half of the handshake is never reset by ``rst_n``. ``reg_ack`` cannot rise while the core is in
-       reset. A pending request is served after the reset.
-     - ``gre_top_tb +test=reset_sweep`` (``rst_n`` at its minimum length in every core cycle of an access)
+     - The core half of the handshake is never reset by ``rst_n``, and both halves see ``rst_n`` only as data
+       through two flops. ``reg_ack`` rises while the core is in reset only in the first two ``reg_clk`` cycles,
+       for an access performed before it. A pending request is served after the reset.
+     - ``gre_top_tb +test=reset_sweep`` (``rst_n`` at its minimum length in every core cycle of an access),
+       ``gre_top_tb +test=read_reset``, and the ``signoff`` crossings check of ``gre_top``
    * - R5
      - Two 256x64 SRAMs in a row from the west margin end past the die's centre line, so the lane ports there face
        the backs of the SRAMs, and no lane bus can cross on Metal1 to Metal5.
@@ -95,9 +97,10 @@ covers the finding.
      - A strong steady target (A, jA, -A, -jA, ...) with chirps 60 to 67 corrupted gives a reflection coefficient of
        magnitude 1 at order 1. Stopping at the order reached leaves order 0, so the bin is flagged.
      - high
-     - The clamp rule scales the coefficient just inside the unit circle, keeps order m and stops. The bin is
-       repaired at order 1.
-     - ``gre_lane_tb +test=corners``, case ``clamp`` (outcome and ``sts_clamped`` against the model)
+     - The clamp rule scales the coefficient just inside the unit circle in every direction, by a divisor within
+       2^-11 of the magnitude of acc, keeps order m and stops. The bin is repaired at order 1.
+     - ``gre_lane_tb +test=corners``, case ``clamp`` (outcome and ``sts_clamped`` against the model), and case
+       ``tones`` (16 phase steps, each gap at least 20 dB under the signal)
    * - S2
      - A tile's 512th beat is taken and MBIST starts before the dealer has read the tile, so the March test
        overwrites a tile that was never dealt.

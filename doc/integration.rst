@@ -124,14 +124,15 @@ Clocks
 Resets
 ======
 
-``rst_n`` (core) and ``reg_rst_n`` (register port) are active low. Each is asserted asynchronously and released
-through a two-flop synchroniser in every clock domain that it clears, so the chip drives both straight from its
-reset controller, with no relation to either clock.
+``rst_n`` (core) and ``reg_rst_n`` (register port) are active low and may be asserted and released at any time,
+so the chip drives both straight from its reset controller, with no relation to either clock. ``rst_n`` clears the
+core asynchronously and is released there through a two-flop synchroniser. Everywhere else, ``reg_rst_n`` in both
+clocks and ``rst_n`` in the register file and the register front end, a reset enters as data through two flops and
+acts synchronously, so ``reg_clk`` and ``clk`` must both run during either reset.
 
 - Each must be held low for at least 200 ns, with both clocks running. The longest chain that a reset clears is a
   two-flop release followed by a two-flop handshake synchroniser in the slower clock (4 x 20 ns), and 200 ns
-  covers it with margin. The core half of the register handshake sees ``reg_rst_n`` only as data through two
-  ``clk`` flops, so ``clk`` must run during a register-port reset too.
+  covers it with margin.
 - Each lane retimes the core reset's release once more at its own clock root. The top's synchronised ``rst_n``
   still clears a lane asynchronously, and the lane's registers leave reset two ``clk`` edges after the top's. The
   200 ns minimum covers these two stages, and ``s_axis_tready`` rises within 5 ``clk`` cycles after ``rst_n``
@@ -139,8 +140,8 @@ reset controller, with no relation to either clock.
 - Either reset may be asserted alone, in any order or together, and in any cycle of a transfer. What each does
   alone, and the outcome for an access in flight, are given in *Zittau-GRE specification*, section "Resets", and in
   *Zittau-GRE ports and registers*, section "Concurrent requests".
-- With ``test_mode`` at 1, every synchronised reset, at the top and in each lane, follows its pin directly, so the
-  tester controls the resets, and ``s_axis_tready`` rises two cycles sooner. In shift both resets must be held high.
+- With ``test_mode`` at 1, the synchronised core reset, at the top and in each lane, follows its pin directly, so the
+  tester controls it, and ``s_axis_tready`` rises two cycles sooner. In shift both resets must be held high.
 - The register master must hold ``reg_req`` low while ``reg_rst_n`` is low. A request still high when the front end
   leaves reset is taken as a new request.
 

@@ -42,12 +42,12 @@ sampled at the rising edge of their clock.
      - in
      - 1
      - async
-     - register port reset, active low, asserted and released like ``rst_n``
+     - register port reset, active low, asserted asynchronously and taken as data through two flops in each clock
    * - ``test_mode``
      - in
      - 1
      - static
-     - 0 in function. 1 in test, where every synchronised reset, at the top and in each lane, follows its pin
+     - 0 in function. 1 in test, where the synchronised core reset, at the top and in each lane, follows its pin
    * - ``scan_en``
      - in
      - 1
@@ -357,10 +357,13 @@ performs it.
    * - ``reg_rst_n`` during MBIST
      - The run goes on to its end.
    * - ``rst_n`` while a request has not yet reached the core
-     - The access is performed after the core's reset ends, on the reset values, and then acknowledged.
+     - The access is performed after the core's reset ends, on the reset values, and then acknowledged. The core
+       sees ``rst_n`` two ``clk`` cycles late, and an access that it performs in those cycles falls under the next
+       row.
    * - ``rst_n`` after the core performed an access and before ``reg_ack`` rose
-     - The access is not repeated, and ``reg_ack`` rises after the core's reset ends. A read returns the data read
-       before the reset, and a written register holds its reset value.
+     - The access is not repeated. A read returns the whole word read before the reset, and a written register
+       holds its reset value. ``reg_ack`` rises within two ``reg_clk`` cycles after ``rst_n`` falls, or else after
+       the core's reset ends.
    * - ``rst_n`` while ``reg_ack`` is high
      - The handshake completes normally. ``reg_ack`` falls after ``reg_req`` falls, even during the reset.
    * - ``reg_rst_n`` while a request is in flight

@@ -152,8 +152,10 @@ The recursion finds the predictor x^[n] = sum over i = 1..p of h[i] x[n-i]. Its 
             kappa_c = trunc(acc_c * 2^14 / E_{m-1})                         c = re, im
             overflow = kappa_re^2 + kappa_im^2 >= 2^28
         if overflow (clamp):
-            D = max(|acc_re|, |acc_im|) + ((min(|acc_re|, |acc_im|) + 1) >> 1)
-            kappa_c = trunc(acc_c * (2^14 - 16) / D)
+            s = bitlength(|acc_re| | |acc_im|) - 14
+            if s > 0:  n_c = ceil(|acc_c| / 2^s),  b_c = |acc_c|,  D = ceil(sqrt(n_re^2 + n_im^2)) << s
+            else:      n_c = |acc_c| << -s,        b_c = n_c,      D = ceil(sqrt(n_re^2 + n_im^2))
+            kappa_c = sign(acc_c) * floor(b_c * (2^14 - 16) / D)
         h'[i] = sat16(h[i] - ((kappa * conj(h[m-i])) >>> 14))               i = 1..m-1, from the old h
         h'[m] = kappa >>> 2
         h = h'
@@ -162,9 +164,11 @@ The recursion finds the predictor x^[n] = sum over i = 1..p of h[i] x[n-i]. Its 
         E_m = E_{m-1} - ((kappa_re * acc_re + kappa_im * acc_im) >>> 14)
     h[i] = 0 for i > p
 
-D is at least the magnitude of acc (the larger component plus half the smaller), so the clamped kappa keeps the
-direction of acc and its magnitude stays below (2^14 - 16) / 2^14. A bin whose recursion clamps pulses
-``sts_clamped`` once.
+The clamp brings acc to 14 bits (n), takes the rounded-up root of its squared magnitude and scales it back. So
+b_c / D equals the magnitude of acc_c over a divisor that lies between the magnitude of acc and 1 + 2^-11 times it,
+in every direction of acc. The clamped kappa keeps the direction of acc, and its magnitude lies between
+(2^14 - 32) / 2^14 and (2^14 - 16) / 2^14. The CMAC forms the squares, and a serial root gives one bit a cycle. A bin
+whose recursion clamps pulses ``sts_clamped`` once.
 
 Prediction and blend
 --------------------
@@ -205,6 +209,8 @@ Rounding summary
      - floor (positive operands)
    * - kappa, clamped or not
      - toward zero
+   * - clamp magnitudes n and root
+     - up (ceiling)
    * - prediction F, B
      - add 2^11, floor, sat16 (half rounds up)
    * - blend y
@@ -225,7 +231,9 @@ the lane bench has a case for each.
   circle, keeps its order and stops the recursion there. A strong steady target (A, jA, -A, -jA, ...) is exactly
   predictable at order 1: with chirps 60 to 67 corrupted and A = 20000 the scaling gives a[0] = 12206 and
   a[1] = j12206, so acc_im equals E_0 at m = 1. The clamp gives kappa = j16368, h[1] = j4092 and p = 1, and the bin is
-  repaired. Stopping at the order reached before the clamp would have flagged it.
+  repaired. Stopping at the order reached before the clamp would have flagged it. A steady target at any other
+  phase step clamps the same way, since the divisor follows the magnitude of acc in every direction, and its gap is
+  repaired about 40 dB below the signal.
 - **Gap at chirp 0 or at the last chirp.** Such a gap takes only the backward or only the forward prediction.
   A single gap cannot touch both ends, because such a bin would be under half clean.
 - **Fewer than 8 neighbours.** The recurrences run over the whole bin with F[j] = 0 before chirp 0 and B[j] = 0
@@ -270,7 +278,8 @@ clean pairs.
      - 9 reciprocals on the divider, overlapped with the autocorrelation, then 9 products
      - 30
    * - Levinson-Durbin
-     - 56 complex products, 8 divisions of about 26 cycles, pipeline latency
+     - 56 complex products, 8 divisions of about 26 cycles, pipeline latency, and at most one clamp (a square and
+       15 root steps, about 25 cycles, in place of the last update)
      - 300
    * - prediction and blend
      - 64 x 16 products and 64 blends, drain in idle bank cycles
@@ -390,18 +399,21 @@ Resets
 for at least 200 ns. The longest chain a reset must clear is a two-flop release followed by a two-flop handshake
 synchroniser in the slower clock (4 x 20 ns = 80 ns), and 200 ns covers it with margin.
 
-- ``rst_n`` is synchronised in ``clk`` (asynchronous assert, two-flop release) and resets the core, the register file
-  and the lanes. A copy synchronised into ``reg_clk`` (asynchronous assert) keeps ``reg_ack`` from rising while the
-  core is in reset. The core half of the register handshake (request synchroniser, completion flop and read-data
-  register) is never reset by ``rst_n``.
-- ``reg_rst_n`` is synchronised in ``reg_clk`` (asynchronous assert, two-flop release) for the front end. In
-  ``clk`` it passes two flops as data, without asynchronous reset, and is used only as a synchronous clear of the
-  core half of the handshake. An asynchronous clear there could tear a write that the core is performing.
+- ``rst_n`` is synchronised in ``clk`` (asynchronous assert, two-flop release) and resets the core and the lanes.
+  The register file takes ``rst_n`` as data through two ``clk`` flops that no reset clears, and clears its
+  registers synchronously in the cycles in which it holds accesses off, so the read-data register never samples a
+  register under an asynchronous clear. The register front end sees ``rst_n`` only through two ``reg_clk`` flops,
+  used as data, which keep ``reg_ack`` from rising while the core is in reset. The core half of the register
+  handshake (request synchroniser, completion flop and read-data register) is never reset by ``rst_n``.
+- ``reg_rst_n`` passes two flops as data in each clock, without asynchronous reset, and acts only as a synchronous
+  clear: of the front end in ``reg_clk``, and of the core half of the handshake in ``clk``. The port gates
+  ``reg_ack`` with ``reg_rst_n`` itself, so ``reg_ack`` is low while ``reg_rst_n`` is low. An asynchronous clear could
+  tear a write that the core is performing, or let the hold registers load under a request that it performs.
 - Each lane retimes the release once more at its own clock root. The top's synchronised ``rst_n`` still clears a
   lane asynchronously, and the lane's registers leave reset two ``clk`` edges after the top's, from two flops next
   to the lane's clock pin. Its reset tree is then timed inside the lane, and the lane's ``in_ready`` stays low until
   the release has passed, so no beat is handed to a lane in reset. The 200 ns minimum covers the two extra stages.
-- In ``test_mode`` both synchronised resets, and the lanes', follow their pins directly, so scan controls them.
+- In ``test_mode`` the synchronised core reset, and the lanes', follow their pins directly, so scan controls them.
 - SRAM contents are not cleared by any reset. Buffers and banks are empty after ``rst_n`` because their pointers are.
 
 What each reset does alone:
@@ -416,8 +428,8 @@ What each reset does alone:
      - Tiles, bins in the lanes, beats in the egress and any MBIST run are lost. Every register returns to its reset
        value, including counters, sticky bits, BIST_RESULT and the bin counter. ``s_axis_tready`` and
        ``m_axis_tvalid`` are low from the assertion until the synchronised release, and ``s_axis_tready`` rises
-       within 5 cycles after ``rst_n`` rises. A register access in flight is performed exactly once and
-       acknowledged after the reset.
+       within 5 cycles after ``rst_n`` rises. A register access in flight is performed exactly once, before or
+       after the reset, and acknowledged once.
    * - ``reg_rst_n`` alone
      - The register front end returns to idle and ``reg_ack`` is low. Traffic and every register of the register
        map are unaffected. A request in flight is withdrawn, and the core has either performed it exactly as captured

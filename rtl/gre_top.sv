@@ -59,7 +59,6 @@ module gre_top (
     .reg_clk    (reg_clk),
     .reg_rst_n  (reg_rst_n),
     .rst_n      (rst_n),
-    .test_mode  (test_mode),
     .reg_req    (reg_req),
     .reg_ack    (reg_ack),
     .reg_wr     (reg_wr),
@@ -97,7 +96,7 @@ module gre_top (
 
   top_regfile u_regfile (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (rst_n),
     .reg_rst_n          (reg_rst_n),
     .request            (reg_request),
     .hold_wr            (hold_wr),

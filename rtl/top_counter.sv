@@ -1,7 +1,7 @@
 // Event counter that a register write clears.
 module top_counter (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        reset,              // synchronous, to zero
   input  logic        clear,
   input  logic [2:0]  increment,
   output logic [31:0] value
@@ -19,8 +19,8 @@ module top_counter (
   assign value_next   = {low_sum[3] ? high_stepped : value[31:3], low_sum[2:0]};
 
   // An increment in the cycle of a clear is kept.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (reset) begin
       value <= '0;
     end else if (clear) begin
       value <= 32'(increment);

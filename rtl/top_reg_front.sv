@@ -1,9 +1,8 @@
 // Register port front end in the reg_clk domain.
 module top_reg_front (
   input  logic        reg_clk,
-  input  logic        reg_rst_n,          // port, asynchronous
-  input  logic        rst_n,              // core reset port, asynchronous
-  input  logic        test_mode,
+  input  logic        reg_rst_n,          // port, asynchronous, used as data
+  input  logic        rst_n,              // core reset port, asynchronous, used as data
 
   input  logic        reg_req,
   output logic        reg_ack,
@@ -21,22 +20,26 @@ module top_reg_front (
 );
 
   // RESETS
-  logic rst_reg_n;
+  // Both resets enter this domain as data, each through two flops that no
+  // reset clears, and act here synchronously: reg_rst_n clears the front
+  // end, and rst_n keeps reg_ack from rising while the core is in reset. No
+  // flop of the front end changes between clock edges, so the hold
+  // registers, which no reset clears, never see an enable fall mid-cycle.
+  logic port_running;
   logic core_running;
 
-  gre_reset_sync u_reset_sync (
-    .clk       (reg_clk),
-    .rst_n_in  (reg_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (rst_reg_n)
+  gre_sync2 u_port_reset_sync (
+    .clk   (reg_clk),
+    .rst_n (1'b1),
+    .d     (reg_rst_n),
+    .q     (port_running)
   );
 
-  // Core reset seen here, so that reg_ack stays low while the core is reset
-  gre_reset_sync u_core_reset_sync (
-    .clk       (reg_clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_running)
+  gre_sync2 u_core_reset_sync (
+    .clk   (reg_clk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (core_running)
   );
 
   // COMPLETION SYNCHRONISER
@@ -44,7 +47,7 @@ module top_reg_front (
 
   gre_sync2 u_done_sync (
     .clk   (reg_clk),
-    .rst_n (rst_reg_n),
+    .rst_n (1'b1),
     .d     (core_done),
     .q     (done_sync)
   );
@@ -55,31 +58,33 @@ module top_reg_front (
   // domain's reset, so the hold registers stay put under a request that the
   // core may still see.
   logic front_running;
+  logic acknowledge;                      // reg_ack ahead of the reset gate
   logic accept;
   logic complete;
   logic release_ack;
 
-  always_ff @(posedge reg_clk or negedge rst_reg_n) begin
-    if (!rst_reg_n) begin
-      front_running <= 1'b0;
-    end else if (!front_running) begin
-      front_running <= 1'b1;
-    end
+  always_ff @(posedge reg_clk) begin
+    front_running <= port_running;
   end
 
-  assign accept      = front_running && reg_req && !request && !reg_ack && !done_sync;
-  assign complete    = request && done_sync && !reg_ack && core_running;
-  assign release_ack = reg_ack && !reg_req;
+  assign accept      = port_running && front_running && reg_req && !request && !acknowledge && !done_sync;
+  assign complete    = request && done_sync && !acknowledge && core_running;
+  assign release_ack = acknowledge && !reg_req;
 
-  always_ff @(posedge reg_clk or negedge rst_reg_n) begin
-    if (!rst_reg_n) begin
-      request <= 1'b0;
-      reg_ack <= 1'b0;
+  always_ff @(posedge reg_clk) begin
+    if (!port_running) begin
+      request     <= 1'b0;
+      acknowledge <= 1'b0;
     end else if (accept || complete || release_ack) begin
-      request <= accept || (request && !release_ack);
-      reg_ack <= complete;
+      request     <= accept || (request && !release_ack);
+      acknowledge <= complete;
     end
   end
+
+  // The front end sees reg_rst_n two cycles late, so the port gates reg_ack
+  // itself: a completion in those cycles never shows while reg_rst_n is low,
+  // and is cleared before the front end leaves reset.
+  assign reg_ack = acknowledge && reg_rst_n;
 
   always_ff @(posedge reg_clk) begin
     if (accept) begin
@@ -91,8 +96,8 @@ module top_reg_front (
 
   // READ DATA
   // The core register is stable while its completion is high.
-  always_ff @(posedge reg_clk or negedge rst_reg_n) begin
-    if (!rst_reg_n) begin
+  always_ff @(posedge reg_clk) begin
+    if (!port_running) begin
       reg_rdata <= '0;
     end else if (complete && !hold_wr) begin
       reg_rdata <= core_rdata;

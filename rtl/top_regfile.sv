@@ -1,8 +1,8 @@
 // Register file in the core clock domain, with the core half of the register handshake.
 module top_regfile (
   input  logic        clk,
-  input  logic        rst_n,              // synchronised core reset
-  input  logic        reg_rst_n,          // register port reset, asynchronous
+  input  logic        rst_n,              // core reset port, asynchronous, used as data
+  input  logic        reg_rst_n,          // register port reset, asynchronous, used as data
 
   input  logic        request,            // level from the front end
   input  logic        hold_wr,
@@ -51,20 +51,15 @@ module top_regfile (
 
   localparam logic [31:0] ID_VALUE = 32'h4752_4501;
 
-  // CORE HALF OF THE HANDSHAKE
-  // Never reset by the core reset. The register port reset reaches it as
-  // data through two flops and clears it synchronously.
-  logic request_sync;
+  // RESETS
+  // Both resets enter the register file as data, each through two flops
+  // that no reset clears. The core reset clears every register here
+  // synchronously, in the same cycles in which it holds off accesses, so
+  // the read data register, which no reset clears, never samples a register
+  // while an asynchronous clear changes it. The register port reset clears
+  // the core half of the handshake alone.
   logic port_running;
   logic core_running;
-  logic access;
-
-  gre_sync2 u_request_sync (
-    .clk   (clk),
-    .rst_n (1'b1),
-    .d     (request),
-    .q     (request_sync)
-  );
 
   gre_sync2 u_port_reset_sync (
     .clk   (clk),
@@ -73,13 +68,24 @@ module top_regfile (
     .q     (port_running)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      core_running <= 1'b0;
-    end else if (!core_running) begin
-      core_running <= 1'b1;
-    end
-  end
+  gre_sync2 u_core_reset_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (core_running)
+  );
+
+  // CORE HALF OF THE HANDSHAKE
+  // Never reset by the core reset.
+  logic request_sync;
+  logic access;
+
+  gre_sync2 u_request_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (request),
+    .q     (request_sync)
+  );
 
   assign access = request_sync && port_running && !done && core_running;
 
@@ -115,32 +121,32 @@ module top_regfile (
   assign clear_clamps   = write && (hold_addr == ADDR_CLAMPS);
 
   // CONFIGURATION
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!core_running) begin
       cfg_shape <= 1'b0;
     end else if (write_shape) begin
       cfg_shape <= hold_wdata[0];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!core_running) begin
       cfg_frame_bins <= 10'd256;
     end else if (write_frame) begin
       cfg_frame_bins <= hold_wdata[9:0];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!core_running) begin
       cfg_order <= 4'd8;
     end else if (write_order) begin
       cfg_order <= hold_wdata[3:0];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!core_running) begin
       cfg_restart  <= 1'b0;
       bist_request <= 1'b0;
     end else if (write || cfg_restart || bist_request) begin
@@ -158,8 +164,8 @@ module top_regfile (
   assign error_set   = {bist_refused_event, error_missing, error_early};
   assign error_clear = write_errors ? hold_wdata[2:0] : 3'b000;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!core_running) begin
       errors <= '0;
     end else if (error_set != 3'b000 || write_errors) begin
       errors <= (errors & ~error_clear) | error_set;
@@ -178,7 +184,7 @@ module top_regfile (
 
   top_counter u_bins_repaired (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .reset     (!core_running),
     .clear     (clear_repaired),
     .increment (3'(bin_repaired)),
     .value     (bins_repaired)
@@ -186,7 +192,7 @@ module top_regfile (
 
   top_counter u_bins_flagged (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .reset     (!core_running),
     .clear     (clear_flagged),
     .increment (3'(bin_flagged)),
     .value     (bins_flagged)
@@ -194,7 +200,7 @@ module top_regfile (
 
   top_counter u_tiles_in (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .reset     (!core_running),
     .clear     (clear_tiles),
     .increment (3'(tile_accepted)),
     .value     (tiles_in)
@@ -202,7 +208,7 @@ module top_regfile (
 
   top_counter u_clamps (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .reset     (!core_running),
     .clear     (clear_clamps),
     .increment (clamp_count),
     .value     (clamps)
@@ -211,11 +217,33 @@ module top_regfile (
   // STATUS
   logic [6:0] status;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!core_running) begin
       status <= '0;
     end else if (status != {egress_busy, bist_running, lane_busy, ingress_busy}) begin
       status <= {egress_busy, bist_running, lane_busy, ingress_busy};
+    end
+  end
+
+  // MBIST VIEW
+  // The MBIST controller's flags, copied every cycle, so that a read samples
+  // only registers of this file.
+  logic        bist_running_seen;
+  logic        bist_refused_seen;
+  logic        bist_done_seen;
+  logic [12:0] bist_fail_seen;
+
+  always_ff @(posedge clk) begin
+    if (!core_running) begin
+      bist_running_seen <= 1'b0;
+      bist_refused_seen <= 1'b0;
+      bist_done_seen    <= 1'b0;
+      bist_fail_seen    <= '0;
+    end else begin
+      bist_running_seen <= bist_running;
+      bist_refused_seen <= bist_refused;
+      bist_done_seen    <= bist_done;
+      bist_fail_seen    <= bist_fail;
     end
   end
 
@@ -230,8 +258,8 @@ module top_regfile (
       ADDR_FRAME_BINS:    read_value = {22'd0, cfg_frame_bins};
       ADDR_ORDER:         read_value = {28'd0, cfg_order};
       ADDR_STATUS:        read_value = {25'd0, status};
-      ADDR_BIST_CTRL:     read_value = {31'd0, bist_running};
-      ADDR_BIST_RESULT:   read_value = {14'd0, bist_refused, bist_done, 3'd0, bist_fail};
+      ADDR_BIST_CTRL:     read_value = {31'd0, bist_running_seen};
+      ADDR_BIST_RESULT:   read_value = {14'd0, bist_refused_seen, bist_done_seen, 3'd0, bist_fail_seen};
       ADDR_ERRORS:        read_value = {29'd0, errors};
       ADDR_BINS_REPAIRED: read_value = bins_repaired;
       ADDR_BINS_FLAGGED:  read_value = bins_flagged;

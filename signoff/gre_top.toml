@@ -108,17 +108,25 @@ reason = "the widest writable register field is FRAME_BINS[9:0], and write data 
 # Registers are named as in the final netlist, where a flop that drives a port of its module takes the name of the
 # top-level net behind that port (u_reg_front's request and hold registers, u_regfile's done and read data).
 [[crossing]]
-scheme = "synchroniser"
-from = ["reg_rst_n"]
-to = ["u_regfile.u_port_reset_sync.meta"]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stages*"]
 modes = ["func"]
-reason = "the register port reset reaches the core half of the handshake as data through two flops and clears it synchronously"
+reason = "the core reset clears the clk domain asynchronously and is released there through two flops; it clears nothing in reg_clk"
 
 [[crossing]]
-scheme = "reset"
-from = ["rst_n", "reg_rst_n"]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_regfile.u_core_reset_sync.meta", "u_reg_front.u_core_reset_sync.meta"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through two flops in every clock domain that it clears"
+reason = "the core reset reaches the register file and the register front end as data through two flops that no reset clears, and acts there synchronously"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_rst_n"]
+to = ["u_regfile.u_port_reset_sync.meta", "u_reg_front.u_port_reset_sync.meta"]
+modes = ["func"]
+reason = "the register port reset reaches both halves of the register handshake as data through two flops and clears them synchronously"
 
 [[crossing]]
 scheme = "synchroniser"
