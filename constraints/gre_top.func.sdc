@@ -68,14 +68,18 @@ set_output_delay {*}$register_outside -max $register_test_budget [get_ports {sca
 set_output_delay {*}$register_outside -min 0.0 [get_ports {scan_out[8]}]
 
 # RESETS
-# Both resets are asserted asynchronously and released through two-flop synchronisers in each clock domain.
-# Each is given a zero input delay against its own clock only so that the timer starts paths at the pin, and is
-# then bounded to one core period so that an assertion reaches every synchroniser within a cycle.
+# rst_n clears the clk domain through its reset synchroniser, and both resets enter the register handshake as data
+# through two-flop synchronisers. Each is given a zero input delay against its own clock only so that the timer
+# starts paths at the pin, and is then bounded to one core period so that an assertion reaches every synchroniser
+# within a cycle.
 set_input_delay 0.0 -clock clk [get_ports rst_n]
 set_input_delay 0.0 -clock reg_clk [get_ports reg_rst_n]
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # The synchronisers resolve the release, so a hold or removal check against either clock has no meaning here.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+# reg_rst_n forces reg_ack low through one gate while the master is in reset, so the path has no reg_clk timing.
+# The top bench checks that reg_ack is low in every cycle in which reg_rst_n is low.
+set_false_path -from [get_ports reg_rst_n] -to [get_ports reg_ack]
 
 # REGISTER PORT CROSSINGS
 # clk and reg_clk are asynchronous. Requests and completions cross through two-flop synchronisers, and the

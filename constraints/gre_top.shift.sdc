@@ -12,7 +12,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks reg_clk]
 # TEST CONTROLS
 # Shift mode: scan enable is high, so every flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
-# Shift mode: test_mode is high, so both resets bypass their synchronisers.
+# Shift mode: test_mode is high, so the core reset bypasses its synchroniser.
 set_case_analysis 1 [get_ports test_mode]
 # The tester holds both resets released while the chains shift, as a reset would clear the shifted state.
 set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
