@@ -85,6 +85,8 @@ Clocks
 - ``clk`` and ``reg_clk`` are asynchronous. The block needs no phase or frequency relation between them, and the
   tester may run them without one in shift. Every crossing is a two-flop synchroniser or a bus held stable while a
   synchronised handshake qualifies it, bounded by ``set_max_delay -ignore_clock_latency`` of 7.0 ns.
+- ``reg_clk`` may stop while no access is in flight (``reg_req`` and ``reg_ack`` low). ``clk`` may stop while
+  STATUS reads 0, no access is in flight and neither reset is asserted.
 - Neither clock is divided or generated inside the block, and no port is timed against a divided clock.
 - The chip's clock tree ends at the clock pin, and the block's own trees carry the clock to its registers. The
   port budgets count from the mean clock arrival at the block's registers, so the chip must clock its own flops on

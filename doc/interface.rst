@@ -186,8 +186,10 @@ An access is a four-phase handshake on ``reg_clk``:
 3. The master drops ``reg_req``.
 4. The block drops ``reg_ack``. The master may raise ``reg_req`` again once ``reg_ack`` is low.
 
-With neither reset asserted, ``reg_ack`` rises within 10 ``reg_clk`` cycles after ``reg_req`` rises and falls
-within 10 ``reg_clk`` cycles after ``reg_req`` falls. The value of ``reg_rdata`` at any other time is not specified.
+With neither reset asserted, and ``clk`` at least as fast as ``reg_clk``, ``reg_ack`` rises within 10 ``reg_clk``
+cycles after ``reg_req`` rises and falls within 10 ``reg_clk`` cycles after ``reg_req`` falls. At other clock ratios
+only the function is promised. An access that meets ``rst_n`` is acknowledged within 10 ``reg_clk`` cycles after
+``rst_n`` rises. The value of ``reg_rdata`` at any other time is not specified.
 The front end loads address, write flag and data into hold registers only when it accepts a new request, so they
 cannot change under a request that the core has seen.
 
@@ -275,12 +277,13 @@ Field notes:
 - STATUS[0] is set while a beat waits in the ingress slice, and while a tile buffer holds a tile that is partly
   filled or that the dealer has not finished reading. STATUS[6] is set while a beat is anywhere between the lanes'
   port registers at the top and ``m_axis``, including a beat offered on ``m_axis`` and not yet taken.
-- STATUS samples its sources in the cycle of the access, and each bit can lag its source by up to 3 cycles.
+- STATUS samples its sources in the cycle of the access, and each bit can lag its source by up to 3 ``clk`` cycles.
 - The counters are 32 bits and wrap to 0. A write with any data clears one. CLAMPS adds every pulse of a cycle, so
   it can grow by up to 4 at once.
-- A counter reads an event from the third cycle after it. For BINS_REPAIRED and BINS_FLAGGED the event is the
+- A counter reads an event from the third ``clk`` cycle after it. For BINS_REPAIRED and BINS_FLAGGED the event is the
   transfer of the bin's last beat at ``m_axis``. For TILES_IN, ERRORS[0] and ERRORS[1] it is the transfer of the
-  beat at ``s_axis``, delayed further only while a BIST start holds the ingress. A bin counted in CLAMPS is counted
+  beat at ``s_axis``, delayed further while the beat waits in the ingress slice, for a BIST start or for a free tile
+  buffer. A bin counted in CLAMPS is counted
   no later than its last beat leaves.
 - BIST_RESULT bit assignment: [0] buffer 0 SRAM 0, [1] buffer 0 SRAM 1, [2] buffer 1 SRAM 0, [3] buffer 1 SRAM 1,
   [4] mask SRAM, [5 + 2i] and [6 + 2i] the two banks of lane i. A lane reports one fail bit for both banks, so both
@@ -332,7 +335,7 @@ performs it.
      - Up to two beats of the next tile are taken into the slice, then ``s_axis_tready`` stays low until the dealer
        has read the older tile. No beat is lost or reordered.
    * - ``m_axis_tready`` held low
-     - The egress path fills (at most four beats between the collector and ``m_axis``), then the two-beat
+     - The egress path fills (four beats between the collector and ``m_axis``), then the two-beat
        registers at each lane's pins and each lane's output register. The lanes then stop taking bins, the dealer stops, the
        tile buffers fill, and ``s_axis_tready`` falls. Everything resumes in order once ``m_axis_tready`` rises.
    * - BIST start and an ingress beat taken in the same cycle, or before ``s_axis_tready`` falls
@@ -502,7 +505,8 @@ ready are high at a rising edge.
      - out
      - 1
      - the lane holds, loads or processes a bin, its output register holds a beat, MBIST runs or ``bist_done`` is
-       high
+       high. For a bin, high from the edge after its first chirp is taken until the edge after its last beat is
+       taken, unless another bin or MBIST holds it
    * - ``sts_clamped``
      - out
      - 1
@@ -527,17 +531,20 @@ Lane protocol
   ``in_valid`` may fall between chirps of a bin. The lane's behaviour for an ``in_last`` on another chirp is not
   specified, and the dealer never sends one.
 - ``in_ready`` is high whenever a bank is free to load. It falls at the edge that takes ``in_last`` and stays low
-  until the lane starts to process that bin. The lane does so once the previous bin's last beat has been taken, or
+  until the lane starts to process that bin. The lane does so once the previous bin's last beat has been taken
+  (``in_ready`` rises at the second edge after that beat), or
   at the second edge after ``in_last`` if it holds no other bin and runs no MBIST. ``in_ready`` never falls within a
   bin.
 - Once ``out_valid`` is high, it and the beat stay unchanged until the beat is taken. ``out_repaired``,
   ``out_flagged`` and ``out_tag`` are constant over the bin.
 - ``cfg_order_max`` may change at any time. A bin uses the value held at one edge between the transfer of its last
-  chirp and the transfer of its first beat, and which edge that is, is not specified. A value held over that whole
+  chirp and the transfer of its first beat (both edges included), and which edge that is, is not specified. A value held over that whole
   span is the one used.
 - ``sts_clamped`` pulses before the bin's last beat leaves the lane.
 - The top raises ``bist_start`` only while ``sts_busy`` is low and no chirp is offered, and offers no chirp until
   ``bist_done`` has fallen. What the lane does with a chirp offered during MBIST is not specified.
+- ``sts_busy`` rises within 5 cycles after ``bist_start`` rises. A run of both banks raises ``bist_done`` within
+  5,140 cycles after ``bist_start`` rises.
 - ``bist_done`` and ``bist_fail`` fall within 4 cycles after ``bist_start`` falls.
 - If ``bist_start`` falls before ``bist_done`` rises, the run continues to its end with ``sts_busy`` high, and
   ``bist_done`` is then high for one cycle, with ``bist_fail`` valid.

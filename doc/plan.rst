@@ -310,10 +310,12 @@ The benches print two figures, and the goals on them are locked.
      - goal
    * - ``FIGURE bin128_cycles N``
      - longest time from a bin's last input chirp (``in_valid && in_ready && in_last``) to its last output beat
-       (``out_valid && out_ready && out_last``), output always ready, 128-chirp bins
+       (``out_valid && out_ready && out_last``), output always ready, 128-chirp bins, with the lane holding no
+       other bin when the last chirp is taken
      - at most 1,536
    * - ``FIGURE tile_cycles N``
-     - mean cycles per 1,024-sample tile from the fourth tile on, input always valid, output always ready
+     - mean cycles per 1,024-sample tile from the fourth tile on, counted between the last beats of successive
+       tiles at ``m_axis``, input always valid, output always ready
      - at most 3,072
 
 3,072 cycles per tile is a third of a sample per cycle. The lane bench prints ``bin128_cycles`` in its run of worst
