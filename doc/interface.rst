@@ -10,8 +10,8 @@ a cycle of ``clk``. The function, the reset lengths and the cycle budgets are gi
 Top ports
 =========
 
-Every output is driven straight from a flop, and no output depends on an input in the same cycle. Inputs are
-sampled at the rising edge of their clock.
+Every output is driven straight from a flop, and no output depends on an input in the same cycle, except that
+``reg_rst_n`` forces ``reg_ack`` low through one gate. Inputs are sampled at the rising edge of their clock.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +31,8 @@ sampled at the rising edge of their clock.
      - in
      - 1
      - async
-     - core reset, active low, asserted asynchronously and released through a synchroniser in every domain that
-       it clears
+     - core reset, active low, asserted asynchronously and released through a synchroniser in ``clk``, and taken
+       as data through two flops by the register handshake
    * - ``reg_clk``
      - in
      - 1

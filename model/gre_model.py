@@ -512,9 +512,7 @@ def float_levinson(r, order, clamp=False):
         kappa = acc / error
         limited = clamp and abs(kappa) >= 1
         if limited:
-            larger = max(abs(acc.real), abs(acc.imag))
-            smaller = min(abs(acc.real), abs(acc.imag))
-            kappa = acc * (1 - 16 / 2 ** 14) / (larger + smaller / 2)
+            kappa = acc * (1 - 16 / 2 ** 14) / abs(acc)
         updated = h.copy()
         for i in range(1, m):
             updated[i] = h[i] - kappa * np.conj(h[m - i])

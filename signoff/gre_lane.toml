@@ -80,7 +80,7 @@ reason = "started is set only in a cycle in which a chirp heads the queue and is
 [[coverage.exclude]]
 module = "lane_levinson"
 text = ["default: begin"]
-reason = "the recursion uses all sixteen codes of its four state bits, so no state leads to the default arm"
+reason = "the recursion has 21 states in five bits, and no input leads to an unused code"
 
 [[coverage.exclude]]
 module = "lane_levinson"
