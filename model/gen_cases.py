@@ -30,10 +30,14 @@ class LaneCase:
         self.name = name
         self.order_max = order_max
         self.bins = []
+        self.truth = []
 
-    def add(self, samples, corrupt, tag):
+    def add(self, samples, corrupt, tag, truth=None):
         result = lane_bin(samples, corrupt, self.order_max)
         self.bins.append((samples, corrupt, tag, result))
+        if truth is not None:
+            assert len(truth) == len(samples)
+            self.truth.append(truth)
         return result
 
     def write(self, directory):
@@ -50,6 +54,10 @@ class LaneCase:
         write_hex(os.path.join(directory, f"{self.name}_bins.hex"), records, 5)
         write_hex(os.path.join(directory, f"{self.name}_in.hex"), inputs, 9)
         write_hex(os.path.join(directory, f"{self.name}_out.hex"), outputs, 16)
+        if self.truth:
+            assert len(self.truth) == len(self.bins)
+            truth = [pack_sample(s) for samples in self.truth for s in samples]
+            write_hex(os.path.join(directory, f"{self.name}_true.hex"), truth, 8)
 
     def summary(self):
         counts = {PASS: 0, FLAG: 0, REPAIR: 0}
@@ -59,9 +67,14 @@ class LaneCase:
             counts[result.outcome] += 1
             clamps += result.clamped
             stages |= result.saturated
-        return (f"{self.name}: {len(self.bins)} bins, order limit {self.order_max}, pass {counts[PASS]}, "
+        text = (f"{self.name}: {len(self.bins)} bins, order limit {self.order_max}, pass {counts[PASS]}, "
                 f"flag {counts[FLAG]}, repair {counts[REPAIR]}, clamped {clamps}, "
                 f"saturated {','.join(sorted(stages)) or '-'}")
+        if self.truth:
+            worst = max(gap_to_signal_db(result.output, truth, corrupt)
+                        for (_, corrupt, _, result), truth in zip(self.bins, self.truth))
+            text += f", gap error at most {worst:.1f} dB against the true signal"
+        return text
 
 
 # BIN BUILDERS
@@ -90,6 +103,20 @@ def steady_target(amplitude, phase, size):
     return samples
 
 
+def tone(step, size, amplitude=10000):
+    return [(round(amplitude * math.cos(step * n)), round(amplitude * math.sin(step * n))) for n in range(size)]
+
+
+def gap_to_signal_db(output, truth, corrupt):
+    error = 0
+    signal = 0
+    for n, bad in enumerate(corrupt):
+        if bad:
+            error += sum((output[n][c] - truth[n][c]) ** 2 for c in range(2))
+            signal += sum(truth[n][c] ** 2 for c in range(2))
+    return 10 * math.log10(max(error, 1) / signal)
+
+
 def full_scale(rng, size):
     samples = []
     frequency = rng.uniform(-0.5, 0.5)
@@ -99,6 +126,10 @@ def full_scale(rng, size):
         samples.append((sat16(round(value.real)), sat16(round(value.imag))))
     return samples
 
+
+# Odd multiples of pi/16 to two places, so that no reflection coefficient lies on an axis
+TONE_STEPS = [-2.95, -2.55, -2.16, -1.77, -1.37, -0.98, -0.59, -0.20, 0.20, 0.59, 0.98, 1.37, 1.77, 2.16, 2.55, 2.95]
+TONE_GAP = (54, 73)
 
 WORST_PLACEMENTS = [(1, 65), (20, 80), (8, 95), (33, 95), (2, 40), (47, 95), (16, 64), (30, 90)]
 
@@ -210,6 +241,15 @@ def lane_cases():
     case.add(steady_target(20000, 0.0, 128), corrupt, tag())
     case.add(steady_target(20000, 0.0, 256), corrupt_ranges(256, [(60, 67), (200, 220)]), tag())
     assert all(b[3].clamped and b[3].repaired for b in case.bins[:3])
+    cases.append(case)
+
+    # steady tones across the band, one per bin
+    case = LaneCase("tones")
+    rng = random.Random(f"lane {case.name}")
+    corrupt = corrupt_ranges(128, [TONE_GAP])
+    for step in TONE_STEPS:
+        truth = tone(step, 128)
+        case.add(interference(rng, truth, corrupt), corrupt, tag(), truth)
     cases.append(case)
 
     # gaps at both ends and with short neighbourhoods

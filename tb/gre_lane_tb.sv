@@ -16,6 +16,7 @@ module gre_lane_tb;
   localparam int RELEASE_EDGES = 2;          // stages of the lane's reset synchroniser
   localparam int LOAD_BINS   = 40;           // bins of the top's workload in the load run
   localparam int TOP_BEATS   = 8192;
+  localparam real GAP_ERROR_MAX_DB = -20.0;  // repaired chirps against a case's true signal
 
   // CLOCK AND RESET
   real period_ns = 7.142;
@@ -118,6 +119,13 @@ module gre_lane_tb;
   int beat_bin [MAX_BEATS];
   int clamps_before [MAX_BINS+1];            // expected pulses of bins 0..b-1
 
+  // A case may also hold the signal before corruption, one sample a chirp, to judge the repair itself
+  logic [31:0] truth_mem [0:MAX_CHIRPS-1];
+  bit case_has_truth = 0;
+  longint gap_error [MAX_BINS];
+  longint gap_signal [MAX_BINS];
+  int gap_chirps [MAX_BINS];
+
   // A gap over 32 chirps flags the bin unchanged, so these bins need no model. The gaps run past the 33 at which
   // the lane's gap counter stops.
   task automatic make_long_gaps();
@@ -205,6 +213,7 @@ module gre_lane_tb;
     int file;
 
     case_name = name;
+    case_has_truth = 0;
     if (name == "long_gaps") begin
       make_long_gaps();
     end else if (name == "load") begin
@@ -220,6 +229,12 @@ module gre_lane_tb;
       $readmemh({"tests/cases/lane/", name, "_bins.hex"}, bin_mem);
       $readmemh({"tests/cases/lane/", name, "_in.hex"}, chirp_mem);
       $readmemh({"tests/cases/lane/", name, "_out.hex"}, beat_mem);
+      file = $fopen({"tests/cases/lane/", name, "_true.hex"}, "r");
+      if (file != 0) begin
+        $fclose(file);
+        $readmemh({"tests/cases/lane/", name, "_true.hex"}, truth_mem);
+        case_has_truth = 1;
+      end
     end
     case_bins = int'(meta_mem[0]);
     case_chirps = int'(meta_mem[2]);
@@ -237,6 +252,9 @@ module gre_lane_tb;
       chirp += bin_length[b];
       beat += bin_length[b] / 2;
       clamps_before[b+1] = clamps_before[b] + int'(bin_mem[b][14]);
+      gap_error[b] = 0;
+      gap_signal[b] = 0;
+      gap_chirps[b] = 0;
     end
     if (chirp != case_chirps || beat != case_beats)
       fail("vector files disagree with their metadata");
@@ -391,6 +409,8 @@ module gre_lane_tb;
                      bin_mem[b][12], bin_mem[b][13]));
     if (out_tag !== bin_mem[b][10:0])
       fail($sformatf("bin %0d beat %0d: tag %h expected %h", b, k, out_tag, bin_mem[b][10:0]));
+    if (case_has_truth)
+      add_gap_error(b, 2 * k, out_data);
 
     beats_seen++;
     last_progress = cycle;
@@ -404,7 +424,42 @@ module gre_lane_tb;
       if (clamp_pulses < clamps_before[b+1])
         fail($sformatf("bin %0d: %0d sts_clamped pulses by its last beat, expected at least %0d", b,
                        clamp_pulses, clamps_before[b+1]));
+      if (case_has_truth)
+        judge_gap_error(b);
     end
+  endtask
+
+  // REPAIR AGAINST THE TRUE SIGNAL
+  task automatic add_gap_error(int b, int chirp, logic [63:0] data);
+    int first;
+    longint difference;
+    longint level;
+
+    first = bin_first_chirp[b];
+    for (int half = 0; half < 2; half++) begin
+      if (chirp_mem[first + chirp + half][32]) begin
+        for (int part = 0; part < 2; part++) begin
+          level = longint'($signed(truth_mem[first + chirp + half][16*part +: 16]));
+          difference = longint'($signed(data[32*half + 16*part +: 16])) - level;
+          gap_error[b] += difference * difference;
+          gap_signal[b] += level * level;
+        end
+        gap_chirps[b]++;
+      end
+    end
+  endtask
+
+  task automatic judge_gap_error(int b);
+    real ratio_db;
+
+    if (gap_chirps[b] == 0 || gap_signal[b] == 0)
+      return;
+    ratio_db = 10.0 * $log10(real'(gap_error[b] > 0 ? gap_error[b] : 1) / real'(gap_signal[b]));
+    $display("%s bin %0d: error over %0d repaired chirps %0.1f dB against the true signal", case_name, b,
+             gap_chirps[b], ratio_db);
+    if (ratio_db > GAP_ERROR_MAX_DB)
+      fail($sformatf("bin %0d: repair error %0.1f dB against the true signal, above %0.1f dB", b, ratio_db,
+                     GAP_ERROR_MAX_DB));
   endtask
 
   // STATUS CHECK
@@ -728,8 +783,8 @@ module gre_lane_tb;
   endtask
 
   // TESTS
-  string corner_cases [] = '{"outcome", "lags", "zero", "clamp", "edges", "saturation", "limits", "levels",
-                             "order0", "order1", "order3", "order15", "long_gaps"};
+  string corner_cases [] = '{"outcome", "lags", "zero", "clamp", "tones", "edges", "saturation", "limits",
+                             "levels", "order0", "order1", "order3", "order15", "long_gaps"};
   string reset_cases [] = '{"outcome", "edges", "clamp", "lags", "saturation", "order3", "limits"};
 
   initial begin

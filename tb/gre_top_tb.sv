@@ -32,6 +32,9 @@ module gre_top_tb;
   localparam int      TILE_LIMIT       = 4096;
   localparam int      MARCH_CYCLES     = 13 * 10 * 256;   // March C- is 10 accesses a word, one SRAM at a time
   localparam int      REGISTER_TIMEOUT = 2000;            // reg_clk cycles
+  localparam int      ACK_LIMIT        = 10;              // reg_clk cycles from request, or release, to reg_ack
+  localparam int      ACK_IN_RESET_EDGES = 2;             // reg_clk edges after rst_n falls at which reg_ack may rise
+  localparam int      CORE_RELEASE_EDGES = 2;             // clk edges from rst_n rising to the core's release
   localparam int      ERROR_PRINTS     = 40;
   localparam int      FILL_TRIALS      = 9;
   localparam int      FILL_LEAD        = -15;       // release of a tile's last beat, from the slow bin leaving
@@ -913,20 +916,92 @@ module gre_top_tb;
       report_error("reg_ack high while reg_rst_n is asserted");
   end
 
+  // An access that the core performed just before rst_n may still be acknowledged at the first two reg_clk edges
+  // of the reset. Any other acknowledge waits for the core's release, and a request raised during the reset cannot
+  // have reached the core before it.
+  realtime core_reset_fall;
+  realtime request_rise;
+  realtime request_fall;
+  realtime ack_rise;
+  realtime ack_fall;
+  int      reg_edges_in_core_reset;
+  int      clk_edges_after_core_reset;
+  int      ack_rises;                   // for the present request
+  bit      ack_data_seen;
+  logic [31:0] ack_data;
+
+  initial begin
+    core_reset_fall = 0.0;
+    request_rise = 0.0;
+    request_fall = 0.0;
+    ack_rise = 0.0;
+    ack_fall = 0.0;
+    reg_edges_in_core_reset = 0;
+    clk_edges_after_core_reset = 0;
+    ack_rises = 0;
+    ack_data_seen = 1'b0;
+  end
+
+  always @(negedge rst_n) begin
+    core_reset_fall = $realtime;
+    reg_edges_in_core_reset = 0;
+  end
+
+  always @(posedge rst_n)
+    clk_edges_after_core_reset = 0;
+
+  always @(posedge reg_clk)
+    if (!rst_n)
+      reg_edges_in_core_reset++;
+
+  always @(posedge clk)
+    if (rst_n && clk_edges_after_core_reset < CORE_RELEASE_EDGES)
+      clk_edges_after_core_reset++;
+
+  always @(posedge reg_req) begin
+    request_rise = $realtime;
+    ack_rises = 0;
+  end
+
+  always @(negedge reg_req)
+    request_fall = $realtime;
+
   always @(posedge reg_ack) begin
+    ack_rise = $realtime;
+    ack_rises++;
+    ack_data_seen = 1'b0;
     if (checks_on) begin
       if (!reg_req)
         report_error("reg_ack rose with no request");
-      if (!rst_n)
-        report_error("reg_ack rose while rst_n is asserted");
+      if (ack_rises > 1)
+        report_error($sformatf("reg_ack rose %0d times for one request", ack_rises));
+      if (!rst_n && reg_edges_in_core_reset > ACK_IN_RESET_EDGES)
+        report_error($sformatf("reg_ack rose at the reg_clk edge %0d after rst_n fell, with rst_n still asserted",
+                               reg_edges_in_core_reset));
+      if (!rst_n && request_rise > core_reset_fall)
+        report_error("reg_ack rose while rst_n is asserted, for a request raised during the reset");
+      if (rst_n && clk_edges_after_core_reset < (test_mode ? 0 : CORE_RELEASE_EDGES))
+        report_error($sformatf("reg_ack rose %0d clk edges after rst_n rose, before the core's release",
+                               clk_edges_after_core_reset));
       if (!reg_rst_n)
         report_error("reg_ack rose while reg_rst_n is asserted");
     end
   end
 
+  // The handshake completes as usual through a core reset, so reg_ack falls only after reg_req, even then.
   always @(negedge reg_ack) begin
-    if (checks_on && reg_req && rst_n && reg_rst_n)
+    ack_fall = $realtime;
+    if (checks_on && reg_req && reg_rst_n)
       report_error("reg_ack fell while reg_req is still high");
+  end
+
+  always @(negedge reg_clk) begin
+    if (checks_on && reg_ack && !reg_wr) begin
+      if (ack_data_seen && reg_rdata !== ack_data)
+        report_error($sformatf("reg_rdata changed from %h to %h while reg_ack is high", ack_data, reg_rdata));
+      ack_data = reg_rdata;
+      ack_data_seen = 1'b1;
+    end
   end
 
   // REGISTER MASTER
@@ -2290,11 +2365,13 @@ module gre_top_tb;
     end
   endtask
 
-  // rst_n for the minimum length from each core cycle of the access; the request stays up until acknowledged.
+  // rst_n for the minimum length from each core cycle of the access; the request stays up until acknowledged. An
+  // access acknowledged before the core's release was performed before the reset.
   task automatic core_reset_sweep(input bit write);
     logic [31:0] data;
     for (int offset = 0; offset < handshake_cycles + 6; offset++) begin
       bit acknowledged;
+      bit performed_before;
       logic [31:0] read_data;
       realtime reset_time;
       reg_write(ADDR_FRAME_BINS, 32'd77);
@@ -2312,16 +2389,18 @@ module gre_top_tb;
       join
       if (!acknowledged)
         report_error($sformatf("rst_n %0d cycles into a %s: request never acknowledged", offset, write ? "write" : "read"));
+      performed_before = acknowledged && ack_rise < reset_time + RESET_LENGTH;
       reg_read(ADDR_FRAME_BINS, data);
       if (write) begin
-        if (acknowledged && acknowledge_time < reset_time && data !== 32'd256)
-          report_error($sformatf("rst_n %0d cycles into a write acknowledged before it: FRAME_BINS %h, expected the reset value (write repeated?)",
+        if (performed_before && data !== 32'd256)
+          report_error($sformatf("rst_n %0d cycles into a write acknowledged before the core's release: FRAME_BINS %h, expected the reset value (write repeated?)",
                                  offset, data));
         if (data !== 32'd256 && data !== 32'd333)
           report_error($sformatf("rst_n %0d cycles into a write: FRAME_BINS %h", offset, data));
       end else begin
-        if (acknowledged && acknowledge_time < reset_time && read_data !== 32'd77)
-          report_error($sformatf("rst_n %0d cycles into a read acknowledged before it: data %h, expected 077", offset, read_data));
+        if (performed_before && read_data !== 32'd77)
+          report_error($sformatf("rst_n %0d cycles into a read acknowledged before the core's release: data %h, expected 077",
+                                 offset, read_data));
         if (read_data !== 32'd77 && read_data !== 32'd256)
           report_error($sformatf("rst_n %0d cycles into a read: data %h, expected 077 or the reset value", offset, read_data));
         if (data !== 32'd256)
@@ -2353,11 +2432,125 @@ module gre_top_tb;
     register_reset_sweep(1'b0);
     core_reset_sweep(1'b1);
     core_reset_sweep(1'b0);
+    run_read_reset();
 
     reg_write(ADDR_FRAME_BINS, 32'd256);
     queue_rule_tile(1'b0);
     wait_drained(20000);
     check_counters("after the sweeps");
+  endtask
+
+  // RUN: CORE RESET IN EVERY CYCLE OF A READ
+
+  // ORDER holds a value that differs from its reset value in every bit of its field, so a torn word cannot pass
+  // for either. rst_n falls at a set reg_clk cycle and phase from the edge that launches a read of it, from the
+  // cycle before the request to two cycles after reg_ack has risen.
+  localparam logic [31:0] ORDER_RESET       = 32'd8;
+  localparam logic [31:0] ORDER_WRITTEN     = 32'd7;
+  localparam int          READ_RESET_PHASES = 8;
+
+  int read_before_acknowledged_before;
+  int read_before_acknowledged_in_reset;
+  int read_before_acknowledged_after;
+  int read_after;
+
+  task automatic read_reset_trial(input int offset, input realtime phase);
+    bit acknowledged;
+    logic [31:0] read_data;
+    logic [31:0] data;
+    realtime launch;
+    realtime fall;
+    realtime reset_end;
+    realtime deadline;
+    string trial;
+    reg_write(ADDR_ORDER, ORDER_WRITTEN);
+
+    // the master raises reg_req just after the next reg_clk edge
+    @(posedge reg_clk);
+    #(1.0);
+    launch = $realtime - 1.0 + REG_PERIOD;
+    fall = launch + offset * REG_PERIOD + phase;
+    reset_end = fall + RESET_LENGTH;
+    trial = $sformatf("rst_n %0.2f ns from the reg_clk edge that launches a read of ORDER", fall - launch);
+    fork
+      register_access(1'b0, ADDR_ORDER, '0, read_data, acknowledged);
+      begin
+        #(fall - $realtime);
+        pulse_resets(1'b1, 1'b0);
+      end
+    join
+    if (request_rise <= launch || request_rise >= launch + REG_PERIOD / 2.0)
+      report_error($sformatf("bench: %s, request raised %0.3f ns from that edge", trial, request_rise - launch));
+    if (!acknowledged || ack_rises == 0) begin
+      report_error($sformatf("%s: no reg_ack rose for the read", trial));
+      return;
+    end
+
+    // handshake bounds
+    deadline = (ack_rise > fall ? reset_end : request_rise) + ACK_LIMIT * REG_PERIOD;
+    if (ack_rise > deadline)
+      report_error($sformatf("%s: reg_ack rose at %0.3f ns, after %0.3f ns", trial, ack_rise, deadline));
+    if (ack_fall < request_fall || ack_fall > request_fall + ACK_LIMIT * REG_PERIOD)
+      report_error($sformatf("%s: reg_req fell at %0.3f ns and reg_ack at %0.3f ns", trial, request_fall, ack_fall));
+
+    // outcome
+    if (read_data !== ORDER_WRITTEN && read_data !== ORDER_RESET) begin
+      report_error($sformatf("%s: read returned %h, neither the value written (%h) nor the reset value (%h)", trial,
+                             read_data, ORDER_WRITTEN, ORDER_RESET));
+    end else if (ack_rise < reset_end) begin
+      if (read_data !== ORDER_WRITTEN)
+        report_error($sformatf("%s: acknowledged at %0.3f ns, before the reset ended, with %h, expected the word read before it (%h)",
+                               trial, ack_rise, read_data, ORDER_WRITTEN));
+      else if (ack_rise < fall)
+        read_before_acknowledged_before++;
+      else
+        read_before_acknowledged_in_reset++;
+    end else if (read_data === ORDER_WRITTEN) begin
+      if (request_rise > fall)
+        report_error($sformatf("%s: a request raised during the reset returned the value from before it", trial));
+      read_before_acknowledged_after++;
+    end else begin
+      read_after++;
+    end
+
+    reg_read(ADDR_ORDER, data);
+    if (data !== ORDER_RESET)
+      report_error($sformatf("%s: ORDER %h after the reset, expected %h", trial, data, ORDER_RESET));
+  endtask
+
+  task automatic run_read_reset();
+    logic [31:0] data;
+    realtime launch;
+    int latency;
+    int trials;
+    read_before_acknowledged_before = 0;
+    read_before_acknowledged_in_reset = 0;
+    read_before_acknowledged_after = 0;
+    read_after = 0;
+
+    // reg_clk edges from the launch of a read to reg_ack
+    reg_write(ADDR_ORDER, ORDER_WRITTEN);
+    @(posedge reg_clk);
+    #(1.0);
+    launch = $realtime - 1.0 + REG_PERIOD;
+    reg_read(ADDR_ORDER, data);
+    latency = int'((ack_rise - launch) / REG_PERIOD);
+    note($sformatf("a read of ORDER is acknowledged %0.3f ns after its launch edge, at edge %0d", ack_rise - launch, latency));
+
+    trials = 0;
+    for (int offset = -1; offset <= latency + 2; offset++)
+      for (int p = 0; p < READ_RESET_PHASES; p++) begin
+        read_reset_trial(offset, 1.5 + p * (REG_PERIOD - 2.0) / READ_RESET_PHASES);
+        trials++;
+      end
+
+    note($sformatf("%0d reads under rst_n: %0d performed and acknowledged before the reset, %0d performed before it and acknowledged during it, %0d performed before it and acknowledged after it, %0d performed after it",
+                   trials, read_before_acknowledged_before, read_before_acknowledged_in_reset,
+                   read_before_acknowledged_after, read_after));
+    if (read_after == 0 || read_before_acknowledged_before == 0
+        || read_before_acknowledged_in_reset + read_before_acknowledged_after == 0)
+      report_error("read_reset: the sweep did not reach every outcome, so it missed the core's access");
+    reg_expect(ADDR_ID, ID_VALUE, "ID after the reads under rst_n");
   endtask
 
   // MAIN
@@ -2473,6 +2666,7 @@ module gre_top_tb;
       "mbist": run_mbist();
       "resets": run_resets();
       "reset_sweep": run_reset_sweep();
+      "read_reset": run_read_reset();
       "order_change": run_order_change();
       default: report_error($sformatf("unknown test %s", run));
     endcase
