@@ -46,8 +46,9 @@ covers the finding.
      - The core half of the handshake is never reset by ``rst_n``, and both halves see ``rst_n`` only as data
        through two flops. ``reg_ack`` rises while the core is in reset only in the first two ``reg_clk`` cycles,
        for an access performed before it. A pending request is served after the reset.
-     - ``gre_top_tb +test=reset_sweep`` (``rst_n`` at its minimum length in every core cycle of an access),
-       ``gre_top_tb +test=read_reset``, and the ``signoff`` crossings check of ``gre_top``
+     - ``gre_top_tb +test=reset_sweep`` (``rst_n`` at its minimum length in every core cycle of an access, and
+       at eight phases of each ``reg_clk`` cycle of a read's completion), and the ``signoff`` crossings check of
+       ``gre_top``
    * - R5
      - Two 256x64 SRAMs in a row from the west margin end past the die's centre line, so the lane ports there face
        the backs of the SRAMs, and no lane bus can cross on Metal1 to Metal5.
@@ -588,3 +589,55 @@ plan; S6 to S11 came up in the trials and in run route-20, S12 to S16 in route-2
      - A driver is resized only where its load passes 95% of its own cell's Liberty limit (13 output-port ``buf_1``
        on that database, 296 to 301 fF against 300 fF).
      - Sign-off's electrical check at the top. Route-21: the last round resized 19 of 232 drivers over 285 fF (15 output-port ``buf_1``, three ``sdfrbpq_1``, one ``buf_2``), and sign-off's electrical check passed at the top (19 of 19 items).
+
+Review of the clamp and the register handshake
+==============================================
+
+Two faults were found in release 1.2's design by working cases through the model and the RTL, and the mutant draw
+changed with the new RTL. Both faults were repaired in the RTL and laid out again in run route-22.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A tone at w = -2.16 rad per chirp with chirps 54 to 73 corrupted clamps at order 1. The clamp divisor
+       max + min/2 is 10.9% over the magnitude of acc there, so the clamped kappa has magnitude 0.9006, both
+       predictions decay by about 10% a chirp, and the gap is repaired at -5.9 dB. Only an acc on an axis gave a
+       magnitude near 1.
+     - high
+     - The divisor is the rounded-up root of the squared magnitude of acc, brought to 14 bits and scaled back, so
+       it is within 2^-11 of the magnitude of acc in every direction (the specification, section Levinson-Durbin).
+       The CMAC forms the square and a serial root takes 15 cycles. The model's floating-point reference clamps by
+       the magnitude too.
+     - ``gre_lane_tb +test=corners``, case ``tones``: on the previous clamp 9 of 16 bins failed at -5.9 to -7.7 dB,
+       and on the repair every bin lies at -40.3 to -73.0 dB. ``bin128_cycles`` stays 1,491.
+   * - D2
+     - The register front end took ``rst_n`` through a synchroniser that it clears asynchronously, and used the
+       output as data in ``complete``. An ``rst_n`` edge just before the ``reg_clk`` edge that loads ``reg_ack`` and
+       ``reg_rdata`` could let ``reg_ack`` rise with part of the read word. The register file's ``access`` used a
+       flop that ``rst_n`` clears asynchronously, as did the registers that its read-data register samples, and the
+       front end's hold registers took their enable from flops that ``reg_rst_n`` clears asynchronously. RTL
+       simulation has no setup window, so no run showed it.
+     - high
+     - Both resets reach both halves of the handshake only as data, through two flops that no reset clears, and act
+       there synchronously. The register file clears its registers and a copy of the MBIST flags synchronously, and
+       ``reg_rst_n`` gates ``reg_ack`` at the port. The reset crossing entry names only the ``clk`` domain's
+       synchroniser.
+     - The ``signoff`` crossings check of ``gre_top``, which fails on the previous RTL with the narrowed entry
+       (``rst_n`` to ``u_reg_front.u_core_reset_sync.stages[1]`` unlisted) and passes on the repair;
+       ``gre_top_tb +test=reset_sweep`` (64 reads of ORDER under ``rst_n``)
+   * - D3
+     - Sign-off's mutant draw of the new lane RTL leaves mutants 98 (``u_forward.position[9]`` stuck at 0) and 101
+       (``u_autocorr.g_lag[4].hit`` stuck at 1) alive beside 22 (C4).
+     - low
+     - Worked through on the RTL: both are equivalent. The forward walker starts at 0, jumps only forward to a
+       lead-in above its position and stops at the bin's end, at most 256, so bit 9 of its position, the sign
+       bit, is never set. A lag's accumulator adds the ORed CMAC sums, which are zero in a cycle without a hit, so a
+       hit held at 1 adds only zero terms. Both stay survivors of sign-off's draw.
+     - Reading of ``lane_predict`` and ``lane_autocorr``; no proof was run
