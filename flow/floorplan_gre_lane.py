@@ -10,27 +10,25 @@ fp.prepare_netlist()
 fp.report_gating()
 
 # OUTLINE
-# The die is 2:1 with two lanes a row, the channel between them, the spine
-# and the margins, so the lane's width follows from its height. The height
-# then comes from the area at the target utilization.
-#
-# The plan holds the placed cells and SRAMs to the utilization within 2
-# points. Placement's repairs add about 2.1 points (58.07% from 56% in run
-# route-11), so the outline is sized 0.2 points lower. The rows are rounded
-# down, since the top's 2:1 die grows by twice any row that the lane gains.
-SIZING_MARGIN = 0.002
+# The outline stays at the one that run route-12 sized from the area at the
+# target utilization (4,617 sites by 244 rows), since the top's die, its pins
+# and the die-area goal follow it. A netlist that no longer fits within a
+# point of the target stops here, as placement's repairs and the spares add
+# about another point.
+SITES = 4617
+ROWS = 244
 sram = fp.macros()
 cells = fp.cell_area(fp.std_cells())
 macro_area = fp.cell_area(sram)
-area = (cells + macro_area) / (fp.UTILIZATION - SIZING_MARGIN)
-offset = fp.SPINE_ROWS * fp.ROW_HEIGHT + 2 * fp.MARGIN_ROWS * fp.ROW_HEIGHT - fp.CHANNEL / 2 - fp.MARGIN_X
-height = (-offset + math.sqrt(offset ** 2 + 8 * area)) / 4
-rows = math.floor(height / fp.ROW_HEIGHT)
-height = rows * fp.ROW_HEIGHT
-width = fp.snap(area / height, fp.SITE_WIDTH, math.ceil)
+height = ROWS * fp.ROW_HEIGHT
+width = SITES * fp.SITE_WIDTH
+utilization = (cells + macro_area) / (width * height)
 fp.report(f"cell area {cells:.1f} um2 with scan flops, macro area {macro_area:.1f} um2")
-fp.report(f"lane outline {width:.2f} x {height:.2f} um ({round(width / fp.SITE_WIDTH)} sites, {rows} rows), "
-      f"utilization {100 * (cells + macro_area) / (width * height):.2f}%")
+fp.report(f"lane outline {width:.2f} x {height:.2f} um ({SITES} sites, {ROWS} rows), "
+          f"utilization {100 * utilization:.2f}%")
+if abs(utilization - fp.UTILIZATION) > 0.01:
+    fp.fail(f"lane utilization {100 * utilization:.2f}% at the floorplan, over a point from "
+            f"{100 * fp.UTILIZATION:.0f}%")
 fp.initialize(width, height)
 
 # SRAMS
