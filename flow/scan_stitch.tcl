@@ -67,13 +67,18 @@ foreach domain [dict keys $flops] {
 
 # SYNCHRONISER FIRST STAGES
 # A flop fed straight from a port, a constant or another clock domain starts
-# a synchroniser, and no chain may end on it.
+# a synchroniser, and no chain may end on it. So does a synchroniser's own
+# first stage by name, since repair can put a buffer on a long port net (the
+# top's rst_n reached two synchronisers through a buf_8 in run route-22).
 dict for {domain members} $flops {
   foreach inst $members {
     set flop_domain($inst) $domain
   }
 }
 proc first_stage {inst} {
+  if {[regexp {\.(meta|stages\\?\[0\\?\])(\$|$)} [$inst getName]]} {
+    return 1
+  }
   set net [[$inst findITerm D] getNet]
   if {$net == "NULL" || [llength [$net getBTerms]] > 0} {
     return 1
