@@ -105,6 +105,10 @@ Clocks
      - slow
      - typical
      - fast
+   * - release 1.2, not yet released (run route-22)
+     - 3.517
+     - 2.205
+     - 1.451
    * - release 1.1 (run route-19)
      - 3.336
      - 2.072

@@ -519,8 +519,10 @@ and ECO is reported beside it; it is higher, and the plan sets it no limit. The 
 The first estimate took N_cells = 18,000 with N_ff = 3,500 scan flops of a_ff = 64 um2 and a_other = 10.1 um2, so
 A_cells = 370,000 um2 and A_lane = 837,500 um2. With 40 um margins all round, a 340 um spine and a 30 um channel it
 gave a lane of 1,492.32 x 563.22 um (3,109 sites by 149 rows, 55.8% full) and a die of about 3,094.6 x 1,546.4 um.
-The floorplan script repeats the derivation on the synthesised netlist with the vertical figures on the row grid
-and the channel on the site grid:
+Run route-12 repeated the derivation on the synthesised netlist, with the vertical figures on the row grid and the
+channel on the site grid, and the top's die and pins have followed that outline since. The floorplan script keeps it
+(4,617 sites by 244 rows) and stops when the synthesised cells and SRAMs fill it more than a point off 56%, since
+placement and the spares add about one more (56.45% at the floorplan in run route-22):
 
 .. list-table::
    :header-rows: 1

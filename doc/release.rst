@@ -6,15 +6,33 @@ Release 1.2 (not yet released)
 ==============================
 
 Release 1.2 of Zittau-GRE puts spare cells and decoupling capacitance into the base layers of both levels and adds
-a metal-only ECO stage, so that a fix after tapeout needs new metal masks only. Its flow and every input of its
-build are those of commit 7f97fcc, which run route-21 built from a clean clone brought to five fixes. The lane is
-signed off; the top is not yet, and the release has no tag (below). Release 1.1 stays the signed-off release. The RTL, the benches and their vectors
-(locked), the constraints, the workloads, the corners, the power goals, the insertion limits, the clock network's
-structure and the top's outline and pins are those of release 1.1.
+a metal-only ECO stage, so that a fix after tapeout needs new metal masks only. It also repairs two faults of the
+design: the lane's reflection clamp, whose divisor was up to 11.8% over the magnitude of acc off the axes, and the
+register handshake, into which the resets reached as asynchronous data. Its flow and every input of its build are
+those of commit 68c8238, which run route-22 built from a clean clone. Both levels give SIGNOFF PASS, but one own script fails on the top (two synchroniser first stages stitched into scan chains ahead of another flop), so the release is not signed off in full and has no tag. Release 1.1 stays the signed-off release. The workloads, the corners,
+the power goals, the insertion limits, the clock network's structure and the top's outline are those of release
+1.1.
 
 What changes
 ------------
 
+- **Clamp.** A clamped reflection coefficient is the direction of acc scaled to (2^14 - 16) / 2^14 by a divisor
+  within 2^-11 of the magnitude of acc: acc is brought to 14 bits, the CMAC squares it, a serial root of 15 steps
+  rounds up, and the root is scaled back (*Zittau-GRE specification*, section Levinson-Durbin). A steady target at
+  any phase step is repaired about 40 dB under the signal, where the previous clamp gave -6 to -8 dB at most
+  steps. The model, its vectors and the RTL change together; ``bin128_cycles`` stays 1,491.
+- **Resets in the register handshake.** The register front end and the register file take ``rst_n`` and
+  ``reg_rst_n`` as data through two flops that no reset clears, and act on them synchronously. The register file
+  clears its registers, and a copy of the MBIST flags, in the cycles in which it holds accesses off, and
+  ``reg_rst_n`` gates ``reg_ack`` at the port. ``reg_ack`` can rise within two ``reg_clk`` cycles after ``rst_n``
+  falls, for an access that the core performed before it (*Zittau-GRE ports and registers*, section Concurrent
+  requests).
+- **Benches.** The lane case ``tones`` (16 phase steps, each gap at least 20 dB under the signal) and 64 reads of
+  ORDER under ``rst_n`` in the top's ``reset_sweep`` run. The benches and vectors are no longer locked.
+- **Constraints.** The top's ``reg_rst_n`` to ``reg_ack`` is a false path, and sign-off's crossing entry for the core
+  reset names only the ``clk`` domain's synchroniser.
+- **Lane outline.** The floorplan keeps release 1.1's outline and stops when the cells fill it more than a point
+  off 56% (56.45% in route-22), since the clamp's root would otherwise have grown the lane, and with it the top.
 - **Spare groups.** 48 groups in each lane and 46 at the top, created and fixed before global placement, each with
   two ``inv_2``, ``nand2_2`` and ``nor2_2``, one ``mux2_2``, ``a21oi_1``, ``o21ai_1`` and ``buf_4``, and two
   ``sdfrbpq_1`` (*Zittau-GRE specification*, section Tapeout base). Inputs are tied, at most eight pins to a tie
@@ -45,19 +63,19 @@ What changes
 Changed views
 -------------
 
-- **GDS, netlists and SPEF** of both levels hold the spare groups (instances ``spare_gNNN_<cell>_<k>``) and decap.
-- **Liberty** (both levels, every mode and corner) changes with the layout. The mean ``clk`` arrival at the top's registers is 3.330 ns at slow, 2.070 ns at
-  typical and 1.346 ns at fast (release 1.1: 3.336, 2.072 and 1.351 ns).
-- **LEF.** The top's outline and pin shapes are those of release 1.1: ``make lef-pins`` against the top LEF of
-  release 1.1's run (route-19) found 254 pins and 272 shapes equal and the outline 4,520.88 x 2,260.44 um; antenna
-  figures differ on 35 pins (not compared). The lane's LEF is written from its new layout, with the outline of
-  release 1.1.
-- **Constraints** are those of release 1.1.
+- **GDS, netlists and SPEF** of both levels hold the spare groups (instances ``spare_gNNN_<cell>_<k>``) and decap,
+  and the lane's clamp and the top's register handshake.
+- **Liberty** (both levels, every mode and corner) changes with the layout. The mean ``clk`` arrival at the top's registers is 3.517 ns at slow, 2.205 ns at typical and 1.451 ns at fast (release 1.1: 3.336, 2.072 and 1.351 ns), so a chip balanced to release 1.1 must move its interface flops by up to 0.18 ns.
+- **LEF.** The top's outline is that of release 1.1 (4,520.88 x 2,260.44 um), and its pins are placed by the
+  floorplan scripts of release 1.1, unchanged. ``make lef-pins`` was not run on route-22, as no earlier top LEF is
+  on this machine. The lane's LEF is written from its new layout, with the outline of release 1.1.
+- **Constraints.** The top's ``reg_rst_n`` to ``reg_ack`` is a false path; the rest is that of release 1.1.
+- **Output timing.** ``reg_ack`` is no longer straight from a flop: ``reg_rst_n`` forces it low through one gate.
 
 Verdicts
 --------
 
-Run route-21 (runs/route-21.rst). The sign-off runs were started by hand on the final databases, ``--record`` and
+Run route-22 (runs/route-22.rst). The sign-off runs were started by hand on the final databases, ``--record`` and
 then ``--release`` at each level, since sign-off's release bars compare with the record.
 
 .. list-table::
@@ -73,20 +91,21 @@ then ``--release`` at each level, since sign-off's release bars compare with the
    * - ``gre_lane``
      - SIGNOFF PASS, 29 passed
      - SIGNOFF PASS, 30 passed
-     - +0.062 ns
-     - +0.023 ns
-     - 34.70 mW (40)
+     - +0.033 ns
+     - +0.020 ns
+     - 34.74 mW (40)
      - 0.28%
    * - ``gre_top``
-     - first try stopped after 95 minutes in one DRC deck; second running at the close
-     - SIGNOFF FAIL twice on record alone, against release 1.1's recorded figures; 30 passed
-     - +0.055 ns
-     - +0.021 ns
-     - 149.56 mW (175)
-     - 0.40%
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 31 passed
+     - +0.044 ns
+     - +0.022 ns
+     - 151.14 mW (175)
+     - 0.45%
 
-The metal-only ECO trial on route-21's lane: the stage took two spare inverters and rerouted five nets, and the copy
-gave SIGNOFF PASS (30 passed) under its own configuration, with frozen base layers, pins and outline.
+The metal-only ECO trial ran on route-21's lane (databases of commit 7f97fcc): the stage took two spare inverters
+and rerouted five nets, and the copy gave SIGNOFF PASS (30 passed) under its own configuration, with frozen base
+layers, pins and outline. It was not run on route-22's lane.
 
 Release 1.1
 ===========

@@ -52,3 +52,6 @@ route-21b,gre_lane,final,1558ce9,0.045,0.0,,,,,,second start: weak drivers' side
 route-21,gre_lane,final,7f97fcc,0.062,0.0,0.023,0,0,1103970,58.9,release 1.2: 48 spare groups; 17673 decap cells (752.8 pF); 37 useful-skew cells; spare pads made buf_1; signoff PASS and PASS with the release bars; power 34.70 mW; clock-tree script PASS at 2.465 ns
 route-21,gre_top,final,7f97fcc,0.055,0.0,0.021,0,0,326120,87.1,release 1.2 top: 46 spare groups; 32788 decap cells (1558.1 pF); select attempt 2 (buf_8 beside 8 select registers); 55 useful-skew cells; 19 drivers resized in the last round; --release runs pass all checks but record (record run not ended); power 149.56 mW
 eco-trial-2,gre_lane,final,7f97fcc,0.062,0.0,0.023,0,0,,,metal-only ECO trial on route-21 lane: two spare inverters cut into u_divider.held[34]; 5 nets rerouted; signoff PASS (30) under gre_lane_eco.toml with frozen base layers, pins and outline
+route-22a,gre_lane,final,0bdccdf,0.050,0.0,0.021,0,0,1115900,58.7,clamp root and register handshake repaired; outline sized from the area grew to 2223.84 x 929.88 um; signoff FAIL on goals alone (die 2067900 um2 against 2045000); top stopped in its first ECO round
+route-22,gre_lane,final,68c8238,0.033,0.0,0.020,0,0,1117520,59.5,outline kept at release 1.1's 2216.16 x 922.32 um (56.45% at the floorplan); 26 useful-skew cells; signoff PASS and PASS with the release bars; power 34.74 mW; THREADS=12
+route-22,gre_top,final,68c8238,0.044,0.0,0.022,0,0,328540,87.4,register handshake resets as data; 46 spare groups; 36037 decap cells (1714.7 pF); 5 useful-skew cells; 20 drivers resized in the last round; signoff PASS with --record and with the release bars; power 151.14 mW; own clock-tree and floorplan script FAIL: two rst_n synchroniser first stages scan-stitched ahead of another flop (behind a repair buf_8)

@@ -7,113 +7,117 @@ is implemented on IHP SG13G2 at 140 MHz: four hardened lanes (`gre_lane`, two 25
 (`gre_top`, four 256x64 and one 256x16 SRAM), from hand-written SystemVerilog through our own OpenROAD Tcl stages
 under make.
 
-![Routed top, run route-21: four lanes, the spine with its SRAMs, and the ten slotted TopMetal2 straps from the north and south taps](runs/gre_top_routed.png)
+![Routed top, run route-22: four lanes, the spine with its SRAMs, and the ten slotted TopMetal2 straps from the north and south taps](runs/gre_top_routed.png)
 
-Release 1.2 puts spare cells and decap into the base layers of both levels and adds a metal-only ECO stage, with
-the RTL, the benches, the constraints, the workloads, the targets and the top's outline and pins of release 1.1. Run
-route-21 built it from a clean clone brought to five fixes. The lane gives SIGNOFF PASS, and PASS with the release
-bars. The top passed every sign-off check in two release runs but one, record, which compared with release 1.1's
-recorded figures because the top's `--record` run had not ended: its first try hung in one DRC deck for 95 minutes
-and was stopped, and the second was still running at the close, so the top is not yet signed off and release 1.2 has
-no tag. Every own script passes, the clock-tree script's insertion limits included, and so do the hand-off and its
-checks. Release 1.1 (tag `release-1.1`, route-19) stays the signed-off release. What is open is listed under "Open"
-below.
+Release 1.2 puts spare cells and decap into the base layers of both levels and adds a metal-only ECO stage. Run
+route-22 laid both levels out again after two repairs of the design: the lane's reflection clamp now divides by the
+magnitude of acc in every direction (a steady tone at most phase steps was repaired at about -6 dB, and now at about
+-42 dB), and both resets reach the register handshake only as data through two flops and act there synchronously.
+The lane keeps the outline of release 1.1, so the top keeps its die, and its pins come from the same floorplan
+scripts. Both levels give SIGNOFF PASS on route-22, also with the release bars, and the hand-off and its
+checks pass. One own script fails on the top: the clock-tree and floorplan script finds the two new
+synchronisers of the register handshake stitched into scan chains ahead of another flop, so the design is not
+signed off in full. The stitching is mended in the flow (commit 6add94e) but not yet laid out. Release 1.1 (commit
+8fb5226, run route-19) stays the signed-off release, and release 1.2 is not released. What is open is listed under
+"Open" below.
 
-![Lane of run route-21 with its 48 spare groups (red) and 17,673 decap cells (green) over the cell outlines](runs/gre_lane_base.png)
+![Lane of run route-22 with its 48 spare groups (red) and 15,887 decap cells (green) over the cell outlines](runs/gre_lane_base.png)
 
 ## Targets and results
 
-Figures from run route-21 (databases of commit 7f97fcc; runs/route-21.rst) unless stated; earlier runs in runs/.
+Figures from run route-22 (databases of commit 68c8238; runs/route-22.rst) unless stated; earlier runs in runs/.
 Sign-off figures are from `signoff run`; "own" marks the project's scripts.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lane cycles, worst repairable 128-chirp bin | at most 1,536 | 1,491 (`FIGURE bin128_cycles`); 2,316 at `CMACS` = 1, 1,414 at 3 | route-21 sign-off bench (RTL and netlists); `make ci-cmacs-gre_lane` |
-| mean cycles per tile, full load | at most 3,072 | 2,531 (`FIGURE tile_cycles`) | route-21 sign-off bench, `gre_top_tb +test=workload` |
-| mean cycles per tile, worst repairable bins | at most 3,072 | 2,919 | route-21 sign-off bench, `gre_top_tb +test=rate` |
-| lane cells | estimate 18,000; planned size corrected to about 60,000; at most 120,000 | 60,221 (buffers and ties aside) | route-21 sign-off |
-| top cells | estimate 12,000 | 8,682 | route-21 sign-off |
-| spare groups | about 50 in a lane, every row point within about 150 um; about 40 at the top in two lines, every spine row within about 100 um | lane: 48 groups, reach 145.4 to 155.2 um by kind; top: 46 groups, reach 95.0 to 102.6 um in the spine centre and 187.4 to 196.0 um elsewhere (row ends at the die's west edge and in the lanes' channel) | route-21, own spare check (`make spares-gre_lane`, `spares-gre_top`) |
-| lane utilization, placed cells and SRAMs | 56% within 2 points, 58.0% at most with the spares in | 56.7% at placement (56.1% without the spares' 12,802 um2; 57.9% in route-19 without spares) | route-21, own floorplan check |
-| decap | count, area and capacitance at the final database | lane: 17,673 cells, 202,825 um2, 752.8 pF, 12.4 uW leakage; 0.045 nC at a 5% droop, 23% of one full-load cycle (0.196 nC); top: 32,788 cells, 412,885 um2, 1,558.1 pF, 25.7 uW (reserve of 40 sites) | route-21, own decap report |
-| die area | lane at most 2,045,000 um2, die at most 10,270,000 um2 | lane 2,216.16 x 922.32 um (2,044,009 um2), die 4,520.88 x 2,260.44 um (10,219,178 um2) | route-21 sign-off goals |
-| top outline and pins | as release 1.1 | `LEF PINS PASS`: 254 pins and 272 shapes equal to release 1.1's top LEF (route-19), outline 4,520.88 x 2,260.44 um; antenna figures differ on 35 pins (not compared) | route-21, `make lef-pins` |
-| power, sign-off | lane at most 40 mW, top at most 175 mW | lane 34.70 mW (32.96 in route-19), top 149.56 mW (141.08 in route-19) | route-21 sign-off |
-| clock network power, sign-off | as low as the plan allows | lane 8.40 mW (7.30 in route-19, before 96 spare flops), the top's own cells 3.61 mW (2.70 in route-19) | route-21 sign-off |
-| useful-skew cells | the top in the dozens (144 in route-19) | top 55 (53 in the first ECO round, 2 in the second); lane 37 (12 in route-19) | route-21 ECO logs |
-| clock insertion at slow | a lane alone at most 2.5 ns, the hierarchy at most 4.5 ns from the pin | a lane alone 1.953 to 2.465 ns, the hierarchy up to 3.942 ns from the top's pin | route-21, own clock-tree script |
-| lane setup / hold, every mode and corner | not negative | setup +0.062 ns func slow, hold +0.023 ns fast | route-21 sign-off |
-| top setup / hold, every mode and corner | not negative | setup +0.055 ns func slow, hold +0.021 ns fast | route-21 sign-off (`--release` runs; record not yet renewed) |
-| clock slew at typical | at most 150 ps | lane 114.17 ps, top 126.95 ps | route-21 sign-off |
-| port skew | at most 0.5 ns | lane 0.209 ns, top 0.212 ns at slow | route-21 sign-off |
-| flat timing of the hierarchy, every mode and corner | not negative | setup +0.055 ns, hold +0.021 ns, over func and shift at slow and fast | route-21, own |
-| DRC, LVS, antennas, routing, electrical, both levels | clean | all pass at both levels | route-21 sign-off (the top's in its `--release` runs) |
-| static IR drop at full load | top 1.0%, lane 0.6% (2% per rail at 1.25 times full load) | lane 0.28% (3.39 mV) at 34.70 mW; top 0.40% (4.75 mV) at 149.56 mW; gate-level power at 1.25 times full load: VDD 0.52%, VSS 0.82% | route-21 sign-off; `make handoff-checks` |
-| power, full load, gate level; idle, one lane, MBIST | estimate; 15% (standard cells), 40%, below full load | 139.0 mW full load (sign-off: 149.56 mW); idle 3.8%, one lane 30.1%, MBIST 12.7% (route-19: 131.0 mW, 2.8%, 29.2%, 11.5%) | route-21, `make handoff-checks` |
-| scan, reset state, clock gating, SRAM enables | every chain shifts, no unknown control output, at least 92% gated | scan shift through 9 chains (lane 4,044 and 4,043 flops), no unknown control output after reset, 99.3% of 35,698 flops gated, no idle SRAM enable | route-21, own |
-| MBIST on the final netlists | all 13 SRAMs pass, a fault is found | all 13 SRAMs pass through the register port on the final netlists, and a stuck bit is reported in its own SRAM | route-21, `make handoff-checks` |
-| metal-only ECO trial | SIGNOFF PASS under its own configuration | SIGNOFF PASS (30 passed) under signoff/gre_lane_eco.toml: two spare inverters (82.7 and 87.6 um from the net) cut into `u_divider.held[34]`, 5 nets rerouted, frozen base layers, pins and outline pass | eco-trial-2 on route-21's lane, `make eco-metal-gre_lane` |
+| lane cycles, worst repairable 128-chirp bin | at most 1,536 | 1,491 (`FIGURE bin128_cycles`); 2,316 at `CMACS` = 1, 1,414 at 3 | route-22 sign-off bench (RTL and netlists); `make ci-cmacs-gre_lane` |
+| mean cycles per tile, full load | at most 3,072 | 2,534 (`FIGURE tile_cycles`) | route-22 sign-off bench, `gre_top_tb +test=workload` |
+| mean cycles per tile, worst repairable bins | at most 3,072 | 2,919 | route-22 sign-off bench, `gre_top_tb +test=rate` |
+| repair of a steady tone that clamps | (the specification's clamp keeps the coefficient just inside the unit circle) | 16 phase steps with a gap of 20 chirps: -40.3 to -73.0 dB of error against the signal, at least 20 dB under it required (the previous clamp: -5.9 to -7.7 dB in 9 bins) | `gre_lane_tb +test=corners`, case `tones` |
+| lane cells | estimate 18,000; planned size corrected to about 60,000; at most 120,000 | 61,351 (buffers and ties aside), 8,066 flops | route-22 synthesis; sign-off `size` |
+| top cells | estimate 12,000 | 8,983 (buffers aside), 3,275 flops | route-22 synthesis |
+| spare groups | about 50 in a lane, every row point within about 150 um; about 40 at the top in two lines, every spine row within about 100 um | lane: 48 groups, reach 145.4 to 155.2 um by kind; top: 46 groups, reach 95.0 to 102.6 um in the spine centre and 187.2 to 196.0 um elsewhere (row ends at the die's west edge and in the lanes' channel) | route-22, own spare check (`make spares-gre_lane`, `spares-gre_top`) |
+| lane utilization, placed cells and SRAMs | 56% within 2 points, 58.0% at most with the spares in | 57.5% at placement (56.8% without the spares' 12,802 um2); 56.45% at the floorplan, in release 1.1's outline | route-22, own floorplan check |
+| decap | count, area and capacitance at the final database | lane: 15,887 cells, 180,451 um2, 668.5 pF, 11.0 uW leakage; 0.040 nC at a 5% droop, 20% of one full-load cycle (0.196 nC); top: 36,037 cells, 454,308 um2, 1,714.7 pF, 28.3 uW (reserve of 40 sites) | route-22, own decap report |
+| die area | lane at most 2,045,000 um2, die at most 10,270,000 um2 | lane 2,216.16 x 922.32 um (2,044,009 um2), die 4,520.88 x 2,260.44 um (10,219,178 um2) | route-22 sign-off goals |
+| top outline and pins | as release 1.1 | outline 4,520.88 x 2,260.44 um, that of release 1.1; the pins come from the floorplan scripts of release 1.1, unchanged; `make lef-pins` was not run, as no earlier top LEF is on this machine | route-22 |
+| power, sign-off | lane at most 40 mW, top at most 175 mW | lane 34.74 mW (34.70 in route-21), top 151.14 mW (149.56 in route-21) | route-22 sign-off |
+| clock network power, sign-off | as low as the plan allows | lane 8.52 mW (8.40 in route-21), the top's own cells 3.91 mW (3.61 in route-21) | route-22 sign-off |
+| useful-skew cells | the top in the dozens (144 in route-19) | top 5 (4 in the first ECO round, 1 in the second; 55 in route-21); lane 26 (37 in route-21) | route-22 ECO logs, final netlists |
+| clock insertion at slow | a lane alone at most 2.5 ns, the hierarchy at most 4.5 ns from the pin | a lane alone up to 2.492 ns, the hierarchy up to 4.289 ns from the top's pin; the script FAILS on route-22's top for its floorplan part alone (two synchroniser first stages, `u_reg_front.u_core_reset_sync.meta` and `u_regfile.u_core_reset_sync.meta`, each also feed the next flop of a scan chain) | route-22, own clock-tree script |
+| lane setup / hold, every mode and corner | not negative | setup +0.033 ns func slow, hold +0.020 ns fast | route-22 sign-off |
+| top setup / hold, every mode and corner | not negative | setup +0.044 ns func slow, hold +0.022 ns fast | route-22 sign-off |
+| clock slew at typical | at most 150 ps | lane 121.7 ps, top 129.65 ps | route-22 sign-off |
+| port skew | at most 0.5 ns | lane 0.238 ns, top 0.202 ns at slow | route-22 sign-off |
+| flat timing of the hierarchy, every mode and corner | not negative | setup +0.034 ns, hold +0.020 ns, over func and shift at slow and fast | route-22, own |
+| DRC, LVS, antennas, routing, electrical, crossings, both levels | clean | all pass at both levels; the top's crossings check passes with the reset entry narrowed to the `clk` domain's synchroniser | route-22 sign-off |
+| static IR drop at full load | top 1.0%, lane 0.6% (2% per rail at 1.25 times full load) | lane 0.28% (3.31 mV) at 34.74 mW; top 0.45% (5.44 mV) at 151.14 mW; gate-level power at 1.25 times full load: VDD 0.63%, VSS 0.89% | route-22 sign-off; `make handoff-checks` |
+| power, full load, gate level; idle, one lane, MBIST | estimate; 15% (standard cells), 40%, below full load | 141.0 mW full load (sign-off: 151.14 mW); idle 4.8%, one lane 30.6%, MBIST 13.6% (route-21: 139.0 mW, 3.8%, 30.1%, 12.7%) | route-22, `make handoff-checks` |
+| scan, reset state, clock gating, SRAM enables | every chain shifts, no unknown control output, at least 92% gated | scan shift through 9 chains (lane 4,081 and 4,081 flops), no unknown control output after reset, 98.8% of 36,015 flops gated, no idle SRAM enable | route-22, own |
+| MBIST on the final netlists | all 13 SRAMs pass, a fault is found | not finished when these figures were written (route-21: all 13 SRAMs pass, and a stuck bit is reported in its own SRAM) | route-22, `make handoff-checks` |
+| metal-only ECO trial | SIGNOFF PASS under its own configuration | SIGNOFF PASS (30 passed) under signoff/gre_lane_eco.toml on route-21's lane (eco-trial-2, databases of commit 7f97fcc); not run on route-22's lane | eco-trial-2, `make eco-metal-gre_lane` |
 
 ## Closed and open
 
 Closed:
-- Specification (doc/plan.rst, with the section Tapeout base), ports and registers (doc/interface.rst), design
-  reviews (doc/design_review.rst, the last of them "Review of the tapeout base", S1 to S16), integration notes
-  (doc/integration.rst, with the section Spare cells and metal-only changes), release notes (doc/release.rst).
-- Bit-exact model (model/gre_model.py) and its generated vectors (tests/cases/, written by model/gen_cases.py). The
-  benches and vectors equal the locked copies (sign-off's `lock` check, in CI).
-- RTL of both levels, unchanged since release 1.0.
+- Specification (doc/plan.rst, with the sections Levinson-Durbin, Resets and Tapeout base), ports and registers
+  (doc/interface.rst), design reviews (doc/design_review.rst, the last of them "Review of the clamp and the register
+  handshake", D1 to D3), integration notes (doc/integration.rst), release notes (doc/release.rst).
+- Bit-exact model (model/gre_model.py) and its generated vectors (tests/cases/, written by model/gen_cases.py),
+  with the clamp divisor within 2^-11 of the magnitude of acc in every direction.
+- RTL of both levels: the lane's clamp (a square on the CMAC and a serial root of 15 steps) and the register
+  handshake's resets (both taken as data through two flops in each half, the register file's registers cleared
+  synchronously, `reg_ack` gated by `reg_rst_n`) changed in run route-22; the rest is that of release 1.0.
+- Benches: the lane case `tones` (fails on the previous clamp in 9 of 16 bins) and 64 reads of ORDER under `rst_n`
+  in the top's `reset_sweep` run; the crossing entry for the core reset names only the `clk` domain's synchroniser,
+  and sign-off's crossings check fails on the previous RTL with it.
 - In CI (`make -j3 ci`): `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane bench at
   `CMACS` = 1 and 3, `signoff run --early` on both levels, the lane flow through global placement with its spare
   groups, the floorplan check, the spare check and its planted fault (a group removed), the lane's clock-gate share
-  and the proof that the top's surviving mutant changes no output.
-- Release 1.2's lane: SIGNOFF PASS with `--record` (29 passed) and with `--release` (30 passed) on route-21's
-  databases. Hand-off of both levels (`HANDOFF PASS: 28 files of run route-21`), its checks (gate-level power, IR
-  maps, MBIST and scan shift on the final netlists all pass), and the top's outline and pins equal to release
-  1.1's.
+  and the proof that the queue mutant changes no output.
+- Run route-22: SIGNOFF PASS at both levels with `--record` (lane 29 passed, top 30) and with `--release` (lane 30, top
+  31); the lane's own scripts, flat timing, power ratios, scan shift, reset state, clock gating, SRAM enables,
+  the spare checks and the decap reports pass at both levels; `make handoff HANDOFF_RUN=route-22`: HANDOFF PASS, and
+  its checks (gate-level power, IR maps) pass.
 - Tapeout base (flow/spares.tcl, flow/decap.tcl): 48 spare groups in a lane and 46 at the top, fixed before global
   placement, clocked behind the lane's root gate or from the top's `clk` in ungated groups of their own, and stitched
   into the scan chains; tie cells shared by up to eight loads once placed; decap ahead of the first detailed route
   with a reserve in each gap (10 sites in a lane, 40 at the top), removed by name under a later round's new cells.
 - Tile-buffer select: a `buf_8` beside each select register whose net spans over 300 um, and `buf_8` for the tree
-  buffers that drive over 300 um, ahead of the first global route; the top's useful-skew cells fell from 144 to 55.
+  buffers that drive over 300 um, ahead of the first global route.
 - ECO rounds: useful skew within the insertion limit, loads moved off weak drivers on failing paths, the spare flops'
   clock pads made `buf_1`, spares FIRM after antenna repair, and the top's last round for hold at the pin and for
   drivers within 5% of their own load limit.
-- Metal-only ECO stage (`make eco-metal-LEVEL`, flow/eco_metal.tcl) and its own sign-off configuration
-  (signoff/gre_lane_eco.toml), tried on route-20's lane (runs/eco-trial-1.rst) and on route-21's lane (eco-trial-2, runs/route-21.rst): SIGNOFF PASS
-  both times.
-- Own scripts on route-21's final files: flat timing of the hierarchy, the clock-tree script with both insertion
-  limits, scan shift, reset state, clock-gate share, SRAM enables, power ratios, the spare checks and the decap
-  reports pass. Sign-off's structure, equiv, rtl, gatesim and LVS take the spares without an `[[allow]]` entry.
+- Lane floorplan: the outline stays at release 1.1's and the floorplan stops when the cells fill it more than a point
+  off 56% (seen to stop at 59.88% in a copy with 230 rows).
 
 Open:
-- Release 1.2 is not signed off at the top and not tagged. Two `signoff run --release` runs on route-21's top passed
-  every check (DRC, LVS, antennas, routing, electrical, timing, IR, gatesim, rtl, mutants) but record, which failed
-  as it compared with route-19's recorded figures (149.56 mW against 141.08 mW, wire length, excepted endpoints):
-  the top's `--record` run had not renewed them. Its first try hung in one DRC deck (95 minutes in a deck that took
-  under 15 in the release runs) and was stopped; the second, and a third release run, were running at the close.
-  Next: the top's `--record` run, then `--release`, then the tag.
-- The select path is not fixed in full. The new buffer takes the register's first hop (0.375 ns to Q, 1.281 ns in
-  route-20), but route-21's first route still read -0.458 ns through `select_tag[9]`: the global route's repairs put
-  an inverter behind the buffer, so the `buf_1` of the tree below it kept their size, and `u_dealer.select_valid`,
-  which the pattern does not name, read -0.466 ns. The first ECO round took both with useful skew (53 cells). Two
-  attempts of three are spent; the next would size the whole tree below the buffer, inverters included, and name
-  `select_valid`.
-- Route-21 was a clean clone brought to five fixes over six starts, not one unattended `make signoff`: its sign-off
-  runs were started by hand on the final databases, and `make signoff` was not run to its end on them
-  (runs/route-21.rst).
-- The lane's `--release` run was made beside its `--record` run, so it compared with route-20's recorded figures,
-  which the lane matches within the bars (34.70 mW both).
-- Decap at the top goes only into gaps over 45 sites, as a reserve of 40 sites is what the top's ECO rounds need; a
-  removal window sized to the cell that lands would let the top keep the lane's reserve.
-- The lane's decap stores 0.045 nC at a 5% droop, 23% of the charge of one full-load cycle; the rows' free area
-  cannot hold the 3.3 nF that a full cycle would take.
-- Not run on route-21's final files: the planted-fault runs of the own scripts (`signoff-scripts-faults`,
-  `timing-scripts-faults`, `handoff-checks-faults`; the spare and decap faults ran in CI and on trials).
-- Surviving mutants, all worked through and equivalent at the ports, so no test can kill them (doc/design_review.rst,
-  C3 and C4): lane 22, 97 and 99 and top 20, within sign-off's bars. Top 20 is proved equivalent in CI (`make
-  ci-mutant-proofs`), with a monitor on a copy of the RTL (`make monitor-fifo`).
+- The own clock-tree and floorplan script fails on route-22's top: `u_reg_front.u_core_reset_sync.meta` and
+  `u_regfile.u_core_reset_sync.meta`, the first stages of the synchronisers that take `rst_n` into the register
+  handshake, each also drive the scan input of another flop (`reg_rst_n`'s and the others are stitched right).
+  `rst_n` reaches them through a `buf_8` that repair put on the long port net, and the stitcher knew a first stage
+  only by a port, a tie or another domain at its input. Commit 6add94e also knows them by name; the top must be laid
+  out again from global placement and signed off. Sign-off's crossings check passes, as the functional mode holds
+  `scan_en` at 0.
+- The metal-only ECO stage (`make eco-metal-LEVEL`, flow/eco_metal.tcl, the change list eco/gre_lane_trial.txt and
+  signoff/gre_lane_eco.toml) is outside the build and CI. It gave SIGNOFF PASS on route-21's lane (eco-trial-2, the
+  databases of commit 7f97fcc, with the flow of commit 014756c) and was not run on route-22's lane.
+- Not run on route-22's final files: the planted-fault runs of the own scripts (`signoff-scripts-faults`,
+  `timing-scripts-faults`, `handoff-checks-faults`), and `make lef-pins` (no earlier top LEF is on this machine).
+- Decap at the top goes only into gaps over 45 sites, as a reserve of 40 sites is what the top's ECO rounds need.
+  The lane's decap stores 0.040 nC at a 5% droop, 20% of the charge of one full-load cycle.
+- The select path's third attempt (size the whole tree below the new buffer, inverters included, and name
+  `u_dealer.select_valid`) was not made; two of three attempts are spent.
+- Surviving mutants of sign-off's draw, within its bars, all worked through on the RTL and equivalent at the ports,
+  so no test can kill them (doc/design_review.rst, C4 and D3): lane 22, 98 and 101. The top's draw leaves none.
+  The queue mutant that survived release 1.1's draw is proved equivalent in CI (`make ci-mutant-proofs`), with a
+  monitor on a copy of the RTL (`make monitor-fifo`).
+- Weaknesses of the benches: the top bench's register master drives `reg_wr`, `reg_addr`, `reg_wdata` and
+  `reg_req` 0.5 to 2.0 ns apart after the edge, as Verilator runs each delayed assignment inside an automatic task
+  as a blocking delay, not at the one skew its comment gives; the reads under `rst_n` use ORDER, a 4-bit field, so
+  a torn 32-bit word is not covered; in `tones` only the 9 bins that clamp at order 1 tell the two clamps apart. A
+  status or MBIST flag that the register file samples in the cycle in which `rst_n` falls can be read one cycle
+  later, after one cycle to resolve, as at a synchroniser's second stage.
 
 ## Use
 
@@ -125,13 +129,13 @@ read_slang, Verilator, KLayout and Python 3 with the IHP SG13G2 kit in `$PDK_ROO
   `floorplan-`, `pdn-`, `global_place-`, `place-`.
 - Back end per level: `make cts-gre_lane`, `global_route-`, `route-`, `eco-` (the first ECO round: useful skew and
   repairs on extracted parasitics and a new detailed route of what changed; a level's FINAL_FROM names its last
-  round, 8_eco2 for the lane and 8_eco4 for the top), `final-` (final.odb, netlist, SPEF, SDC and GDS); the top's
+  round, 8_eco4 for the lane and 8_hold for the top), `final-` (final.odb, netlist, SPEF, SDC and GDS); the top's
   lane views, per mode and corner: `make abstract-gre_lane`. The top's settings that differ from the lane's are in
   flow/gre_top.mk.
 - Clock network at the tree stage: `make cts-power-gre_lane` and `cts-power-gre_top` (power estimate of a tree-stage
   database, `CTS_POWER_ODB=path` for another one), `make build/gre_lane/clock.png` (picture of the tree),
   `build/gre_lane/reports/6_cts.network.rpt` (cells by level, arrivals, each branch's spread).
-- Full sign-off from a clean checkout (route-21 was brought to fixes over six starts; release 1.1's single run took 2 h 13 min, outside CI): `make signoff THREADS=8`
+- Full sign-off from a clean checkout (route-22 ran its stages and sign-off runs by hand; release 1.1's single run took 2 h 13 min, outside CI): `make signoff THREADS=8`
   (`RECORD=--record` renews runs/signoff.csv), which runs `signoff run` at both levels and the own scripts (`make
   signoff-scripts-gre_lane`, `signoff-scripts-gre_top`, `timing-scripts`). Their planted-fault runs: `make
   signoff-scripts-faults timing-scripts-faults taps-fault cts-power-fault lef-pins-fault`, on the placed files, or
