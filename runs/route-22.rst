@@ -224,9 +224,8 @@ not run: no earlier top LEF is on this machine. ``make handoff-checks THREADS=2`
     mbist      mbist         238768     19.20     15.87     3.33     7.76     9.04
     POWER PASS: idle 4.8%, one_lane 30.6%, mbist 13.6% of full load
     IR PASS: VDD 0.629%, VSS 0.887% at 1.25 times full load against 2.0%; maps in build/gates/ir; 114 s
-
-MBIST on the final netlists and the scan shift of ``handoff-checks`` were still running when this record was
-written.
+    MBIST GATES PASS: 13 SRAMs pass through the register port on the final netlists, and a stuck bit is reported in its own SRAM
+    PASS scan shift gre_top: 9 of 9 chains return the pattern after exactly their length (64 to 4494 flops, 5006 shift cycles)
 
 Not run on these final files: ``make handoff-checks-faults``, ``signoff-scripts-faults`` and
 ``timing-scripts-faults``, the metal-only ECO trial, and ``make signoff`` to its end (its stages and sign-off runs

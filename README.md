@@ -54,7 +54,7 @@ Sign-off figures are from `signoff run`; "own" marks the project's scripts.
 | static IR drop at full load | top 1.0%, lane 0.6% (2% per rail at 1.25 times full load) | lane 0.28% (3.31 mV) at 34.74 mW; top 0.45% (5.44 mV) at 151.14 mW; gate-level power at 1.25 times full load: VDD 0.63%, VSS 0.89% | route-22 sign-off; `make handoff-checks` |
 | power, full load, gate level; idle, one lane, MBIST | estimate; 15% (standard cells), 40%, below full load | 141.0 mW full load (sign-off: 151.14 mW); idle 4.8%, one lane 30.6%, MBIST 13.6% (route-21: 139.0 mW, 3.8%, 30.1%, 12.7%) | route-22, `make handoff-checks` |
 | scan, reset state, clock gating, SRAM enables | every chain shifts, no unknown control output, at least 92% gated | scan shift through 9 chains (lane 4,081 and 4,081 flops), no unknown control output after reset, 98.8% of 36,015 flops gated, no idle SRAM enable | route-22, own |
-| MBIST on the final netlists | all 13 SRAMs pass, a fault is found | not finished when these figures were written (route-21: all 13 SRAMs pass, and a stuck bit is reported in its own SRAM) | route-22, `make handoff-checks` |
+| MBIST on the final netlists | all 13 SRAMs pass, a fault is found | all 13 SRAMs pass through the register port on the final netlists, and a stuck bit (bit 5 of lane 2's second bank) is reported in its own SRAM | route-22, `make handoff-checks` |
 | metal-only ECO trial | SIGNOFF PASS under its own configuration | SIGNOFF PASS (30 passed) under signoff/gre_lane_eco.toml on route-21's lane (eco-trial-2, databases of commit 7f97fcc); not run on route-22's lane | eco-trial-2, `make eco-metal-gre_lane` |
 
 ## Closed and open
@@ -78,7 +78,7 @@ Closed:
 - Run route-22: SIGNOFF PASS at both levels with `--record` (lane 29 passed, top 30) and with `--release` (lane 30, top
   31); the lane's own scripts, flat timing, power ratios, scan shift, reset state, clock gating, SRAM enables,
   the spare checks and the decap reports pass at both levels; `make handoff HANDOFF_RUN=route-22`: HANDOFF PASS, and
-  its checks (gate-level power, IR maps) pass.
+  its checks (gate-level power, IR maps, MBIST and scan shift on the final netlists) pass.
 - Tapeout base (flow/spares.tcl, flow/decap.tcl): 48 spare groups in a lane and 46 at the top, fixed before global
   placement, clocked behind the lane's root gate or from the top's `clk` in ungated groups of their own, and stitched
   into the scan chains; tie cells shared by up to eight loads once placed; decap ahead of the first detailed route
