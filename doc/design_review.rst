@@ -594,7 +594,8 @@ Review of the clamp and the register handshake
 ==============================================
 
 Two faults were found in release 1.2's design by working cases through the model and the RTL, and the mutant draw
-changed with the new RTL. Both faults were repaired in the RTL and laid out again in run route-22.
+changed with the new RTL. Both faults were repaired in the RTL and laid out again in run route-22, and the top once more in run route-23 after
+the scan stitching fault that route-22's layout showed (D4).
 
 .. list-table::
    :header-rows: 1
@@ -641,3 +642,14 @@ changed with the new RTL. Both faults were repaired in the RTL and laid out agai
        bit, is never set. A lag's accumulator adds the ORed CMAC sums, which are zero in a cycle without a hit, so a
        hit held at 1 adds only zero terms. Both stay survivors of sign-off's draw.
      - Reading of ``lane_predict`` and ``lane_autocorr``; no proof was run
+   * - D4
+     - On route-22's top, ``rst_n`` reached the first stages of the two new synchronisers of the register handshake
+       (``u_reg_front.u_core_reset_sync.meta``, ``u_regfile.u_core_reset_sync.meta``) through a ``buf_8`` that
+       repair put on the long port net. Scan stitching knew a first stage only by a port, a tie cell or another
+       domain at its D pin, so it stitched each ahead of another flop of its chain, and each also drove that flop's
+       scan input.
+     - medium
+     - Scan stitching also knows a first stage by its name (``meta``, ``stages[0]``) and puts it right before its
+       second stage. The top was laid out again from global placement (route-23).
+     - The own clock-tree and floorplan script: it fails on route-22's top, already at global placement, and passes
+       on route-23's, at global placement and on the final files

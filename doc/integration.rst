@@ -105,7 +105,7 @@ Clocks
      - slow
      - typical
      - fast
-   * - release 1.2, not yet released (run route-22)
+   * - release 1.2 (run route-23)
      - 3.517
      - 2.205
      - 1.451

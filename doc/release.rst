@@ -2,16 +2,17 @@
 Releases
 ========
 
-Release 1.2 (not yet released)
-==============================
+Release 1.2
+===========
 
 Release 1.2 of Zittau-GRE puts spare cells and decoupling capacitance into the base layers of both levels and adds
 a metal-only ECO stage, so that a fix after tapeout needs new metal masks only. It also repairs two faults of the
 design: the lane's reflection clamp, whose divisor was up to 11.8% over the magnitude of acc off the axes, and the
-register handshake, into which the resets reached as asynchronous data. Its flow and every input of its build are
-those of commit 68c8238, which run route-22 built from a clean clone. Both levels give SIGNOFF PASS, but one own script fails on the top (two synchroniser first stages stitched into scan chains ahead of another flop), so the release is not signed off in full and has no tag. Release 1.1 stays the signed-off release. The workloads, the corners,
-the power goals, the insertion limits, the clock network's structure and the top's outline are those of release
-1.1.
+register handshake, into which the resets reached as asynchronous data. It is the commit that adds run route-23's
+records. Its flow and every input of its build are those of commit 7497c5f, which run route-23 built. Both levels
+give SIGNOFF PASS, also with the release bars, and every own script passes on the final files. The workloads, the
+corners, the power goals, the insertion limits, the clock network's structure and the top's outline and pins are
+those of release 1.1.
 
 What changes
 ------------
@@ -32,20 +33,21 @@ What changes
 - **Constraints.** The top's ``reg_rst_n`` to ``reg_ack`` is a false path, and sign-off's crossing entry for the core
   reset names only the ``clk`` domain's synchroniser.
 - **Lane outline.** The floorplan keeps release 1.1's outline and stops when the cells fill it more than a point
-  off 56% (56.45% in route-22), since the clamp's root would otherwise have grown the lane, and with it the top.
+  off 56% (56.45% in route-23), since the clamp's root would otherwise have grown the lane, and with it the top.
 - **Spare groups.** 48 groups in each lane and 46 at the top, created and fixed before global placement, each with
   two ``inv_2``, ``nand2_2`` and ``nor2_2``, one ``mux2_2``, ``a21oi_1``, ``o21ai_1`` and ``buf_4``, and two
   ``sdfrbpq_1`` (*Zittau-GRE specification*, section Tapeout base). Inputs are tied, at most eight pins to a tie
-  cell, and the spare flops are clocked and scanned like every other register, so the lane's chains hold 4,044 and
-  4,043 flops.
+  cell, and the spare flops are clocked and scanned like every other register, so the lane's chains hold 4,081 flops
+  each (route-23).
 - **Tie cells.** Tied pins share a tie cell, up to eight within 20 um, once they are placed. The lane places at
-  56.7% with its spares, against 57.9% without spares in release 1.1.
+  57.5% with its spares in route-23 (56.45% at the floorplan, with the clamp's root), against 57.9% without spares
+  in release 1.1.
 - **Decap.** ``sg13g2_decap_8`` and ``decap_4`` go into every gap between cells ahead of the first detailed route,
   with a reserve of free sites in each gap for later stages (10 in a lane, 40 at the top). An ECO round removes the
   decap under a new cell by name.
 - **Tile-buffer select.** Ahead of the first global route each select register whose net spans over 300 um gets a
-  ``buf_8`` beside it, and the buffers of its tree that drive over 300 um become ``buf_8``. The top's rounds put 55
-  useful-skew cells in, against 144 in release 1.1.
+  ``buf_8`` beside it, and the buffers of its tree that drive over 300 um become ``buf_8``. The top's rounds put 3
+  useful-skew cells in on route-23, against 144 in release 1.1.
 - **ECO rounds.** Useful skew stops at the insertion limit (a late cell becomes ``buf_1`` or ``buf_2``, or goes); a
   driver without a larger drive keeps only its critical loads on a failing path; the spare flops' clock pads become
   ``buf_1`` where the spares would pass the insertion limit; the spares get FIRM status again after antenna repair.
@@ -55,6 +57,8 @@ What changes
   with the nearest free spares and routes only the touched nets. signoff/gre_lane_eco.toml signs the copy off with
   a frozen section on base layers, pins and outline (*Integration notes*, section Spare cells and metal-only
   changes).
+- **Scan stitching.** A synchroniser's first stage is also known by its name (``meta``, ``stages[0]``), besides a
+  port, a tie cell or another domain at its D pin, so no chain ends on one when repair has buffered the port net.
 - **Own scripts.** ``make spares-gre_lane`` and ``spares-gre_top`` check the groups and their reach, ``make
   decap-report-gre_lane`` and ``decap-report-gre_top`` give the decap figures, and ``make
   build/gre_lane/base.png`` draws the spares and decap. ``make spares-fault`` and ``decap-report-fault`` plant
@@ -67,16 +71,16 @@ Changed views
   and the lane's clamp and the top's register handshake.
 - **Liberty** (both levels, every mode and corner) changes with the layout. The mean ``clk`` arrival at the top's registers is 3.517 ns at slow, 2.205 ns at typical and 1.451 ns at fast (release 1.1: 3.336, 2.072 and 1.351 ns), so a chip balanced to release 1.1 must move its interface flops by up to 0.18 ns.
 - **LEF.** The top's outline is that of release 1.1 (4,520.88 x 2,260.44 um), and its pins are placed by the
-  floorplan scripts of release 1.1, unchanged. ``make lef-pins`` was not run on route-22, as no earlier top LEF is
-  on this machine. The lane's LEF is written from its new layout, with the outline of release 1.1.
+  floorplan scripts of release 1.1, unchanged. ``make lef-pins`` passes against route-22's top LEF (254 pins and
+  272 shapes equal). The lane's LEF is written from its new layout, with the outline of release 1.1.
 - **Constraints.** The top's ``reg_rst_n`` to ``reg_ack`` is a false path; the rest is that of release 1.1.
 - **Output timing.** ``reg_ack`` is no longer straight from a flop: ``reg_rst_n`` forces it low through one gate.
 
 Verdicts
 --------
 
-Run route-22 (runs/route-22.rst). The sign-off runs were started by hand on the final databases, ``--record`` and
-then ``--release`` at each level, since sign-off's release bars compare with the record.
+Run route-23 (runs/route-23.rst). The sign-off runs were started by hand on the final databases, ``--record`` and
+then ``--release`` at each level, the lane first, since sign-off's release bars compare with the record.
 
 .. list-table::
    :header-rows: 1
@@ -98,21 +102,21 @@ then ``--release`` at each level, since sign-off's release bars compare with the
    * - ``gre_top``
      - SIGNOFF PASS, 30 passed
      - SIGNOFF PASS, 31 passed
-     - +0.044 ns
-     - +0.022 ns
+     - +0.042 ns
+     - +0.020 ns
      - 151.14 mW (175)
      - 0.45%
 
-The metal-only ECO trial ran on route-21's lane (databases of commit 7f97fcc): the stage took two spare inverters
-and rerouted five nets, and the copy gave SIGNOFF PASS (30 passed) under its own configuration, with frozen base
-layers, pins and outline. It was not run on route-22's lane.
+The own scripts pass on the final files, and each fails on its planted fault there. The metal-only ECO trial ran on
+route-23's lane: the stage took two spare inverters and rerouted five nets, and the copy gave SIGNOFF PASS (30
+passed) under its own configuration, with frozen base layers, pins and outline.
 
 Release 1.1
 ===========
 
-Release 1.1 of Zittau-GRE rebuilds the clock network of both levels for power. It is tagged ``release-1.1``. Its
-flow and every input of its build are those of commit 51f97d9, which run route-19 built from a clean clone; the tag
-stands on the commit that adds that run's records. The RTL, the benches and their vectors (locked), the
+Release 1.1 of Zittau-GRE rebuilds the clock network of both levels for power. It is commit 8fb5226, which adds
+the last of run route-19's records. Its flow and every input of its build are those of commit 51f97d9, which run
+route-19 built from a clean clone. The RTL, the benches and their vectors (locked), the
 constraints, the workloads, the corners and the top's outline and pins are those of release 1.0.1.
 
 What changed
@@ -204,7 +208,7 @@ Known misses
 Release 1.0.1
 =============
 
-Release 1.0.1 of Zittau-GRE is commit c2f3889, tagged ``release-1.0.1``. It works through what release 1.0 left open. The
+Release 1.0.1 of Zittau-GRE is commit c2f3889. It works through what release 1.0 left open. The
 RTL, the constraints, the locked limits and the benches are those of release 1.0, and every result of the flow is
 the same. After this release the testbench is held fixed for the clock-network power job.
 

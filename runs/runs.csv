@@ -55,3 +55,5 @@ eco-trial-2,gre_lane,final,7f97fcc,0.062,0.0,0.023,0,0,,,metal-only ECO trial on
 route-22a,gre_lane,final,0bdccdf,0.050,0.0,0.021,0,0,1115900,58.7,clamp root and register handshake repaired; outline sized from the area grew to 2223.84 x 929.88 um; signoff FAIL on goals alone (die 2067900 um2 against 2045000); top stopped in its first ECO round
 route-22,gre_lane,final,68c8238,0.033,0.0,0.020,0,0,1117520,59.5,outline kept at release 1.1's 2216.16 x 922.32 um (56.45% at the floorplan); 26 useful-skew cells; signoff PASS and PASS with the release bars; power 34.74 mW; THREADS=12
 route-22,gre_top,final,68c8238,0.044,0.0,0.022,0,0,328540,87.4,register handshake resets as data; 46 spare groups; 36037 decap cells (1714.7 pF); 5 useful-skew cells; 20 drivers resized in the last round; signoff PASS with --record and with the release bars; power 151.14 mW; own clock-tree and floorplan script FAIL: two rst_n synchroniser first stages scan-stitched ahead of another flop (behind a repair buf_8)
+route-23,gre_lane,final,7497c5f,0.033,0.0,0.020,0,0,1117520,59.5,global placement ran again with the stitcher that knows first stages by name and wrote route-22's database byte for byte; no later stage ran; signoff PASS with --record and with the release bars; metal-only ECO trial eco-trial-3 signoff PASS; THREADS=12
+route-23,gre_top,final,7497c5f,0.042,0.0,0.020,0,0,328363,87.1,laid out again from global placement with both rst_n synchroniser first stages stitched right before their second stages; 3 useful-skew cells; 17 drivers resized in the last round; 36047 decap cells (1715.3 pF); signoff PASS with --record and with the release bars; every own script passes; power 151.14 mW; THREADS=8
