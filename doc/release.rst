@@ -8,8 +8,8 @@ Release 1.2
 Release 1.2 of Zittau-GRE puts spare cells and decoupling capacitance into the base layers of both levels and adds
 a metal-only ECO stage, so that a fix after tapeout needs new metal masks only. It also repairs two faults of the
 design: the lane's reflection clamp, whose divisor was up to 11.8% over the magnitude of acc off the axes, and the
-register handshake, into which the resets reached as asynchronous data. It is the commit that adds run route-23's
-records. Its flow and every input of its build are those of commit 7497c5f, which run route-23 built. Both levels
+register handshake, into which the resets reached as asynchronous data. It is commit 2a5b729, which adds run
+route-23's records. Its flow and every input of its build are those of commit 7497c5f, which run route-23 built. Both levels
 give SIGNOFF PASS, also with the release bars, and every own script passes on the final files. The workloads, the
 corners, the power goals, the insertion limits, the clock network's structure and the top's outline and pins are
 those of release 1.1.

@@ -15,9 +15,9 @@ direction (a steady tone at most phase steps was repaired at about -6 dB, and no
 reach the register handshake only as data through two flops and act there synchronously. The lane keeps the outline
 of release 1.1, so the top keeps its die, and its pins come from the same floorplan scripts. Run route-23 built the
 flow and every input of commit 7497c5f: both levels give SIGNOFF PASS, also with the release bars, every own script
-passes on the final files, and the hand-off and its checks pass. Release 1.2 is the commit that adds route-23's
-records. Release 1.1 (commit 8fb5226, run route-19) is the previous release. What is open is listed under "Open"
-below.
+passes on the final files, and the hand-off and its checks pass. Release 1.2 is commit 2a5b729, which adds
+route-23's records; release 1.1 (commit 8fb5226, run route-19) is the previous release. What is open is listed
+under "Open" below.
 
 ![Lane of runs route-22 and route-23 (the same database) with its 48 spare groups (red) and 15,887 decap cells (green) over the cell outlines](runs/gre_lane_base.png)
 
