@@ -532,7 +532,7 @@ Lane protocol
   specified, and the dealer never sends one.
 - ``in_ready`` is high whenever a bank is free to load. It falls at the edge that takes ``in_last`` and stays low
   until the lane starts to process that bin. The lane does so once the previous bin's last beat has been taken
-  (``in_ready`` rises at the second edge after that beat), or
+  (``in_ready`` rises at the edge after that beat), or
   at the second edge after ``in_last`` if it holds no other bin and runs no MBIST. ``in_ready`` never falls within a
   bin.
 - Once ``out_valid`` is high, it and the beat stay unchanged until the beat is taken. ``out_repaired``,

@@ -114,6 +114,9 @@ Open:
   a torn 32-bit word is not covered; in `tones` only the 9 bins that clamp at order 1 tell the two clamps apart. A
   status or MBIST flag that the register file samples in the cycle in which `rst_n` falls can be read one cycle
   later, after one cycle to resolve, as at a synchroniser's second stage.
+  The lane bench does not check the edge at which `in_ready` rises, neither after a waiting bin's turn comes nor
+  after an idle lane's `in_last` (Zittau-GRE ports and registers, section Lane protocol); it only waits for
+  `in_ready` before a chirp.
 
 ## Use
 
