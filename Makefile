@@ -191,13 +191,14 @@ signoff:
 	exit $$status
 
 # CI
-# Function checks of both levels, the lane bench at both ends of the CMACS range, the lane through global placement,
-# the early constraint checks, the floorplan check and the lane's clock-gate share. The floorplan check must also
+# Function checks of both levels, the lane bench at both ends of the CMACS range and on two planted in_ready faults,
+# the lane through global placement, the early constraint checks, the floorplan check and the lane's clock-gate
+# share. The floorplan check must also
 # reject a copy of the placed lane with one SRAM turned away from the logic. The parts are independent, so
 # `make -j3 ci` runs them side by side.
 CI_DIR := $(BUILD)/signoff_ci
-.PHONY: ci ci-function-gre_lane ci-function-gre_top ci-flow ci-cmacs-gre_lane ci-mutant-proofs
-ci: ci-function-gre_lane ci-function-gre_top ci-flow ci-cmacs-gre_lane ci-mutant-proofs
+.PHONY: ci ci-function-gre_lane ci-function-gre_top ci-flow ci-cmacs-gre_lane ci-ready-faults-gre_lane ci-mutant-proofs
+ci: ci-function-gre_lane ci-function-gre_top ci-flow ci-cmacs-gre_lane ci-ready-faults-gre_lane ci-mutant-proofs
 
 ci-function-gre_lane:
 	signoff run signoff/gre_lane.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI_DIR)/gre_lane
@@ -205,10 +206,20 @@ ci-function-gre_lane:
 ci-function-gre_top:
 	signoff run signoff/gre_top.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI_DIR)/gre_top
 
-# The lane bench on a scratch copy of rtl/ with the package's localparam changed, built as the sign-off bench is
-# and run from the project's root. A run fails unless it exits cleanly with BENCH PASS and no BENCH FAIL.
+# The lane bench built as the sign-off bench is, on the scratch copy of rtl/ in $(1)/rtl, into $(1)/obj
+CELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+define lane_bench
+	verilator --binary -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+	  --x-initial unique --x-assign unique --top-module gre_lane_tb --Mdir $(1)/obj -o bench \
+	  $(SRAM_DIR)/verilog/$(gre_lane_MACROS).v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(CELL_VERILOG)/sg13g2_udp.v $(CELL_VERILOG)/sg13g2_stdcell.v \
+	  $$($(PYTHON) flow/rtl_files.py gre_lane $(1)/rtl/ $(gre_lane_FILES)) tb/gre_lane_tb.sv \
+	  > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }
+endef
+
+# The lane bench on a scratch copy of rtl/ with the package's localparam changed, run from the project's root. A run
+# fails unless it exits cleanly with BENCH PASS and no BENCH FAIL.
 CMACS_BENCH_VALUES := 1 3
-CELL_VERILOG       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 CMACS_BENCH_RUNS   := corners random worst
 ci-cmacs-gre_lane: $(foreach count,$(CMACS_BENCH_VALUES),ci-cmacs$(count)-gre_lane)
 
@@ -219,12 +230,7 @@ ci-cmacs%-gre_lane: FORCE
 	sed -i -E 's/(localparam[[:space:]]+int[[:space:]]+CMACS[[:space:]]*=[[:space:]]*)[0-9]+/\1$*/' \
 	  $(CI_DIR)/cmacs$*/rtl/gre_lane_pkg.sv
 	grep -Eq 'localparam[[:space:]]+int[[:space:]]+CMACS[[:space:]]*=[[:space:]]*$*;' $(CI_DIR)/cmacs$*/rtl/gre_lane_pkg.sv
-	verilator --binary -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
-	  --x-initial unique --x-assign unique --top-module gre_lane_tb --Mdir $(CI_DIR)/cmacs$*/obj -o bench \
-	  $(SRAM_DIR)/verilog/$(gre_lane_MACROS).v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	  $(CELL_VERILOG)/sg13g2_udp.v $(CELL_VERILOG)/sg13g2_stdcell.v \
-	  $$($(PYTHON) flow/rtl_files.py gre_lane $(CI_DIR)/cmacs$*/rtl/ $(gre_lane_FILES)) tb/gre_lane_tb.sv \
-	  > $(CI_DIR)/cmacs$*/build.log 2>&1 || { tail -n 20 $(CI_DIR)/cmacs$*/build.log; exit 1; }
+	$(call lane_bench,$(CI_DIR)/cmacs$*)
 	for run in $(CMACS_BENCH_RUNS); do \
 	  log=$(CI_DIR)/cmacs$*/$$run.log; \
 	  $(CI_DIR)/cmacs$*/obj/bench +test=$$run > $$log 2>&1 \
@@ -232,6 +238,27 @@ ci-cmacs%-gre_lane: FORCE
 	    || { grep -E '^ERROR|BENCH|%Error' $$log | head -n 20; echo "CMACS = $*: run $$run failed"; exit 1; }; \
 	  echo "CMACS = $*: run $$run passed $$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
 	done
+
+# PLANTED IN_READY FAULTS
+# The lane bench on copies of rtl/ whose in_ready rises one edge late (held low also in the cycle that takes the
+# waiting bin) or falls one edge late (registered from the waiting flag itself). The bench's in_ready check must fail
+# the corners run of each with its own message.
+READY_FAULTS   := late_rise late_fall
+late_rise_EDIT := s/in_ready    <= !waiting_next;/in_ready    <= !waiting_next \&\& !take;/
+late_fall_EDIT := s/in_ready    <= !waiting_next;/in_ready    <= !bin_waiting;/
+ci-ready-faults-gre_lane: $(foreach fault,$(READY_FAULTS),ci-ready-$(fault)-gre_lane)
+
+ci-ready-%-gre_lane: FORCE
+	rm -rf $(CI_DIR)/ready_$*
+	mkdir -p $(CI_DIR)/ready_$*/rtl
+	rsync -a rtl/ $(CI_DIR)/ready_$*/rtl/
+	sed -i '$($*_EDIT)' $(CI_DIR)/ready_$*/rtl/lane_input.sv
+	! cmp -s rtl/lane_input.sv $(CI_DIR)/ready_$*/rtl/lane_input.sv
+	$(call lane_bench,$(CI_DIR)/ready_$*)
+	$(CI_DIR)/ready_$*/obj/bench +test=corners > $(CI_DIR)/ready_$*/corners.log 2>&1 || true
+	grep -qx 'BENCH FAIL' $(CI_DIR)/ready_$*/corners.log
+	grep -m 1 '^ERROR .*: in_ready [01] at rising edge [0-9]*, expected [01] ' $(CI_DIR)/ready_$*/corners.log
+	@echo "in_ready fault $*: the corners run fails on the in_ready check, as it must"
 
 # MUTANT PROOFS
 # The top's surviving mutant 20, a lane port's chirp queue entry 3 loaded on every pop, is proved to change no output

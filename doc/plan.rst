@@ -727,7 +727,10 @@ Verification
 
 The bit-exact Python model writes the vectors, and the benches compare every output beat, flag and count with it.
 Each reset test holds the reset for exactly the minimum length, and offers a register access or a beat in the first
-cycle after the reset ends.
+cycle after the reset ends. Every lane run also judges each edge of ``in_ready`` against *Zittau-GRE ports and
+registers*, section Lane protocol, from the first edge after a reset at which ``in_ready`` is high and outside MBIST;
+CI builds the lane bench on two copies of the RTL whose ``in_ready`` rises or falls one edge late, and its
+``corners`` run must fail on both.
 
 .. list-table::
    :header-rows: 1

@@ -491,6 +491,80 @@ module gre_lane_tb;
     end
   end
 
+  // IN_READY EDGES
+  // Zittau-GRE ports and registers, section Lane protocol: in_ready falls at the edge that takes in_last and rises
+  // again at the edge after the previous bin's last beat is taken, or at the second edge after in_last if the lane
+  // holds no other bin; it never falls within a bin. An edge that is both (a last beat taken at or just after
+  // in_last) obeys the later of the two. Judged from the first edge after a reset at which in_ready is high, and not
+  // while MBIST is requested or reported, which is outside the sentence. The lane's outputs are taken at the falling
+  // edge, as the rest of the bench does; the bench's own inputs are stable from the falling edge on, so they are
+  // read at the rising edge itself, after every falling-edge driver has run.
+  logic   ready_at_edge;
+  logic   valid_at_edge;
+  logic   last_at_edge;
+  bit     ready_known = 0;
+  longint ready_edge = 0;                    // rising edges counted here
+  longint waiting_since = -1;                // edge that took in_last of the bin waiting to start, -1 if none
+  longint last_beat_edge = -1;               // edge that took the newest last beat
+  int     bins_in = 0;                       // in_last taken since the check was armed
+  int     bins_out = 0;                      // last beats taken since then
+  int     rises_after_beat = 0;              // rises judged, due at the edge after the bin ahead's last beat
+  int     rises_after_last = 0;              // due at the second edge after in_last
+
+  always @(negedge clk) begin
+    ready_at_edge = in_ready;
+    valid_at_edge = out_valid;
+    last_at_edge = out_last;
+  end
+
+  always @(posedge clk) begin
+    longint rise;
+    logic expected;
+
+    ready_edge++;
+    if (!rst_n || !armed || bist_running || bist_start || bist_done) begin
+      ready_known = 0;
+      waiting_since = -1;
+      last_beat_edge = -1;
+      bins_in = 0;
+      bins_out = 0;
+    end else begin
+      if (ready_at_edge === 1'b1)
+        ready_known = 1;
+      if (ready_known) begin
+        expected = 1'b1;
+        rise = -1;
+        if (waiting_since >= 0) begin
+          expected = 1'b0;
+          if (bins_out == bins_in - 1) begin
+            rise = (last_beat_edge + 1 > waiting_since + 2) ? last_beat_edge + 1 : waiting_since + 2;
+            expected = (ready_edge > rise);
+          end
+        end
+        if (ready_at_edge !== expected)
+          fail({$sformatf("in_ready %b at rising edge %0d, expected %b ", ready_at_edge, ready_edge, expected),
+                $sformatf("(in_last of the waiting bin at edge %0d, last beat of the bin ahead at edge %0d, ",
+                          waiting_since, last_beat_edge),
+                $sformatf("rise due at edge %0d)", rise)});
+        if (ready_at_edge === 1'b1 && waiting_since >= 0) begin
+          if (last_beat_edge + 1 > waiting_since + 2)
+            rises_after_beat++;
+          else
+            rises_after_last++;
+          waiting_since = -1;
+        end
+        if (valid_at_edge === 1'b1 && out_ready && last_at_edge === 1'b1) begin
+          bins_out++;
+          last_beat_edge = ready_edge;
+        end
+        if (in_valid && ready_at_edge === 1'b1 && in_last) begin
+          bins_in++;
+          waiting_since = ready_edge;
+        end
+      end
+    end
+  end
+
   // CASE RUNNER
   task automatic wait_idle();
     longint start;
@@ -774,6 +848,8 @@ module gre_lane_tb;
   end
 
   task automatic finish_bench();
+    $display("in_ready rises judged: %0d at the edge after the last beat of the bin ahead, %0d at the second edge %s",
+             rises_after_beat, rises_after_last, "after in_last");
     $display("%0d errors in test %s", errors, test_name);
     if (errors == 0)
       $display("BENCH PASS");

@@ -68,11 +68,14 @@ Closed:
 - RTL of both levels: the lane's clamp (a square on the CMAC and a serial root of 15 steps) and the register
   handshake's resets (both taken as data through two flops in each half, the register file's registers cleared
   synchronously, `reg_ack` gated by `reg_rst_n`) changed in run route-22; the rest is that of release 1.0.
-- Benches: the lane case `tones` (fails on the previous clamp in 9 of 16 bins) and 64 reads of ORDER under `rst_n`
-  in the top's `reset_sweep` run; the crossing entry for the core reset names only the `clk` domain's synchroniser,
+- Benches: every lane run judges each edge of `in_ready` against Zittau-GRE ports and registers, section Lane
+  protocol (outside MBIST, and from the first edge after a reset with `in_ready` high); the lane case `tones` (fails
+  on the previous clamp in 9 of 16 bins) and 64 reads of ORDER under `rst_n` in the top's `reset_sweep` run; the
+  crossing entry for the core reset names only the `clk` domain's synchroniser,
   and sign-off's crossings check fails on the previous RTL with it.
 - In CI (`make -j3 ci`): `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane bench at
-  `CMACS` = 1 and 3, `signoff run --early` on both levels, the lane flow through global placement with its spare
+  `CMACS` = 1 and 3, the lane bench's `in_ready` check failing on two planted faults (`in_ready` rising or falling
+  one edge late), `signoff run --early` on both levels, the lane flow through global placement with its spare
   groups, the floorplan check, the spare check and its planted fault (a group removed), the lane's clock-gate share
   and the proof that the queue mutant changes no output.
 - Run route-23: SIGNOFF PASS at both levels with `--record` (lane 29 passed, top 30) and with `--release` (lane 30, top
@@ -114,9 +117,6 @@ Open:
   a torn 32-bit word is not covered; in `tones` only the 9 bins that clamp at order 1 tell the two clamps apart. A
   status or MBIST flag that the register file samples in the cycle in which `rst_n` falls can be read one cycle
   later, after one cycle to resolve, as at a synchroniser's second stage.
-  The lane bench does not check the edge at which `in_ready` rises, neither after a waiting bin's turn comes nor
-  after an idle lane's `in_last` (Zittau-GRE ports and registers, section Lane protocol); it only waits for
-  `in_ready` before a chirp.
 
 ## Use
 
