@@ -215,8 +215,42 @@ list (eco/gre_lane_trial.txt)::
 
     SIGNOFF PASS gre_lane-eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Not run
-=======
+``make signoff`` at commit 8f4e584
+==================================
 
-``make signoff`` to its end: its stages were already built, and its sign-off runs and own scripts were started by
-hand as above, in their own folders.
+Clone A, checked out at commit 8f4e584 (the lane bench's ``in_ready`` check and the corrected Lane protocol
+sentence; no input of a layout stage changed), with the folders of the runs above moved aside, ran
+``make signoff THREADS=7`` from 21:01 to 22:08 (67 min 18 s), exit 0. ``make final-gre_lane abstract-gre_lane`` and
+``make final-gre_top`` found every stage's inputs unchanged and ran no stage. It ran without ``RECORD``, so
+runs/signoff.csv keeps the figures of the ``--record`` runs above, which these equal::
+
+    SIGNOFF PASS gre_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    figures: bench_bin128_cycles=1491 bench_bin128_period=1397 synth_cells=1.2846e+05 die_area_um2=2.044e+06
+      cell_area_um2=1.1175e+06 power_mw=34.735 period_ns=7.142 setup_slack_ns=0.033467 hold_slack_ns=0.020273
+    SIGNOFF PASS gre_top: 31 passed; not applicable: frozen, rebuilt, faults
+    figures: bench_tile_cycles=2534 synth_cells=9742 die_area_um2=1.0219e+07 cell_area_um2=3.2836e+05
+      power_mw=151.14 period_ns=7.142 setup_slack_ns=0.042297 hold_slack_ns=0.020036
+
+    PASS scan shift gre_lane: 2 of 2 chains return the pattern after exactly their length (4081 to 4081 flops, 4593 shift cycles)
+    PASS reset state gre_lane: 0 unknown values of 6 control outputs over 64 cycles after a 200 ns reset
+    PASS clock gating gre_lane: 99.9% of 8162 flops behind gates (at least 92.0%), root gate in each lane yes
+    PASS scan shift gre_top: 9 of 9 chains return the pattern after exactly their length (64 to 4494 flops, 5006 shift cycles)
+    PASS reset state gre_top: 0 unknown values of 3 control outputs over 64 cycles after a 200 ns reset
+    PASS clock gating hierarchy: 98.8% of 36015 flops behind gates (at least 92.0%), root gate in each lane yes
+    PASS SRAM enables (RTL, test=workload and test=mbist): 0 enabled cycles without an access, 229065 accesses over 13 SRAMs
+    SPARES PASS gre_lane: 48 groups
+    SPARES PASS gre_top: 46 groups
+    DECAP gre_lane: 15887 cells, 180451 um2, 668.49 pF, leakage 11.020 uW
+    DECAP gre_top: 36047 cells, 454456 um2, 1715.26 pF, leakage 28.275 uW
+    FLAT TIMING PASS: gre_top, setup WNS 0.034 ns, hold WNS 0.020 ns over 4 mode/corner runs
+    POWER PASS: idle 3.2%, one_lane 22.1%, mbist 8.1% of full load
+    CLOCK TREE AND FLOORPLAN PASS: gre_lane and gre_top, largest latency spread 1.078 ns, slow clk insertion 2.492 ns in the lane alone and 4.343 ns from the top's pin
+
+Both sign-off runs used the lane bench of commit 8f4e584, so the lane's bench, mutants and gatesim checks (the
+final netlist from three random starts and from all ones) also judged every edge of ``in_ready``. A first
+``make signoff`` at 20:59 failed at once on the lane (``another run is using build/signoff/gre_lane``): ``make -n
+signoff``, called at 20:29 to list the stages, had started the lane's sign-off run in that folder, since make runs a
+recipe line that calls make even in a dry run. That first run had gone on to the top's sign-off and the own scripts
+when both were ended at 21:00; their folders were removed and the run above started afresh. The planted
+faults and the hand-off were not run again at this commit; their results above are those of commit 7497c5f, with
+the same databases.

@@ -83,6 +83,9 @@ Closed:
   scan shift, reset state, clock gating, SRAM enables, the spare checks and the decap reports), and each fails on its
   planted fault there; `make handoff HANDOFF_RUN=route-23`: HANDOFF PASS, its checks (gate-level power, IR maps,
   MBIST and scan shift on the final netlists) pass, and `make lef-pins` passes against route-22's top LEF.
+- `make signoff THREADS=7` ran to its end on route-23's built clone at commit 8f4e584 (67 min, exit 0): no stage
+  ran again, SIGNOFF PASS at both levels with the lane bench's `in_ready` check in its bench, mutant and gate-level
+  runs, and every own script in it passed (runs/route-23.rst).
 - Scan stitching knows a synchroniser's first stage by a port, a tie cell or another domain at its D pin, and by its
   name (`meta`, `stages[0]`), so no chain ends on one (route-22's top had two ahead of another flop).
 - Tapeout base (flow/spares.tcl, flow/decap.tcl): 48 spare groups in a lane and 46 at the top, fixed before global
@@ -101,8 +104,6 @@ Open:
 - The metal-only ECO stage (`make eco-metal-LEVEL`, flow/eco_metal.tcl, the change list eco/gre_lane_trial.txt and
   signoff/gre_lane_eco.toml) is outside the build and CI. It gave SIGNOFF PASS on route-23's lane (eco-trial-3, the
   databases and flow of commit 7497c5f) and earlier on route-21's (eco-trial-2, commit 7f97fcc).
-- `make signoff` was not run to its end on route-23: its stages were built and its sign-off runs and own scripts
-  started by hand, each in a folder of its own (runs/route-23.rst).
 - Decap at the top goes only into gaps over 45 sites, as a reserve of 40 sites is what the top's ECO rounds need.
   The lane's decap stores 0.040 nC at a 5% droop, 20% of the charge of one full-load cycle.
 - The select path's third attempt (size the whole tree below the new buffer, inverters included, and name
@@ -134,7 +135,9 @@ read_slang, Verilator, KLayout and Python 3 with the IHP SG13G2 kit in `$PDK_ROO
 - Clock network at the tree stage: `make cts-power-gre_lane` and `cts-power-gre_top` (power estimate of a tree-stage
   database, `CTS_POWER_ODB=path` for another one), `make build/gre_lane/clock.png` (picture of the tree),
   `build/gre_lane/reports/6_cts.network.rpt` (cells by level, arrivals, each branch's spread).
-- Full sign-off from a clean checkout (route-23 ran its stages and sign-off runs by hand; release 1.1's single run took 2 h 13 min, outside CI): `make signoff THREADS=8`
+- Full sign-off (outside CI; on route-23's built clone, with no stage to redo, 67 min at `THREADS=7`; from a clean
+  clone, release 1.1's run took 2 h 13 min; `make -n signoff` starts the sign-off runs too, since the recipe calls
+  make): `make signoff THREADS=8`
   (`RECORD=--record` renews runs/signoff.csv), which runs `signoff run` at both levels and the own scripts (`make
   signoff-scripts-gre_lane`, `signoff-scripts-gre_top`, `timing-scripts`). Their planted-fault runs: `make
   signoff-scripts-faults timing-scripts-faults taps-fault cts-power-fault lef-pins-fault`, on the placed files, or
