@@ -24,7 +24,10 @@ module gre_top_tb;
 
   localparam realtime REG_PERIOD       = 20.0;
   localparam realtime RESET_LENGTH     = 200.0;
-  localparam realtime DRIVE_SKEW       = 0.5;     // inputs change this long after the edge that launches them
+  // Inputs change this long after the edge that launches them. Verilator runs a delayed assignment inside an
+  // automatic task as a blocking delay, so a driver that changes several inputs at once waits for the skew once and
+  // then assigns them all.
+  localparam realtime DRIVE_SKEW       = 0.5;
   localparam int      LIBRARY_SIZE     = 2048;
   localparam int      CASE_BEATS       = 16384;
   localparam int      CASE_BINS        = 256;
@@ -650,10 +653,11 @@ module gre_top_tb;
         end
       end
 
-      s_axis_tvalid <= #(DRIVE_SKEW) 1'b1;
-      s_axis_tdata <= #(DRIVE_SKEW) {library_input[high][chirp], library_input[low][chirp]};
-      s_axis_tuser <= #(DRIVE_SKEW) {library_mask[high][chirp], library_mask[low][chirp]};
-      s_axis_tlast <= #(DRIVE_SKEW) last;
+      #(DRIVE_SKEW);
+      s_axis_tvalid <= 1'b1;
+      s_axis_tdata <= {library_input[high][chirp], library_input[low][chirp]};
+      s_axis_tuser <= {library_mask[high][chirp], library_mask[low][chirp]};
+      s_axis_tlast <= last;
       do begin
         @(posedge clk);
         if (!rst_n && source_keep_offer) begin
@@ -677,8 +681,9 @@ module gre_top_tb;
           tile_accept_cycle[serial] = cycle;
       end
     end
-    s_axis_tvalid <= #(DRIVE_SKEW) 1'b0;
-    s_axis_tlast <= #(DRIVE_SKEW) 1'b0;
+    #(DRIVE_SKEW);
+    s_axis_tvalid <= 1'b0;
+    s_axis_tlast <= 1'b0;
   endtask
 
   initial begin
@@ -1025,10 +1030,14 @@ module gre_top_tb;
     @(posedge reg_clk);
     while (!reg_rst_n)
       @(posedge reg_clk);
-    reg_wr <= #(DRIVE_SKEW) write;
-    reg_addr <= #(DRIVE_SKEW) address;
-    reg_wdata <= #(DRIVE_SKEW) write ? data : random32(STREAM_MAIN);
-    reg_req <= #(DRIVE_SKEW) 1'b1;
+    #(DRIVE_SKEW);
+    // a reg_rst_n that fell within the skew withdraws the request before it is raised
+    if (!reg_rst_n)
+      return;
+    reg_wr <= write;
+    reg_addr <= address;
+    reg_wdata <= write ? data : random32(STREAM_MAIN);
+    reg_req <= 1'b1;
     request_time = $realtime;
     request_cycle = cycle;
     register_accesses++;
