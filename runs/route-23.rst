@@ -254,3 +254,24 @@ recipe line that calls make even in a dry run. That first run had gone on to the
 when both were ended at 21:00; their folders were removed and the run above started afresh. The planted
 faults and the hand-off were not run again at this commit; their results above are those of commit 7497c5f, with
 the same databases.
+
+The top bench of commit 07ad25b
+===============================
+
+Commit 07ad25b changes only the top bench: its beat source and register master wait for the drive skew once and then
+assign all their inputs. Sign-off was run again on it for the checks that read the bench, each with its own
+``--out``::
+
+    signoff run signoff/gre_top.toml --only lock,design,bench,mutants,coverage -j 6   (commit 07ad25b, 6 min 28 s)
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     13 of 13 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PARTIAL gre_top (not signed off): 5 passed
+
+    signoff run signoff/gre_top.toml --only gatesim -j 6   (clone A at commit 07ad25b, route-23's netlists, 3 min 0 s)
+    PASS  gatesim      24 of 24 items passed
+    SIGNOFF PARTIAL gre_top (not signed off): 1 passed
+
+Every top bench run printed the same notes and figures as with the previous bench (``reset_sweep``: 64 reads under
+``rst_n``, 20 / 19 / 9 / 16 in its four outcomes). The mutant draw leaves no survivor at the top. The full
+``make signoff`` above ran with the previous top bench; it was not run again.

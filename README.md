@@ -69,10 +69,11 @@ Closed:
   handshake's resets (both taken as data through two flops in each half, the register file's registers cleared
   synchronously, `reg_ack` gated by `reg_rst_n`) changed in run route-22; the rest is that of release 1.0.
 - Benches: every lane run judges each edge of `in_ready` against Zittau-GRE ports and registers, section Lane
-  protocol (outside MBIST, and from the first edge after a reset with `in_ready` high); the lane case `tones` (fails
-  on the previous clamp in 9 of 16 bins) and 64 reads of ORDER under `rst_n` in the top's `reset_sweep` run; the
-  crossing entry for the core reset names only the `clk` domain's synchroniser,
-  and sign-off's crossings check fails on the previous RTL with it.
+  protocol (outside MBIST, and from the first edge after a reset with `in_ready` high); the top bench's beat source
+  and register master change all their inputs at once, 0.5 ns after the edge; the lane case `tones` (fails on the
+  previous clamp in 9 of 16 bins) and 64 reads of ORDER under `rst_n` in the top's `reset_sweep` run; the crossing
+  entry for the core reset names only the `clk` domain's synchroniser, and sign-off's crossings check fails on the
+  previous RTL with it.
 - In CI (`make -j3 ci`): `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane bench at
   `CMACS` = 1 and 3, the lane bench's `in_ready` check failing on two planted faults (`in_ready` rising or falling
   one edge late), `signoff run --early` on both levels, the lane flow through global placement with its spare
@@ -85,7 +86,9 @@ Closed:
   MBIST and scan shift on the final netlists) pass, and `make lef-pins` passes against route-22's top LEF.
 - `make signoff THREADS=7` ran to its end on route-23's built clone at commit 8f4e584 (67 min, exit 0): no stage
   ran again, SIGNOFF PASS at both levels with the lane bench's `in_ready` check in its bench, mutant and gate-level
-  runs, and every own script in it passed (runs/route-23.rst).
+  runs, and every own script in it passed (runs/route-23.rst). With the top bench of commit 07ad25b, the top's
+  function checks (`--only lock,design,bench,mutants,coverage`) and its gate-level runs on route-23's netlists
+  (`--only gatesim`) pass again.
 - Scan stitching knows a synchroniser's first stage by a port, a tie cell or another domain at its D pin, and by its
   name (`meta`, `stages[0]`), so no chain ends on one (route-22's top had two ahead of another flop).
 - Tapeout base (flow/spares.tcl, flow/decap.tcl): 48 spare groups in a lane and 46 at the top, fixed before global
@@ -112,10 +115,8 @@ Open:
   so no test can kill them (doc/design_review.rst, C4 and D3): lane 22, 98 and 101. The top's draw leaves none.
   The queue mutant that survived release 1.1's draw is proved equivalent in CI (`make ci-mutant-proofs`), with a
   monitor on a copy of the RTL (`make monitor-fifo`).
-- Weaknesses of the benches: the top bench's register master drives `reg_wr`, `reg_addr`, `reg_wdata` and
-  `reg_req` 0.5 to 2.0 ns apart after the edge, as Verilator runs each delayed assignment inside an automatic task
-  as a blocking delay, not at the one skew its comment gives; the reads under `rst_n` use ORDER, a 4-bit field, so
-  a torn 32-bit word is not covered; in `tones` only the 9 bins that clamp at order 1 tell the two clamps apart. A
+- Weaknesses of the benches: the reads under `rst_n` use ORDER, a 4-bit field, so a torn 32-bit word is not
+  covered; in `tones` only the 9 bins that clamp at order 1 tell the two clamps apart. A
   status or MBIST flag that the register file samples in the cycle in which `rst_n` falls can be read one cycle
   later, after one cycle to resolve, as at a synchroniser's second stage.
 
